@@ -182,9 +182,11 @@ that closes without some source (enabled or not) becomes that source's late
 record, unless the record holds a newer event number. A record is kept with a
 valid bit, so it has no effect after reset, and it is cleared by step 2 above.
 
-The timeout clock does not advance in a core cycle in which the free-cell list
-is empty while an input holds a word that waits for a cell, so that an event is
-never timed out because the slice itself holds a fragment back. Each source may
+The timeout clock does not advance in a core cycle in which an input holds a
+word that waits for a cell while a closed event waits for its output, so that
+an event is never timed out because the slice itself holds a fragment back
+behind a blocked output. A timed-out event closes between ``TIMEOUT`` and
+``TIMEOUT`` + 2 ticks after it opened, not counting paused cycles. Each source may
 hold at most 128 of the 512 cells at a time, which together with the 64-word
 limit lets every source store its fragment of each of 16 open events.
 
@@ -249,8 +251,9 @@ Rates and latency
 -----------------
 
 Every input takes one word per ``clk_rx`` cycle at line rate, and every output
-sends one word per ``clk_tx`` cycle while it has events, for fragments of 1 to
-64 payload words. With an idle output, the header of an event appears at its
+sends one word per ``clk_tx`` cycle while it has events, for fragments of 2 to
+64 payload words. Fragments of one payload word are accepted at about 94% of
+line rate, because the event table takes one fragment per core cycle. With an idle output, the header of an event appears at its
 output at most 320 ns after the last word of the event's final fragment was
 taken at its input.
 

@@ -1,7 +1,732 @@
 evb_slice design plan
 =====================
 
-.. The sections before "Units and their interfaces" are still to be written.
+The slice is an event builder. Four front-end links send fragments, each a
+header with an event number, 1 to 64 payload words and a CRC-32 word. The slice
+collects the fragments of one event number from all enabled sources in a
+shared cell buffer and sends the event, with a new header and trailer, on one
+of two farm links. The chip places two slices side by side. What is seen at
+the ports and registers is specified in the interface specification, and this
+plan covers how the block is built: data flow, rates and latency, buffer
+sizes, clocks, resets, floorplan, constraints and scan.
+
+No synthesis, layout or simulation has been run on this design yet. Every
+figure below is therefore a budget or an estimate, and figures that rest on
+the SRAM's timing model are estimates in any case, since the macro has only a
+typical Liberty view (tt, 1.8 V, 25 C).
+
+Data flow
+---------
+
+An input port registers each word on its link clock, checks the CRC and writes
+the word with its flags (first, last, bad) into a 16-word asynchronous FIFO.
+Inputs 0 and 1 run on ``clk_rxa``, inputs 2 and 3 on ``clk_rxb``. On the core
+side, the port moves words into a 16-word staging buffer and writes them into
+the cell buffer. The header and CRC words are not stored.
+
+The cell buffer is eight 512x32 data banks, 16 KB in all. A cell is 32 bytes,
+one word in each bank at the same address, so there are 512 cells and a cell
+number is a bank address. The cells of a fragment form a list. A ninth SRAM,
+the free list, holds the numbers of the unused cells, and a tenth, the link
+RAM, holds one link entry per cell (next cell, length 1 to 8, start bank,
+source, last flag).
+
+At the end of each fragment the port sends one message to the event tracker:
+event number, head and tail cell with their start banks, word count and kind.
+The tracker holds ``EVENTS`` slots in flip-flops. It matches the event number,
+merges the source into the slot's arrival mask and tests for completion, all
+in one core cycle. A complete event, or one closed by the timeout, is queued
+for the output selected by bit ``DEST_BIT`` of its event number.
+
+An output port takes the slot's heads and tails, writes a 64-bit header into
+its tx FIFO, then reads each source's cells in source order, packs the payload
+two words to a 64-bit word and writes the trailer with the CRC. Each cell goes
+back to the free list once its data has been captured. The tx side drives
+``outN_*`` on ``clk_tx``. The register file sits on AXI4-Lite behind
+``clk_cfg``, which is ``clk_core`` divided by two.
+
+A short example: event 0x107 arrives as three payload words (A, B, C) from
+source 0 and two (D, E) from source 2, with sources 1 and 3 disabled. Source 0
+fills one cell of three words and source 2 one cell of two. When source 2's
+message reaches the tracker, the mask 0101 covers ``SRC_EN`` and the event
+closes. Bit 0 of 0x107 is 1 with ``DEST_BIT`` at 0, so output 1 sends the
+header, {B, A}, {D, C}, {0, E} and the trailer, and both cells return to the
+free list.
+
+Rate budget
+-----------
+
+Each input link carries one 32-bit word per 16 ns, which is 2.0 Gb/s, or
+8.0 Gb/s for the four. Each output link carries one 64-bit word per 16 ns,
+4.0 Gb/s each. The core runs at 78.125 MHz (12.8 ns) and takes one word per
+input per cycle, 2.5 Gb/s, so the write side has 25% more rate than a link.
+
+Bank stagger
+~~~~~~~~~~~~
+
+In core cycle t, input i faces bank (t + 2i) mod 8. The four inputs face banks
+t, t + 2, t + 4 and t + 6 (mod 8), which are always four different banks, so
+no two inputs ever write one bank in the same cycle and the write crossbar
+needs no arbitration. At t = 5, for example, inputs 0 to 3 face banks 5, 7, 1
+and 3.
+
+An input writes a cell as a burst in consecutive cycles, one word per cycle
+into the bank it faces, starting from whatever bank it faces at word 0. If b is
+that bank, word k lands in bank (b + k) mod 8, and b is kept in the link entry
+so that the reader can undo the rotation. For example, input 1 starting a
+three-word cell at t = 13 writes banks 7, 0 and 1, and b = 7. The burst starts
+once eight words, or the rest of the fragment, are staged. A cell of p words
+takes the write side for p cycles, so a short cell costs no wait for bank 0.
+
+The burst matters at payloads just above a multiple of eight. A 9-word
+fragment takes 11 link words (176 ns, 13.75 core cycles) and makes a cell of 8
+and a cell of 1. With the burst it needs 9 write cycles. If every cell had to
+start at bank 0, which an input faces once every 8 cycles, the two cells would
+take 16 cycles (204.8 ns), and the inputs would be held to 176 / 204.8 = 86%
+of line rate (6.9 Gb/s for the slice).
+
+Read slots
+~~~~~~~~~~
+
+A read takes all eight banks at one cell address, 256 bits. Output 0 owns the
+read cycles with t mod 4 = 0 (main) and 1 (spare), output 1 those with
+t mod 4 = 2 (main) and 3 (spare). In its main slot an output reads a cell
+together with its link entry, which names the next cell. In its spare slot the
+link RAM belongs to the reclaim walker, so the output may read only a cell
+whose number it already holds, which is every head and tail copied from the
+slot.
+
+The list step fits the slot: a link read in cycle t returns its entry in
+cycle t + 2 through the capture flop, and the next main slot is t + 4.
+
+The events alternate between the outputs in the normal workload, so each
+output gets one event per two fragment times. The cases below have all four
+sources sending n-word payloads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - payload n
+     - cells per fragment
+     - link time per event at one output
+     - read cycles per event
+     - output words per event
+   * - 9
+     - 8 + 1
+     - 2 x 11 x 16 = 352 ns (27.5 cycles)
+     - 16 to about 22 (main and spare)
+     - 18 + 2 = 20 of 22
+   * - 10
+     - 8 + 2
+     - 384 ns (30 cycles)
+     - 16 to about 22
+     - 20 + 2 = 22 of 24
+   * - 11
+     - 8 + 3
+     - 416 ns (32.5 cycles)
+     - 16 to about 22
+     - 22 + 2 = 24 of 26
+   * - 17
+     - 8 + 8 + 1
+     - 608 ns (47.5 cycles)
+     - 32 (8 main, 4 spare)
+     - 34 + 2 = 36 of 38
+   * - 64
+     - 8 x 8
+     - 2,112 ns (165 cycles)
+     - 96 (24 main, 8 spare)
+     - 128 + 2 = 130 of 132
+
+For n = 9 each fragment is a head and a tail, both known from the slot, so the
+eight cells can use main and spare slots alike. That is 16 cycles at best and
+about 22 once the slot alignment at the start and end of the event is counted,
+against 27.5. Without the spare slot, 8 cells at 4 cycles each would take
+32 cycles (409.6 ns), more than the 352 ns between events. For n = 17 the
+middle cell is named only by the head's link entry, so head and middle go in
+main slots and the tail in a spare one. For n = 64 the 24 middle cells set the
+time at 96 cycles, well inside 165.
+
+The last column compares the packed event with the link cycles that one
+output has for it. An event of W payload words is ceil(W / 2) + 2 words. The
+four fragments arrive in parallel in n + 2 cycles, and with events alternating
+each output has 2 (n + 2) cycles per event for 2n + 2 words, two to spare at
+every n. Packing across cell boundaries is needed for
+that: at n = 11, unloading cell by cell gives 4 + 2 words per fragment and 26
+words per event, which fills the output link exactly.
+
+One-word payloads are the exception. A fragment then takes 3 link words
+(48 ns, 3.75 core cycles), so the four inputs make 4 / 3.75 = 1.07 fragment
+messages, cell grants and link writes per core cycle, while the tracker, the
+free list and the link RAM write port each take one per cycle. The inputs are
+then held to about 94% of line rate, and an output needs 8 read cycles per
+event against 7.5. Every payload of two words or more is inside the budget.
+
+The bench checks the rates with the workload run (payloads drawn from 8 to 64
+words) and the fixed-payload run at 9, 10, 11, 17 and 64 words. Each must
+reach 7.92 Gb/s on both sides, the limit of the specification.
+
+Latency budget
+--------------
+
+With the output idle, the header of an event must leave at most 12 core cycles
+after the last word of the final fragment is read from its FIFO (FIFO to FIFO),
+and at most 320 ns after that word was taken at the input pin (edge to edge).
+The worst case is four fragments of one event ending in the same cycle, since
+the tracker takes one message per cycle in round robin and the fourth waits
+three cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - clock
+     - cycles
+     - ns
+   * - input register, CRC check, FIFO write
+     - ``clk_rxa``/``clk_rxb``
+     - 2
+     - 32.0
+   * - write pointer into the core (phase and two stages)
+     - ``clk_core``
+     - 3
+     - 38.4
+   * - FIFO read
+     - ``clk_core``
+     - 1
+     - 12.8
+   * - staging and fragment message
+     - ``clk_core``
+     - 1
+     - 12.8
+   * - tracker arbitration
+     - ``clk_core``
+     - 1
+     - 12.8
+   * - round-robin wait
+     - ``clk_core``
+     - 0 to 3
+     - 38.4
+   * - tracker update and completion test
+     - ``clk_core``
+     - 1
+     - 12.8
+   * - queue bypass (output idle)
+     - ``clk_core``
+     - 1
+     - 12.8
+   * - slot read into the output
+     - ``clk_core``
+     - 1
+     - 12.8
+   * - header and CRC
+     - ``clk_core``
+     - 1
+     - 12.8
+   * - tx FIFO write
+     - ``clk_core``
+     - 1
+     - 12.8
+   * - write pointer into ``clk_tx`` (phase and two stages)
+     - ``clk_tx``
+     - 3
+     - 48.0
+   * - tx FIFO read and output register
+     - ``clk_tx``
+     - 2
+     - 32.0
+
+FIFO to FIFO is 8 to 11 core cycles (140.8 ns at most) against 12, and edge to
+edge 32 + 38.4 + 140.8 + 48 + 32 = 291.2 ns against 320, a margin of 28.8 ns.
+The header needs only the slot's contents, so no SRAM read and no pending cell
+lies on this path. The bench measures ``latency_ns`` in the latency run with all
+four fragments ending together, and our latency script counts the core cycles
+in simulation.
+
+Buffers and tables
+------------------
+
+Link FIFOs
+~~~~~~~~~~
+
+Each link FIFO has 16 entries. Half of them cover the pointer loop. A word
+written on ``clk_rxa`` is seen by the core after at most 3 core cycles
+(38.4 ns), read in the next (12.8 ns), and the read pointer returns in at most
+3 rx cycles (48 ns) plus one to update the free count (16 ns). The loop is
+115.2 ns, or 7.2 rx cycles, so 8 entries stream at line rate. The other 8
+entries let the core side pause for 8 rx cycles (128 ns, 10 core cycles), for
+example for a round-robin wait, before ``inN_ready`` falls.
+
+The core reads at 78.125 M words/s and the link writes at 62.5 M words/s, so
+the FIFO normally runs near empty and drains a backlog at 15.6 M words/s. A
+three-cycle wait leaves 38.4 ns x 62.5 MHz = 2.4 words, gone again in about
+150 ns. The tx FIFOs have the same depth for the same loop, with the core as
+the faster side, so they run near full and a 4-word cell read every 4 core
+cycles keeps the link busy.
+
+Staging buffer and prefetched cells
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The staging buffer holds 16 words, two cells. While one full cell bursts out
+over 8 core cycles, up to 8 more words can arrive from a FIFO that holds a
+backlog, and they need room.
+
+Each input also holds two free cells besides the one it fills. One names the
+next pointer of the current cell when it closes. The second covers the
+fragment boundary: after a 9-word fragment, the 1-word tail cell closes at the
+CRC word, the next header passes, and the next payload word needs a new head
+cell three words after the tail, sooner than a pop from the free list can
+return.
+
+Cell buffer and quotas
+~~~~~~~~~~~~~~~~~~~~~~
+
+The 512 cells of 32 bytes are shared by the four sources, with at most 128
+cells per source (``SOURCE_QUOTA``) counted from the grant until the cell is
+pushed back. A fragment has at most 64 payload words, 8 cells, so every source
+can store its fragment of each of 16 open events: 16 x 8 = 128. The quotas add
+up to the whole buffer (4 x 128 = 512), so no source can take cells that
+another needs for an open event. After reset the free list hands out cells 0
+to 511 from a counter and only then pops the SRAM, so it needs no
+initialization pass.
+
+Event table
+~~~~~~~~~~~
+
+A slot holds the event number, the arrival mask, the per-source heads, tails,
+start banks and word counts, and its age, about 180 flip-flops and an
+estimated 530 cells with its comparator and merge logic. ``EVENTS`` sets the
+number of slots. It is 16 in the plan and may be 8 to 24. The rate does not
+depend on it, since the tracker takes one message per cycle at any size.
+
+The first synthesis sets ``EVENTS``, to the value that brings the block
+nearest 37,000 cells. For example, if the first synthesis at 16 slots gives
+38,600 cells, (38,600 - 37,000) / 530 = 3 slots come out and ``EVENTS`` is 13.
+Note that a value above 16 breaks two sizes derived here: the quota then covers
+64-word fragments of only 16 open events (24 x 8 = 192 cells would be needed),
+and the timeout scanner visits each slot less than once per tick. Either would
+have to be reworked before ``EVENTS`` goes above 16.
+
+Timeout
+~~~~~~~
+
+The timeout counts ticks of 16 core cycles (204.8 ns). ``TIMEOUT`` has 12
+bits, so the longest timeout is 4,095 ticks (839 us) and the reset value of
+256 ticks is 52.4 us. A scanner checks one slot per core cycle, so with 16
+slots each slot is visited once per tick. Ages count whole ticks, so an event
+closes between ``TIMEOUT`` and ``TIMEOUT`` + 1 ticks after it opened, plus up
+to ``EVENTS`` core cycles until the scanner reaches its slot. The bench allows
+that window.
+
+The tick prescaler does not advance in a core cycle in which an input waits
+for a cell (``time_hold``) while a closed event waits for its output. Without
+this, a stopped output that fills the buffer, or holds a source at its quota,
+would let events time out while their last fragments sit in the slice's own
+inputs, and those fragments would then be discarded as late. The pause needs
+both conditions, because an input can also wait behind events that lack a
+silent source, and those events must still time out to free its cells.
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - insertion (max)
+     - skew (max)
+     - sinks
+   * - ``clk_core``
+     - port, chip generator
+     - 12.8 ns
+     - 3.5 ns
+     - 0.6 ns
+     - core sides, crossbars, tracker, SRAMs, divider
+   * - ``clk_cfg``
+     - ``clk_core`` divided by two in the slice
+     - 25.6 ns
+     - 3.5 ns from the ``clk_core`` pin
+     - 0.5 ns
+     - ``cfg_regs``, and ``clk_cfg_out``
+   * - ``clk_rxa``, ``clk_rxb``
+     - ports, input PHY A and B
+     - 16.0 ns
+     - 3.0 ns
+     - 0.5 ns
+     - rx sides of inputs 0, 1 and 2, 3
+   * - ``clk_tx``
+     - port, output PHY
+     - 16.0 ns
+     - 3.0 ns
+     - 0.5 ns
+     - tx sides of both outputs
+   * - ``scan_clk``
+     - port, shift only
+     - 40.0 ns
+     - 3.0 ns over all flops
+     - 0.5 ns over all flops
+     - every flop through the five test muxes
+
+The rx, tx and core clocks are asynchronous to each other. ``clk_cfg`` and
+``clk_core`` are synchronous, and their paths are timed both ways without
+exceptions. The setup uncertainty is 3% of each period and the hold
+uncertainty 50 ps.
+
+Test muxes
+~~~~~~~~~~
+
+Each of the five functional clocks passes a ``clock_mux`` that selects
+``scan_clk`` while ``test_mode`` is high. The ``clk_cfg`` mux sits after the
+divider, and its scan input carries a delay that stands in for the divider, so
+that the cfg tree lands with the core tree in both modes.
+
+Divider
+~~~~~~~
+
+``clk_cfg`` comes from ``clock_divider``, which follows the counter divider of
+*A Multi-Mode Clock Divider Based on a Three-Stage Dual-Channel FSM*. We use
+only its even case with a ratio of two, which runs on the rising edge alone
+(section 3.3, "FSM Architecture Design"), and its output is held low while the
+core is in reset (section 4.1, "Top-Level Control"). The divider flop is
+clocked from the root of the ``clk_core`` tree, ahead of the balanced
+branches, and ``clk_cfg`` is a generated clock (divide by 2) on the divider's
+output buffer.
+
+The cfg tree is built so that its leaves land with the core leaves. From the
+``clk_core`` pin the budget is about 0.3 ns through the core mux to the
+root, 0.5 ns through the divider and its output buffer, 0.2 ns through the cfg
+mux and 1.9 ns of cfg tree. ``clk_cfg`` then arrives at about 2.9 ns, inside
+3.5 ns and within 0.1 ns of the core leaves at 2.8 ns.
+
+The divider restarts on an unknown core edge after every reset, so its phase
+against the chip is not known. ``clk_cfg`` is therefore forwarded on the south
+edge as ``clk_cfg_out``, a generated clock on the port, driven from the leaf
+level of the cfg tree. The AXI delays count from it.
+
+Scan clock
+~~~~~~~~~~
+
+In shift, ``scan_clk`` reaches every flop through the five trees, so its limits
+of 3.0 ns and 0.5 ns bind all five trees at once. ``scan_clk`` enters beside
+``clk_core`` at the middle of the south edge and feeds the five muxes over
+trunks that are matched by delay to the trees behind them. Every leaf must
+land between 2.5 and 3.0 ns after the ``scan_clk`` pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree in shift
+     - trunk to the mux
+     - mux and tree
+     - arrival (budget)
+   * - ``clk_core``
+     - 0.1 ns, beside the pin
+     - 2.7 ns
+     - 2.8 ns
+   * - ``clk_cfg``
+     - 0.1 ns and 0.5 ns of delay for the divider
+     - 2.1 ns
+     - 2.7 ns
+   * - ``clk_rxa``, ``clk_rxb``
+     - 1.1 ns to the west edge
+     - 1.6 ns
+     - 2.7 ns
+   * - ``clk_tx``
+     - 1.1 ns to the east edge
+     - 1.6 ns
+     - 2.7 ns
+
+In functional mode the rx and tx trees then arrive at about 1.8 ns from their
+own pins, inside 3.0 ns. Our skew and insertion script measures every tree in
+both modes, from the clock pins, over every flop and SRAM clock pin.
+
+Resets
+------
+
+Every domain asserts its reset asynchronously and releases it through its own
+``reset_sync`` (two stages) on its own clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - asserted by
+     - released by
+     - minimum length
+   * - core
+     - ``rst_n`` low
+     - ``reset_sync`` on ``clk_core``, then the registered reset tree
+     - 32 ns
+   * - cfg
+     - ``rst_n`` low
+     - ``reset_sync`` on ``clk_cfg``
+     - 32 ns
+   * - rxa, rxb
+     - ``rst_n`` low, or ``rxa_lock``/``rxb_lock`` low
+     - ``reset_sync`` on ``clk_rxa``/``clk_rxb``
+     - 2 ns on the lock input
+   * - tx
+     - ``rst_n`` low or ``tx_lock`` low
+     - ``reset_sync`` on ``clk_tx``
+     - 2 ns on the lock input
+   * - core-side flushes
+     - lock low (``rxa_flush_n``, ``rxb_flush_n``, ``tx_flush_n``)
+     - ``reset_sync`` on ``clk_core``
+     - 2 ns on the lock input
+
+The core reset leaves its synchronizer through a registered tree of
+``CORE_LEAVES`` (11) leaves, all at one depth. Each leaf is placed beside the
+flops it drives, including those next to the farthest macros, so recovery and
+removal are short paths within one core cycle. Every stage of the tree is also
+cleared directly by ``rst_n``, so assertion does not wait for the clock.
+
+The minimum lengths are set by the pulse, not by any clock, because every flop
+that a reset clears is cleared asynchronously. The pulse has to pass the
+buffered reset or lock net and still meet the flops' minimum pulse width, which
+is 0.37 ns for ``sky130_fd_sc_hd__dfrtp_1`` at ss, 1.60 V, 100 C. A 2 ns lock
+pulse leaves more than 1.5 ns for narrowing on the short lock nets at the
+west and east edges, and 32 ns on ``rst_n`` covers its longer net across the
+die many times over. A lock loss must act even while the PHY clock is stopped,
+so the synchronizer on the core side that reports it has its first stage set
+asynchronously by the low lock and cleared only after the core has acted.
+
+After the reset ends, each FIFO side raises its up flag at least four cycles
+after its own release, and a side moves data only while its own flag and the
+other side's synchronized flag are high. An input thus takes its first word
+about 12 rx cycles after ``rst_n`` rises or the lock returns (2 for the
+synchronizer, 4 before the flag, 3 for the flag to cross, and a few for the
+core side's clean-up), inside the 64 allowed.
+
+In test mode every asynchronous reset and set pin is driven by ``rst_n``
+alone. The lock inputs are gated off, and a bypass sits at every leaf of the
+registered reset tree and at every ``reset_sync`` output, so shifting through
+those flops never resets another flop.
+
+Floorplan
+---------
+
+Area and outline
+~~~~~~~~~~~~~~~~
+
+The macro is 683.1 um by 416.54 um, 0.2845 mm2, and there are ten. The
+outline is a 1.6:1 rectangle, long side east-west, at 45% utilization of the
+routed block, counting cells, taps and macros over the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - area (estimate)
+   * - synthesized cells, about 37,000
+     - 0.55 mm2
+   * - taps, clock trees, repair and hold buffers
+     - 0.20 mm2
+   * - ten SRAMs, 10 x 0.2845 mm2
+     - 2.845 mm2
+   * - total
+     - 3.595 mm2
+
+At 45% the core is 3.595 / 0.45 = 7.99 mm2. With a 1.6:1 ratio, the height is
+the square root of 7.99 / 1.6, which is 2.234 mm, and the width 3.575 mm. We
+take a core of about 3.58 mm by 2.24 mm. The outline is fixed at RTL freeze
+from the placed and tapped netlist, and our utilization and outline script
+checks it on the routed block.
+
+Macro placement
+~~~~~~~~~~~~~~~
+
+The LEF puts the pins of port 0 on the macro's south edge (``din0``,
+``wmask0``, ``addr0[1:0]``, and ``dout0``, which we leave unused) and its
+west side (``clk0``, ``csb0``, ``web0``, ``addr0[8:2]``). Port 1 has
+``dout1``, ``addr1[1:0]`` and ``clk1`` on the north edge, ``addr1[6:2]`` and
+``csb1`` on the east side, and ``addr1[8:7]`` on the south edge. The edge pins
+are on met4 and the side pins on met3. The supply pins ``vccd1`` and
+``vssd1`` are on met3 and met4.
+
+The eight data banks form two rows of four in the middle of the die, 60 um
+apart in each row. The north row is placed in R0, so its write pins face
+south, and the south row in MX, so its write pins face north. Both rows thus
+face a central write channel of 150 um, which holds the write crossbar's bank
+multiplexers and the registers in front of the banks, fed by the input ports
+from its west end. The field is 4 x 683.1 + 3 x 60 = 2,912 um wide and
+2 x 416.5 + 150 = 983 um tall, which leaves about 330 um on the west for the
+input ports and on the east for the output ports, and about 630 um in each of
+the north and south strips.
+
+The read data pins (``dout1``) of both rows face outwards into a north and a
+south read channel, each of which carries 128 bits east to the output ports.
+Because ``addr1[8:7]`` sit on the write edge and ``addr1[6:2]`` on the east
+side, a registered copy of the read address runs along the central channel to
+every bank, and each 60 um gap between columns gives pin access to both the
+east side of one bank (port 1) and the west side of the next (port 0).
+
+The link RAM sits in the north strip towards the east, in MX so that its read
+pins face south towards the read channel and the walkers in the output ports.
+Every list step is a link read whose result decides the next address, so the
+link RAM is kept near its readers. The free list sits in the south strip
+towards the west, in R0 so that its read pins face north, near the input
+ports that pop it at up to one cell per cycle. Each keeps 60 um clear to the
+die edge for its write pins. The tracker takes the middle of the north strip
+and the register file the middle of the south strip, by the AXI pins.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins, in order
+     - count
+   * - west, north to south
+     - ``in0_*``, ``clk_rxa``, ``rxa_lock``, ``in1_*``, ``in2_*``, ``clk_rxb``,
+       ``rxb_lock``, ``in3_*``
+     - 144
+   * - east, north to south
+     - ``out0_*``, ``clk_tx``, ``tx_lock``, ``out1_*``
+     - 136
+   * - south, west to east
+     - ``scan_in``, ``scan_en``, ``test_mode``, ``rst_n``, ``scan_clk``,
+       ``clk_core`` (at the middle), ``clk_cfg_out``, ``s_axi_*``,
+       ``scan_out``
+     - 128
+   * - north
+     - none, so that a second slice can abut
+     - 0
+
+An input link is 35 pins and an output link 67, and the AXI port is 106. The
+densest edge, the west, has one pin per 15 um. Our pin-side and orientation
+script checks the pin sides and the macro orientations on the placed design.
+
+Power grid
+~~~~~~~~~~
+
+Signals route on met1 to met4. The grid has met1 rails in the cell rows, met4
+straps running north-south between the macros and met5 straps running
+east-west over the whole block, including the SRAMs, where they reach the
+macros' met4 ``vccd1`` and ``vssd1`` pins. The supply nets are ``VPWR`` and
+``VGND``. The block's supply pins are the met5 strap ends on the east and west
+edges, and static IR drop is judged from there.
+
+The limit is 3% per rail, 48 mV at 1.60 V, with 6 mW in each SRAM. We budget
+40 mW for the logic and the clock trees until the workload run gives its
+activity, so the block draws about 100 mW, 62.5 mA. The 48 mV is split as
+24 mV on the met5 straps, 16 mV on the met4 straps and vias and 8 mV on the
+met1 rails. For met5 straps of 6.4 um at a 135 um pitch per net, a strap is
+0.0285 x 3,580 / 6.4 = 15.9 ohm end to end. The seven straps over the bank
+rows carry the SRAMs' 37.5 mA and their share of the logic, about 6.9 mA
+each. Fed from both ends, a strap of uniform load drops I R / 8 at its middle,
+6.9 mA x 15.9 / 8 = 14 mV, inside the 24 mV share. The SRAM load sits towards
+the middle of the strap rather than along all of it, so the measured figure
+will be somewhat higher. Note that this is only the
+block's own share, and the chip's drop to the strap ends adds to it.
+
+Timing constraints
+------------------
+
+The constraints are written per mode (``func``, ``shift``) and arranged by
+clock and interface. Link port delays count from the mean arrival of the link
+clock at the port registers, so the tree's insertion does not enter the port
+budget, and the skew at the port registers is held within the tree's skew.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - delay outside, in and out
+     - left inside (before uncertainty)
+   * - ``inN_*``
+     - ``clk_rxa``/``clk_rxb``
+     - 6.4 ns
+     - 9.6 ns
+   * - ``outN_*``
+     - ``clk_tx``
+     - 7.2 ns
+     - 8.8 ns
+   * - ``s_axi_*``
+     - ``clk_cfg_out`` at its pin
+     - 14.0 ns
+     - 11.6 ns
+   * - ``scan_*``
+     - ``scan_clk``
+     - 10.0 ns
+     - 30.0 ns in shift
+
+Every port is driven by ``sky130_fd_sc_hd__buf_4`` and loaded with 10 fF,
+the AXI outputs with 20 fF. Each link and AXI port therefore meets a flop
+within a short distance of its pin. Note that ``clk_cfg_out`` leaves the pin
+somewhat after the register flops' own clock, so the AXI outputs can need hold
+buffers at ff even though their setup budget is generous.
+
+Every crossing between the rx, tx and core clocks is a synchronizer, a Gray
+pointer, or FIFO data qualified by one. These paths are bounded by
+``set_max_delay`` of 12.8 ns, the core period. The bound keeps the bits of a
+Gray pointer within one period of each other at the receiver, so the
+synchronized pointer is never off by more than one count, and it lets FIFO
+data settle before the pointer that announces it is seen.
+
+The SRAMs drive read data after the falling edge of their clock, 0.38 to
+0.53 ns after it in the typical model. The capture flop in ``sram_512x32`` is
+placed beside the macro and takes the data at the next rising edge, so only
+that short hop is a half-cycle path (6.4 ns less uncertainty), and every path
+after the capture flop is a full core cycle. The macro arcs carry a 10%
+derate, and the slack on these paths is an estimate until the macro has a
+slow-corner model. Address, data and controls reach the macros from registers
+in front of the banks, with 0.103 ns of setup in the typical model.
+
+Scan
+----
+
+Scan flops (``sdfrtp``) replace the flops after floorplan. Eight chains are
+stitched by location after global placement, within 5% of each other in
+length. With about 13,500 flops, a chain is about 1,690 flops, so the shortest
+and longest differ by at most about 85. A lockup latch is placed wherever a
+chain passes from one clock tree to another. No chain ends on a synchronizer's
+first stage, to keep that flop's output loaded only by its second stage.
+
+The rules of test mode are those of the Resets section: every asynchronous
+reset or set pin follows ``rst_n`` alone, the lock inputs are gated off and the
+reset-tree leaves are bypassed. The clock gates (``sky130_fd_sc_hd__sdlclkp``)
+have their test enable tied to ``scan_en``, so they are open during shift. The
+scan ports stand in the RTL with the outputs tied low, and the flow rewires
+them. Our scan script shifts a pattern through every chain in simulation, with
+the lock inputs low and ``rst_n`` high.
+
+Risks
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - risk
+     - handling
+   * - The tracker update is one cycle, because back-to-back messages of one
+       event hit the same slot, so match, select, merge and completion test
+       share 12.8 ns.
+     - The arbitration cycle registers the message, and the free slot is kept
+       in a register, so the update starts from flops. The match is one-hot by
+       construction and needs no priority logic. The tracker takes the middle
+       of the north strip, and ``EVENTS`` can come down if the path fails.
+   * - Link RAM data lands after the falling edge, so every list step is a
+       half-cycle macro path.
+     - The capture flop beside the macro keeps the half cycle to one short
+       hop, and the list step takes two cycles inside the four-cycle slot.
+   * - Both crossbars drag wide buses across about 3 mm of macro field.
+     - The write crossbar sits in the central channel with a register in front
+       of every bank, and the read data is captured beside each bank before it
+       runs east in two 128-bit channels.
+   * - The core reset must reach flops beside the farthest macros.
+     - A registered reset tree with all 11 leaves at one depth, each leaf
+       placed by its loads.
+   * - The SRAM clock pins must be balanced against the flops.
+     - The SRAM clock pins are sinks of the core tree and are measured with the
+       flops by our skew script.
+   * - ``scan_clk`` binds all five trees to 3.0 ns and 0.5 ns.
+     - Delay-matched trunks and a core tree held to 2.7 ns after its mux.
+   * - ``clk_cfg_out`` must leave at the leaf level of its tree.
+     - It is driven from a cfg leaf and timed as a generated clock on the port.
 
 Units and their interfaces
 --------------------------
@@ -85,7 +810,8 @@ that closes while its queue is empty is presented in the next cycle. The
 cells of every discarded fragment with at least one stored word go to the
 buffer manager's reclaim queue (``rcl_valid``, ``rcl_cell``, ``rcl_ready``).
 The counter outputs are one-cycle pulses, and at most one event closes per
-cycle. ``time_hold`` high stops the timeout clock for that cycle.
+cycle. The timeout clock stops in a cycle in which ``time_hold`` is
+high and a closed event waits in a queue or descriptor register.
 
 Buffer manager
 ~~~~~~~~~~~~~~
@@ -95,8 +821,9 @@ pops ``u_free_ram``, used as a circular FIFO: pushes write port 0, pops read
 port 1. Freed cells come from the outputs (``free_valid``, ``free_cell``,
 ``free_source``, ``free_ready``) and from the reclaim walker. Each source may
 hold at most ``SOURCE_QUOTA`` cells; a cell counts against its source from the
-grant until it is pushed back. ``time_hold`` is high while no cell is free and
-some input asserts ``cell_wait``.
+grant until it is pushed back. ``time_hold`` is high while some input asserts
+``cell_wait``; the tracker stops its timeout clock only while this holds and a
+closed event waits for an output.
 
 Link entries are written into ``u_link_ram`` through port 0, one per cycle, in
 round robin over the inputs. Port 1 of the link RAM reads for output 0 in
