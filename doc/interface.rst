@@ -166,6 +166,10 @@ A good fragment from an enabled source is handled in this order:
    use, the fragment waits, and its input stops taking words once its buffers
    are full.
 
+Each source must send each event number at most once and in serial order. A
+fragment that repeats the number of an event that has already closed with that
+source in it is outside this contract: it opens a new event.
+
 A fragment from a source whose bit in ``CONTROL.SRC_EN`` is low is discarded
 before these steps and counted in ``OFF_DROPS``. A second good fragment from
 one source for an open event that already holds a fragment from that source
@@ -378,9 +382,10 @@ Loss of ``rxa_lock`` (inputs 0 and 1) or ``rxb_lock`` (inputs 2 and 3):
 Loss of ``tx_lock`` (both outputs):
 
 - both outputs drop ``outN_valid`` at once, and the words in their FIFOs are lost;
-- an event whose header was written towards the output but not its trailer is
-  abandoned and counted in ``ABANDONED0`` or ``ABANDONED1``; it is not sent
-  again;
+- an event that the output had taken from the event table and whose trailer
+  it had not yet written towards the link is abandoned and counted in
+  ``ABANDONED0`` or ``ABANDONED1``; it is not sent again, so ``SENTo`` plus
+  ``ABANDONEDo`` counts every event that output ``o`` has taken;
 - closed events that wait for the output are kept and sent after the restart.
 
 Every other domain loses and duplicates no word. After the lock input and the
