@@ -473,13 +473,20 @@ module event_tracker
     end
   end
 
-  // Timeout clock
+  // Timeout clock. It stops only while an input waits for a cell and a closed
+  // event waits for its output, so that a blocked output cannot time out the
+  // fragments that the slice itself holds back, while events that lack a silent
+  // source still time out and free their cells.
+
+  logic time_pause;
+
+  assign time_pause = time_hold && evt_valid != '0;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       tick_phase <= '0;
       tick <= '0;
-    end else if (!time_hold) begin
+    end else if (!time_pause) begin
       tick_phase <= tick_phase + 4'd1;
       if (&tick_phase) begin
         tick <= tick + 1'b1;
