@@ -1,8 +1,9 @@
 // Event table of the slice. Every open event sits in a flip-flop slot with its
 // arrival mask and one cell list per source. The next fragment message is
-// chosen in round robin a cycle ahead and its event number compared with every
-// slot, then in one cycle it is matched, merged into the match or a free slot
-// and tested for completion, so a message always sees what the one before did.
+// chosen in round robin a cycle ahead, where its event number is compared with
+// every slot and with its source's late record. In its own cycle it is then
+// matched, merged into the match or a free slot and tested for completion, so
+// a message always sees what the one before did.
 // A scanner closes timed-out events and those that the down mask completes,
 // and closed slots wait in their output's queue until the output pops them.
 module event_tracker
@@ -119,23 +120,21 @@ module event_tracker
 
   // Classification of every input
 
-  // Each input is classified against its own late record and the pending
-  // close before the grant, which keeps the serial compares off the grant mux.
   logic [SOURCES-1:0] in_good;
   logic [SOURCES-1:0] in_bad;
   logic [SOURCES-1:0] in_trunc;
-  logic [SOURCES-1:0] in_late_record;
-  logic [SOURCES-1:0] in_late_pending;
-  logic [SOURCES-1:0] in_late;
+  logic [SOURCES-1:0] in_below_record;
+  logic [SOURCES-1:0] in_below_pending;
+  logic [SOURCES-1:0] in_dest;
 
   always_comb begin
     for (int i = 0; i < SOURCES; i++) begin
       in_good[i] = msg[i].kind == FRAG_GOOD;
       in_trunc[i] = msg[i].kind == FRAG_TRUNC;
       in_bad[i] = !in_good[i] && !in_trunc[i];
-      in_late_record[i] = late_valid[i] && at_or_below(msg[i].event_number, late_event[i]);
-      in_late_pending[i] = pending_close && !pending_mask[i] && at_or_below(msg[i].event_number, pending_event);
-      in_late[i] = in_late_record[i] || in_late_pending[i];
+      in_below_record[i] = at_or_below(msg[i].event_number, late_event[i]);
+      in_below_pending[i] = at_or_below(msg[i].event_number, pending_event);
+      in_dest[i] = msg[i].event_number[cfg_dest_bit];
     end
   end
 
@@ -160,14 +159,17 @@ module event_tracker
   logic pick_trunc;
   logic pick_off;
   logic pick_late;
+  logic pick_enabled;
+  logic pick_is_late;
   logic [SOURCES-1:0] record_clear_request;
 
-  assign pick_good = |(served & in_good & cfg_src_en & ~in_late);
+  assign pick_enabled = |(served & in_good & cfg_src_en);
+  assign pick_good = pick_enabled && !pick_is_late;
   assign pick_bad = |(served & in_bad);
   assign pick_trunc = |(served & in_trunc);
   assign pick_off = |(served & in_good & ~cfg_src_en);
-  assign pick_late = |(served & in_good & cfg_src_en & in_late);
-  assign record_clear_request = served & in_good & cfg_src_en & ~in_late;
+  assign pick_late = pick_enabled && pick_is_late;
+  assign record_clear_request = served & {SOURCES{pick_good}};
 
   // Event number compare, one cycle ahead
 
@@ -282,14 +284,20 @@ module event_tracker
   assign target_index = any_match ? match_index : free_index;
   assign new_mask = match_mask | grant;
 
-  // Written per slot to keep the global match OR off the join path.
+  // The slot to write and whether it completes are known from flip-flops and
+  // configuration, so the message only gates them at the end.
+  logic [EVENTS-1:0] slot_target;
+  logic target_complete;
+
   always_comb begin
     for (int k = 0; k < EVENTS; k++) begin
-      slot_write[k] = pick_good && ((slot_match[k] && !slot_has_source[k]) || (first_free[k] && !any_match));
+      slot_target[k] = (slot_match[k] && !slot_has_source[k]) || (first_free[k] && !any_match);
     end
   end
 
-  assign msg_close = |(slot_write & slot_complete);
+  assign target_complete = |(slot_target & slot_complete);
+  assign slot_write = slot_target & {EVENTS{pick_good}};
+  assign msg_close = pick_good && target_complete;
 
   // Scanner
 
@@ -307,7 +315,6 @@ module event_tracker
 
   assign scan_event = slot_event[scan_slot];
   assign scan_mask = slot_mask[scan_slot];
-  assign scan_age = tick - slot_stamp[scan_slot];
   // The scanner acts after the message of its cycle, so it already sees the
   // down bit that a joining fragment clears.
   assign down_after_join = down_mask & ~(served & {SOURCES{join_write}});
@@ -326,11 +333,37 @@ module event_tracker
   assign scan_blocked = msg_close || |(slot_write & scan_select);
   assign scan_close = scan_want && !scan_blocked;
 
+  logic [SLOT_BITS-1:0] scan_following;
+  logic tick_step;
+  logic [STAMP_BITS-1:0] following_stamp;
+
+  assign scan_following = scan_slot == SLOT_BITS'(EVENTS - 1) ? '0 : scan_slot + 1'b1;
+
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       scan_slot <= '0;
     end else if (!(scan_want && scan_blocked)) begin
-      scan_slot <= scan_slot == SLOT_BITS'(EVENTS - 1) ? '0 : scan_slot + 1'b1;
+      scan_slot <= scan_following;
+    end
+  end
+
+  // Age of the scanned slot, kept in a register so that the timeout compare
+  // starts from a flip-flop. Both next values are formed ahead of the hold
+  // decision, and a slot allocated in this cycle takes the current tick.
+  always_comb begin
+    following_stamp = slot_stamp[scan_following];
+    if (slot_write[scan_following] && !slot_valid[scan_following]) begin
+      following_stamp = tick;
+    end
+  end
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      scan_age <= '0;
+    end else if (scan_want && scan_blocked) begin
+      scan_age <= scan_age + STAMP_BITS'(tick_step);
+    end else begin
+      scan_age <= tick + STAMP_BITS'(tick_step) - following_stamp;
     end
   end
 
@@ -351,7 +384,8 @@ module event_tracker
   assign close_missing = cfg_src_en & ~close_mask;
   assign close_timed_out = scan_close && scan_expired && !scan_complete;
   assign close_slot = msg_close ? target_index : scan_slot;
-  assign close_output = msg_close ? pick_event[cfg_dest_bit] : scan_event[cfg_dest_bit];
+  // The output bit is selected per input, ahead of the grant mux.
+  assign close_output = msg_close ? |(grant & in_dest) : scan_event[cfg_dest_bit];
   assign slot_close = (slot_write & slot_complete) | (scan_select & {EVENTS{scan_close}});
 
   // Output queues and descriptors
@@ -473,6 +507,35 @@ module event_tracker
     end
   end
 
+  // Late test, one cycle ahead
+
+  // The next input is tested in the cycle before it is served, against its
+  // record as it will stand after this cycle's record set, and against both
+  // candidates for this cycle's close. The served input of this cycle is never
+  // the next one, so no record clear can fall in between.
+  logic ahead_late_record;
+  logic ahead_below_pick;
+  logic ahead_below_scan;
+  logic pending_from_msg;
+  logic pending_late;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      ahead_late_record <= 1'b0;
+      ahead_below_pick <= 1'b0;
+      ahead_below_scan <= 1'b0;
+      pending_from_msg <= 1'b0;
+    end else begin
+      ahead_late_record <= |(grant_next & ((record_set & in_below_pending) | (~record_set & late_valid & in_below_record)));
+      ahead_below_pick <= at_or_below(next_event, pick_event);
+      ahead_below_scan <= at_or_below(next_event, scan_event);
+      pending_from_msg <= msg_close;
+    end
+  end
+
+  assign pending_late = pending_close && |(grant & ~pending_mask) && (pending_from_msg ? ahead_below_pick : ahead_below_scan);
+  assign pick_is_late = ahead_late_record || pending_late;
+
   // Timeout clock. It stops only while an input waits for a cell and a closed
   // event waits for its output, so that a blocked output cannot time out the
   // fragments that the slice itself holds back, while events that lack a silent
@@ -481,6 +544,7 @@ module event_tracker
   logic time_pause;
 
   assign time_pause = time_hold && evt_valid != '0;
+  assign tick_step = !time_pause && &tick_phase;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
