@@ -150,7 +150,7 @@ Events
 ------
 
 An event is the set of fragments with one event number, one from each enabled
-source. The slice holds up to ``EVENTS`` open events (16 in this build). Event
+source. The slice holds up to ``EVENTS`` open events (8 in this build). Event
 numbers are compared in serial-number order (RFC 1982 with 32 bits), so they
 may wrap.
 
@@ -192,7 +192,7 @@ an event is never timed out because the slice itself holds a fragment back
 behind a blocked output. A timed-out event closes between ``TIMEOUT`` and
 ``TIMEOUT`` + 2 ticks after it opened, not counting paused cycles. Each source may
 hold at most 128 of the 512 cells at a time, which together with the 64-word
-limit lets every source store its fragment of each of 16 open events.
+limit lets every source store its fragment of every open event.
 
 A closed event is sent on output ``event_number[CONTROL.DEST_BIT]``: bit 0
 sends it to output 0 and bit 1 to output 1. Each output sends its events in the

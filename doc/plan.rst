@@ -283,7 +283,7 @@ Cell buffer and quotas
 The 512 cells of 32 bytes are shared by the four sources, with at most 128
 cells per source (``SOURCE_QUOTA``) counted from the grant until the cell is
 pushed back. A fragment has at most 64 payload words, 8 cells, so every source
-can store its fragment of each of 16 open events: 16 x 8 = 128. The quotas add
+can store its fragment of each of up to 16 open events: 16 x 8 = 128. The quotas add
 up to the whole buffer (4 x 128 = 512), so no source can take cells that
 another needs for an open event. After reset the free list hands out cells 0
 to 511 from a counter and only then pops the SRAM, so it needs no
@@ -299,12 +299,17 @@ number of slots. It is 16 in the plan and may be 8 to 24. The rate does not
 depend on it, since the tracker takes one message per cycle at any size.
 
 The first synthesis sets ``EVENTS``, to the value that brings the block
-nearest 37,000 cells. For example, if the first synthesis at 16 slots gives
-38,600 cells, (38,600 - 37,000) / 530 = 3 slots come out and ``EVENTS`` is 13.
-Note that a value above 16 breaks two sizes derived here: the quota then covers
-64-word fragments of only 16 open events (24 x 8 = 192 cells would be needed),
-and the timeout scanner visits each slot less than once per tick. Either would
-have to be reworked before ``EVENTS`` goes above 16.
+nearest 37,000 cells. The first full synthesis at 16 slots gave 53,771 cells
+(Yosys, mapped to sky130_fd_sc_hd, before scan), far above the estimate: the
+output ports came out at about 9,000 cells each against 4,000, mostly their
+four-entry cell register, the tx FIFO and the 64-bit CRC, and the input ports
+at about 3,500 against 2,800. Each slot costs about 450 cells, so even the
+smallest table leaves the block near 50,000 cells, and ``EVENTS`` is 8, the
+lowest allowed value. Eight open events still cover the skew between sources
+at line rate, which the workload run checks. A value above 16 would break two
+sizes derived here: the quota covers 64-word fragments of 16 open events only
+(24 x 8 = 192 cells would be needed), and the timeout scanner would visit each
+slot less than once per tick.
 
 Timeout
 ~~~~~~~

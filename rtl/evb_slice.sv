@@ -3,7 +3,7 @@
 module evb_slice
   import evb_pkg::*;
 #(
-  parameter int EVENTS = 16
+  parameter int EVENTS = 8
 ) (
   input  logic        clk_core,
   input  logic        clk_rxa,
