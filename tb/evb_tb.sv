@@ -1,0 +1,2001 @@
+`timescale 1ns/1ps
+
+// Self-checking top-level testbench of evb_slice.
+module evb_tb;
+  import evb_model::*;
+
+  // link fragment waiting at a source
+  class link_fragment;
+    logic [31:0] words[$];
+    logic [31:0] number;
+    int gap;
+  endclass
+
+  // clocks and resets
+  logic clk_core = 1'b0;
+  logic clk_rxa = 1'b0;
+  logic clk_rxb = 1'b0;
+  logic clk_tx = 1'b0;
+  logic scan_clk = 1'b0;
+  logic rst_n = 1'b1;
+  logic rxa_lock = 1'b1;
+  logic rxb_lock = 1'b1;
+  logic tx_lock = 1'b1;
+
+  // input links
+  logic [31:0] in_data[4];
+  logic in_valid[4];
+  logic in_last[4];
+  wire [3:0] in_ready;
+
+  // output links
+  wire [63:0] out_data[2];
+  wire [1:0] out_valid;
+  wire [1:0] out_last;
+  logic out_ready[2];
+
+  // register port
+  wire clk_cfg_out;
+  logic [11:0] s_axi_awaddr = '0;
+  logic s_axi_awvalid = 1'b0;
+  wire s_axi_awready;
+  logic [31:0] s_axi_wdata = '0;
+  logic [3:0] s_axi_wstrb = '0;
+  logic s_axi_wvalid = 1'b0;
+  wire s_axi_wready;
+  wire [1:0] s_axi_bresp;
+  wire s_axi_bvalid;
+  logic s_axi_bready = 1'b0;
+  logic [11:0] s_axi_araddr = '0;
+  logic s_axi_arvalid = 1'b0;
+  wire s_axi_arready;
+  wire [31:0] s_axi_rdata;
+  wire [1:0] s_axi_rresp;
+  wire s_axi_rvalid;
+  logic s_axi_rready = 1'b0;
+
+  // test ports
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [7:0] scan_in = '0;
+  wire [7:0] scan_out;
+
+  evb_slice dut (
+    .clk_core(clk_core),
+    .clk_rxa(clk_rxa),
+    .clk_rxb(clk_rxb),
+    .clk_tx(clk_tx),
+    .scan_clk(scan_clk),
+    .rst_n(rst_n),
+    .rxa_lock(rxa_lock),
+    .rxb_lock(rxb_lock),
+    .tx_lock(tx_lock),
+    .in0_data(in_data[0]),
+    .in0_valid(in_valid[0]),
+    .in0_last(in_last[0]),
+    .in0_ready(in_ready[0]),
+    .in1_data(in_data[1]),
+    .in1_valid(in_valid[1]),
+    .in1_last(in_last[1]),
+    .in1_ready(in_ready[1]),
+    .in2_data(in_data[2]),
+    .in2_valid(in_valid[2]),
+    .in2_last(in_last[2]),
+    .in2_ready(in_ready[2]),
+    .in3_data(in_data[3]),
+    .in3_valid(in_valid[3]),
+    .in3_last(in_last[3]),
+    .in3_ready(in_ready[3]),
+    .out0_data(out_data[0]),
+    .out0_valid(out_valid[0]),
+    .out0_last(out_last[0]),
+    .out0_ready(out_ready[0]),
+    .out1_data(out_data[1]),
+    .out1_valid(out_valid[1]),
+    .out1_last(out_last[1]),
+    .out1_ready(out_ready[1]),
+    .clk_cfg_out(clk_cfg_out),
+    .s_axi_awaddr(s_axi_awaddr),
+    .s_axi_awvalid(s_axi_awvalid),
+    .s_axi_awready(s_axi_awready),
+    .s_axi_wdata(s_axi_wdata),
+    .s_axi_wstrb(s_axi_wstrb),
+    .s_axi_wvalid(s_axi_wvalid),
+    .s_axi_wready(s_axi_wready),
+    .s_axi_bresp(s_axi_bresp),
+    .s_axi_bvalid(s_axi_bvalid),
+    .s_axi_bready(s_axi_bready),
+    .s_axi_araddr(s_axi_araddr),
+    .s_axi_arvalid(s_axi_arvalid),
+    .s_axi_arready(s_axi_arready),
+    .s_axi_rdata(s_axi_rdata),
+    .s_axi_rresp(s_axi_rresp),
+    .s_axi_rvalid(s_axi_rvalid),
+    .s_axi_rready(s_axi_rready),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // register map
+  localparam logic [11:0] ADDR_ID = 12'h000;
+  localparam logic [11:0] ADDR_CONTROL = 12'h004;
+  localparam logic [11:0] ADDR_TIMEOUT = 12'h008;
+  localparam logic [11:0] ADDR_STATUS = 12'h00C;
+  localparam logic [11:0] ADDR_FREE = 12'h010;
+  localparam int IDLE_FREE = 500;
+  localparam logic [11:0] ADDR_COUNTERS = 12'h040;
+  localparam logic [31:0] ID_VALUE = 32'h45564231;
+
+  // link timing
+  localparam real LINK_NS = 16.0;
+  localparam real RESET_MIN_NS = 32.0;
+  localparam real LOCK_MIN_NS = 2.0;
+  localparam int RESTART_CYCLES = 64;
+  localparam real LATENCY_LIMIT_NS = 320.0;
+  localparam real RATE_TARGET_GBPS = 7.92;
+
+  // Outputs of the slice may take a few ns to follow an asynchronous reset
+  // through the gate models, so a reset counts as acting from this age on.
+  localparam real ASYNC_NS = 3.0;
+
+  evb_ref model;
+  string test_name;
+  int unsigned seed;
+  real core_ns = 12.8;
+  int failures = 0;
+  bit checking = 1'b0;
+  bit finished = 1'b0;
+
+  // clock control and phases
+  bit rxa_run = 1'b1;
+  bit rxb_run = 1'b1;
+  bit tx_run = 1'b1;
+  bit phases_set = 1'b0;
+  real core_phase;
+  real rxa_phase;
+  real rxb_phase;
+  real tx_phase;
+  real in_delay;
+  real out_delay;
+  real axi_delay;
+
+  // values just before each rising edge
+  logic [3:0] in_ready_pre = '0;
+  logic [1:0] out_valid_pre = '0;
+  logic [1:0] out_last_pre = '0;
+  logic [63:0] out_data_pre[2];
+  logic axi_awready_pre = 1'b0;
+  logic axi_wready_pre = 1'b0;
+  logic axi_bvalid_pre = 1'b0;
+  logic [1:0] axi_bresp_pre = '0;
+  logic axi_arready_pre = 1'b0;
+  logic axi_rvalid_pre = 1'b0;
+  logic [31:0] axi_rdata_pre = '0;
+  logic [1:0] axi_rresp_pre = '0;
+
+  // reset tracking per domain: 0 rxa, 1 rxb, 2 tx, 3 core
+  real reset_fall[4];
+  bit input_reset_seen[4];
+  bit output_reset_seen[2];
+
+  // source state
+  link_fragment queue[4][$];
+  link_fragment current[4];
+  int position[4];
+  logic [31:0] taken[4][$];
+  real taken_first[4];
+  bit feed_on[4];
+  bit feed_hold[4];
+  bit resync[4];
+  logic [31:0] next_number[4];
+  logic [31:0] last_started[4];
+  logic [31:0] feed_last;
+  bit feed_limit = 1'b0;
+  bit restart_hold[4];
+  int length_mode = 0;
+  int fixed_lengths[$];
+  int fixed_count = 10;
+  int plan_length[logic [31:0]][4];
+  logic [31:0] base_number;
+  longint words_taken[4];
+  longint fragments_done[4];
+  longint stall_cycles[4];
+  longint rx_edges[4];
+  real last_word_time[4];
+  bit any_stalled = 1'b0;
+
+  // barrier after a link restart: live sources wait before this number
+  bit barrier_on = 1'b0;
+  logic [31:0] barrier_number;
+  logic [3:0] barrier_sources;
+
+  // output state
+  int ready_mode[2];
+  int ready_percent = 75;
+  logic [63:0] event_words[2][$];
+  real header_time[2];
+  int expected_length[2];
+  bit held[2];
+  logic [63:0] held_data[2];
+  logic held_last[2];
+  longint tx_edges;
+  real last_out_time[2];
+  longint first_valid_edge[2];
+  real max_latency = 0.0;
+  int latency_count = 0;
+  bit measure_drain = 1'b0;
+  real drain_start;
+  real drain_end[2];
+  longint drain_words[2];
+  int drain_target[2];
+  int drain_done[2];
+  real max_close_delay = 0.0;
+
+  // ---------------------------------------------------------------------
+  // reporting
+
+  function automatic void fail(string text);
+    failures++;
+    $display("BENCH FAIL %s (at %0.3f ns)", text, $realtime);
+  endfunction
+
+  function automatic void collect_model();
+    while (model.messages.size() > 0) begin
+      fail(model.messages.pop_front());
+    end
+    model.errors = 0;
+  endfunction
+
+  task automatic finish_run();
+    collect_model();
+    finished = 1'b1;
+    if (failures == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("bench %s: %0d failures", test_name, failures);
+      $error("evb_tb %s failed", test_name);
+    end
+    $finish;
+  endtask
+
+  // ---------------------------------------------------------------------
+  // clocks
+
+  initial begin : core_clock
+    wait (phases_set);
+    #(core_phase);
+    forever begin
+      axi_awready_pre = s_axi_awready;
+      axi_wready_pre = s_axi_wready;
+      axi_bvalid_pre = s_axi_bvalid;
+      axi_bresp_pre = s_axi_bresp;
+      axi_arready_pre = s_axi_arready;
+      axi_rvalid_pre = s_axi_rvalid;
+      axi_rdata_pre = s_axi_rdata;
+      axi_rresp_pre = s_axi_rresp;
+      clk_core = 1'b1;
+      #(core_ns / 2.0);
+      clk_core = 1'b0;
+      #(core_ns / 2.0);
+    end
+  end
+
+  initial begin : rxa_clock
+    wait (phases_set);
+    #(rxa_phase);
+    forever begin
+      if (!rxa_run) wait (rxa_run);
+      in_ready_pre[0] = in_ready[0];
+      in_ready_pre[1] = in_ready[1];
+      clk_rxa = 1'b1;
+      #(LINK_NS / 2.0);
+      clk_rxa = 1'b0;
+      #(LINK_NS / 2.0);
+    end
+  end
+
+  initial begin : rxb_clock
+    wait (phases_set);
+    #(rxb_phase);
+    forever begin
+      if (!rxb_run) wait (rxb_run);
+      in_ready_pre[2] = in_ready[2];
+      in_ready_pre[3] = in_ready[3];
+      clk_rxb = 1'b1;
+      #(LINK_NS / 2.0);
+      clk_rxb = 1'b0;
+      #(LINK_NS / 2.0);
+    end
+  end
+
+  initial begin : tx_clock
+    wait (phases_set);
+    #(tx_phase);
+    forever begin
+      if (!tx_run) wait (tx_run);
+      out_valid_pre = out_valid;
+      out_last_pre = out_last;
+      out_data_pre[0] = out_data[0];
+      out_data_pre[1] = out_data[1];
+      clk_tx = 1'b1;
+      #(LINK_NS / 2.0);
+      clk_tx = 1'b0;
+      #(LINK_NS / 2.0);
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // resets
+
+  function automatic bit lock_of(int domain);
+    case (domain)
+      0: return rxa_lock;
+      1: return rxb_lock;
+      2: return tx_lock;
+      default: return 1'b1;
+    endcase
+  endfunction
+
+  function automatic bit domain_reset(int domain);
+    return !rst_n || !lock_of(domain);
+  endfunction
+
+  // Mark a reset assertion for the ports behind it.
+  function automatic void reset_asserted(int domain);
+    if (model.verbose) $display("bench %0.3f: reset of domain %0d", $realtime, domain);
+    reset_fall[domain] = $realtime;
+    if (domain == 0 || domain == 3) begin
+      input_reset_seen[0] = 1'b1;
+      input_reset_seen[1] = 1'b1;
+    end
+    if (domain == 1 || domain == 3) begin
+      input_reset_seen[2] = 1'b1;
+      input_reset_seen[3] = 1'b1;
+    end
+    if (domain == 2 || domain == 3) begin
+      output_reset_seen[0] = 1'b1;
+      output_reset_seen[1] = 1'b1;
+    end
+    if (domain == 3) begin
+      for (int d = 0; d < 3; d++) begin
+        reset_fall[d] = $realtime;
+      end
+    end
+  endfunction
+
+  // Asynchronous check: no port behind an acting reset offers a transfer.
+  initial begin : reset_watch
+    forever begin
+      #1.0;
+      if (!checking) continue;
+      for (int i = 0; i < 4; i++) begin
+        int d;
+        d = i / 2;
+        if (domain_reset(d) && $realtime - reset_fall[d] >= ASYNC_NS && in_ready[i] === 1'b1)
+          fail($sformatf("in%0d_ready high while its reset acts", i));
+      end
+      for (int o = 0; o < 2; o++)
+        if (domain_reset(2) && $realtime - reset_fall[2] >= ASYNC_NS && out_valid[o] === 1'b1)
+          fail($sformatf("out%0d_valid high while its reset acts", o));
+      if (!rst_n && $realtime - reset_fall[3] >= ASYNC_NS) begin
+        if (s_axi_awready === 1'b1 || s_axi_wready === 1'b1 || s_axi_arready === 1'b1 ||
+            s_axi_bvalid === 1'b1 || s_axi_rvalid === 1'b1)
+          fail("AXI ready or valid high while rst_n is low");
+      end
+      if (scan_out !== 8'h00) fail($sformatf("scan_out reads %02x in functional mode", scan_out));
+      if (!rst_n && $realtime - reset_fall[3] >= ASYNC_NS + core_ns && clk_cfg_out === 1'b1)
+        fail("clk_cfg_out not parked low while rst_n is low");
+      if (failures > 20) finish_run();
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // sources
+
+  function automatic int pick_length(int s, logic [31:0] number);
+    int n;
+    if (!plan_length.exists(number)) begin
+      int lengths[4];
+      logic [31:0] index;
+      index = number - base_number;
+      for (int k = 0; k < 4; k++) begin
+        case (length_mode)
+          0: begin
+            // paired lengths keep the sources in step over two events
+            if (index[0] && plan_length.exists(number - 1)) lengths[k] = 72 - plan_length[number - 1][k];
+            else lengths[k] = 8 + $urandom_range(56);
+          end
+          1: lengths[k] = fixed_lengths[(index / fixed_count) % fixed_lengths.size()];
+          2: lengths[k] = 64;
+          3: lengths[k] = 2;
+          6: lengths[k] = (k == 0) ? 4 + $urandom_range(20) : lengths[0];
+          default: lengths[k] = (k == 0) ? 8 + $urandom_range(56) : lengths[0];
+        endcase
+      end
+      for (int k = 0; k < 4; k++) plan_length[number][k] = lengths[k];
+    end
+    n = plan_length[number][s];
+    return n;
+  endfunction
+
+  function automatic link_fragment new_fragment(logic [31:0] number, int n, int gap);
+    link_fragment f;
+    logic [31:0] payload[$];
+    f = new();
+    for (int k = 0; k < n; k++) payload.push_back($urandom);
+    make_fragment(number, payload, f.words);
+    f.number = number;
+    f.gap = gap;
+    return f;
+  endfunction
+
+  function automatic void push(int s, link_fragment f);
+    queue[s].push_back(f);
+  endfunction
+
+  // Queue one event on the sources in present, keeping the sources in step:
+  // a source that sends nothing or less than the others idles for the difference.
+  longint aligned_words[4];
+
+  function automatic void push_event(logic [31:0] number, int n, logic [3:0] present);
+    longint front;
+    front = 0;
+    for (int s = 0; s < 4; s++) if (aligned_words[s] > front) front = aligned_words[s];
+    for (int s = 0; s < 4; s++) begin
+      link_fragment f;
+      if (!present[s]) continue;
+      f = new_fragment(number, n, int'(front - aligned_words[s]));
+      aligned_words[s] = front + f.words.size();
+      push(s, f);
+    end
+    for (int s = 0; s < 4; s++) if (!present[s]) aligned_words[s] = front;
+  endfunction
+
+  function automatic bit barrier_blocks(int s, logic [31:0] number);
+    if (!barrier_on || barrier_sources[s]) return 1'b0;
+    if (!serial_le(barrier_number, number)) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // Next fragment of a source, from its queue or from the feed.
+  function automatic link_fragment next_fragment(int s);
+    link_fragment f;
+    if (resync[s]) return null;
+    if (queue[s].size() > 0) return queue[s].pop_front();
+    if (!feed_on[s] || feed_hold[s] || restart_hold[s]) return null;
+    if (feed_limit && !serial_le(next_number[s], feed_last)) return null;
+    if (barrier_blocks(s, next_number[s])) return null;
+    f = new_fragment(next_number[s], pick_length(s, next_number[s]), 0);
+    next_number[s] = next_number[s] + 1;
+    return f;
+  endfunction
+
+  task automatic input_edge(int i);
+    real now;
+    int d;
+    bit acting;
+    now = $realtime;
+    d = i / 2;
+    rx_edges[i]++;
+
+    acting = (domain_reset(d) || input_reset_seen[i]) && now - reset_fall[d] >= ASYNC_NS;
+    if (checking && acting && in_ready_pre[i] === 1'b1)
+      fail($sformatf("in%0d_ready high at an edge while its reset acts", i));
+
+    if (input_reset_seen[i] || domain_reset(d)) begin
+      // the fragment in progress is cut off
+      if (taken[i].size() > 0) begin
+        model.fragment(i, taken[i], 1'b0, taken_first[i], now);
+        taken[i].delete();
+      end
+      if (input_reset_seen[i]) begin
+        current[i] = null;
+        position[i] = 0;
+      end
+      input_reset_seen[i] = 1'b0;
+    end else if (current[i] != null && in_valid[i] && in_ready_pre[i] === 1'b1) begin
+      if (taken[i].size() == 0) taken_first[i] = now;
+      taken[i].push_back(in_data[i]);
+      words_taken[i]++;
+      last_word_time[i] = now;
+      position[i]++;
+      if (in_last[i]) begin
+        model.fragment(i, taken[i], 1'b1, taken_first[i], now);
+        taken[i].delete();
+        fragments_done[i]++;
+        current[i] = null;
+        position[i] = 0;
+      end
+    end else if (in_valid[i] && in_ready_pre[i] !== 1'b1) begin
+      stall_cycles[i]++;
+    end
+    if (checking && in_ready_pre[i] !== 1'b0 && in_ready_pre[i] !== 1'b1 && rst_n && lock_of(d))
+      fail($sformatf("in%0d_ready is unknown", i));
+    collect_model();
+
+    #(in_delay);
+    if (current[i] == null) begin
+      current[i] = next_fragment(i);
+      position[i] = 0;
+      if (current[i] != null) last_started[i] = current[i].number;
+    end
+    if (current[i] != null) begin
+      if (current[i].gap > 0) begin
+        current[i].gap--;
+        in_valid[i] = 1'b0;
+      end else begin
+        in_valid[i] = 1'b1;
+        in_data[i] = current[i].words[position[i]];
+        in_last[i] = position[i] == current[i].words.size() - 1;
+      end
+    end else begin
+      in_valid[i] = 1'b0;
+      in_data[i] = $urandom;
+      in_last[i] = $urandom_range(1);
+    end
+  endtask
+
+  for (genvar gi = 0; gi < 4; gi++) begin : g_input
+    initial begin
+      in_valid[gi] = 1'b0;
+      in_data[gi] = '0;
+      in_last[gi] = 1'b0;
+      forever begin
+        if (gi < 2) @(posedge clk_rxa);
+        else @(posedge clk_rxb);
+        input_edge(gi);
+      end
+    end
+  end
+
+  // stall time for the model's timeout clock
+  always @(posedge clk_core) begin
+    bit stalled;
+    stalled = 1'b0;
+    for (int i = 0; i < 4; i++) if (in_valid[i] && in_ready[i] !== 1'b1 && current[i] != null) stalled = 1'b1;
+    if (model != null && stalled != any_stalled) model.set_stalled(stalled, $realtime);
+    any_stalled = stalled;
+  end
+
+  // ---------------------------------------------------------------------
+  // outputs
+
+  task automatic output_edge(int o);
+    real now;
+    logic v;
+    logic l;
+    logic [63:0] w;
+    bit acting;
+    now = $realtime;
+    v = out_valid_pre[o];
+    l = out_last_pre[o];
+    w = out_data_pre[o];
+
+    acting = (domain_reset(2) || output_reset_seen[o]) && now - reset_fall[2] >= ASYNC_NS;
+    if (checking && acting && v === 1'b1)
+      fail($sformatf("out%0d_valid high at an edge while its reset acts", o));
+    if (checking && rst_n && tx_lock && v !== 1'b0 && v !== 1'b1)
+      fail($sformatf("out%0d_valid is unknown", o));
+
+    if (model.verbose && v !== 1'b0)
+      $display("bench %0.3f: out%0d valid %b ready %b last %b data %016x", now, o, v, out_ready[o], l, w);
+
+    if (output_reset_seen[o] || domain_reset(2)) begin
+      // the event in progress is lost; it may not come again
+      if (event_words[o].size() > 0) model.partial_event(o, event_words[o][0][31:0]);
+      event_words[o].delete();
+      held[o] = 1'b0;
+      output_reset_seen[o] = 1'b0;
+    end else if (checking) begin
+      if (held[o] && (v !== 1'b1 || w !== held_data[o] || l !== held_last[o]))
+        fail($sformatf("out%0d dropped or changed a word before it was taken (%016x last %b, now valid %b %016x last %b)",
+                       o, held_data[o], held_last[o], v, w, l));
+      held[o] = 1'b0;
+      if (v === 1'b1 && out_ready[o]) begin
+        last_out_time[o] = now;
+        if (first_valid_edge[o] < 0) first_valid_edge[o] = tx_edges;
+        if (measure_drain && drain_done[o] < drain_target[o] && drain_done[0] < drain_target[0] &&
+            drain_done[1] < drain_target[1])
+          drain_words[o]++;
+        if (event_words[o].size() == 0) begin
+          int total;
+          total = 0;
+          for (int s = 0; s < 4; s++) total += int'(w[32 + 7*s +: 7]);
+          expected_length[o] = 2 + (total + 1) / 2;
+          header_time[o] = now;
+          if (total == 0 || total > 256) fail($sformatf("out%0d header %016x has %0d payload words", o, w, total));
+          header_seen(o, w[31:0], now);
+        end
+        event_words[o].push_back(w);
+        if (event_words[o].size() == expected_length[o] || l) begin
+          if (!l) fail($sformatf("out%0d_last low on the trailer of event %08x", o, event_words[o][0][31:0]));
+          else if (event_words[o].size() != expected_length[o])
+            fail($sformatf("out%0d_last high on word %0d of event %08x, expected on word %0d", o,
+                           event_words[o].size() - 1, event_words[o][0][31:0], expected_length[o] - 1));
+          void'(model.check_event(o, event_words[o], header_time[o]));
+          if (measure_drain) begin
+            drain_done[o]++;
+            if (drain_done[o] == drain_target[o]) drain_end[o] = now;
+          end
+          event_words[o].delete();
+        end
+      end else if (v === 1'b1) begin
+        held[o] = 1'b1;
+        held_data[o] = w;
+        held_last[o] = l;
+      end
+    end
+    collect_model();
+
+    #(out_delay);
+    case (ready_mode[o])
+      0: out_ready[o] = 1'b0;
+      1: out_ready[o] = 1'b1;
+      default: out_ready[o] = $urandom_range(99) < ready_percent;
+    endcase
+  endtask
+
+  function automatic void header_seen(int o, logic [31:0] number, real now);
+    real final_word;
+    real delay;
+    if (!model.events.exists(number)) return;
+    final_word = 0.0;
+    for (int s = 0; s < 4; s++)
+      if (model.events[number].fragment[s] != null) begin
+        if (model.events[number].fragment[s].t_last > final_word) final_word = model.events[number].fragment[s].t_last;
+      end
+    delay = now - final_word;
+    if (delay > max_close_delay) max_close_delay = delay;
+    if (delay > max_latency) max_latency = delay;
+    latency_count++;
+  endfunction
+
+  for (genvar go = 0; go < 2; go++) begin : g_output
+    initial begin
+      out_ready[go] = 1'b0;
+      forever begin
+        @(posedge clk_tx);
+        output_edge(go);
+      end
+    end
+  end
+
+  always @(posedge clk_tx) tx_edges++;
+
+  // ---------------------------------------------------------------------
+  // register port, clocked from clk_cfg_out
+
+  task automatic axi_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                           input bit immediate, output real accepted);
+    bit address_done;
+    bit data_done;
+    bit response_seen;
+    int wait_cycles;
+    if (!immediate) begin
+      @(posedge clk_cfg_out);
+      #(axi_delay);
+    end
+    s_axi_awaddr = address;
+    s_axi_awvalid = 1'b1;
+    s_axi_wdata = data;
+    s_axi_wstrb = strobe;
+    s_axi_wvalid = 1'b1;
+    address_done = 1'b0;
+    data_done = 1'b0;
+    wait_cycles = 0;
+    while (!address_done || !data_done) begin
+      @(posedge clk_cfg_out);
+      if (s_axi_awvalid && axi_awready_pre === 1'b1) address_done = 1'b1;
+      if (s_axi_wvalid && axi_wready_pre === 1'b1) data_done = 1'b1;
+      accepted = $realtime;
+      #(axi_delay);
+      if (address_done) s_axi_awvalid = 1'b0;
+      if (data_done) s_axi_wvalid = 1'b0;
+      if (address_done != data_done && !(address_done && data_done))
+        fail($sformatf("AXI write to %03x took address and data in different cycles", address));
+      if (++wait_cycles > 64) begin
+        fail($sformatf("AXI write to %03x not accepted", address));
+        s_axi_awvalid = 1'b0;
+        s_axi_wvalid = 1'b0;
+        return;
+      end
+    end
+    s_axi_awaddr = $urandom;
+    s_axi_wdata = $urandom;
+    s_axi_bready = $urandom_range(1);
+    wait_cycles = 0;
+    response_seen = 1'b0;
+    forever begin
+      @(posedge clk_cfg_out);
+      if (response_seen && axi_bvalid_pre !== 1'b1)
+        fail($sformatf("AXI write response of %03x dropped before it was taken", address));
+      if (axi_bvalid_pre === 1'b1 && s_axi_bready) break;
+      if (axi_bvalid_pre === 1'b1) response_seen = 1'b1;
+      #(axi_delay);
+      s_axi_bready = $urandom_range(3) != 0;
+      if (++wait_cycles > 64) begin
+        fail($sformatf("AXI write to %03x has no response", address));
+        return;
+      end
+    end
+    if (axi_bresp_pre !== 2'b00) fail($sformatf("AXI write to %03x response %b", address, axi_bresp_pre));
+    #(axi_delay);
+    s_axi_bready = 1'b0;
+  endtask
+
+  task automatic axi_read(input logic [11:0] address, input bit immediate, output logic [31:0] data,
+                          output real accepted);
+    int wait_cycles;
+    logic [31:0] first_data;
+    bit stalled;
+    if (!immediate) begin
+      @(posedge clk_cfg_out);
+      #(axi_delay);
+    end
+    s_axi_araddr = address;
+    s_axi_arvalid = 1'b1;
+    wait_cycles = 0;
+    forever begin
+      @(posedge clk_cfg_out);
+      if (axi_arready_pre === 1'b1) break;
+      if (++wait_cycles > 64) begin
+        fail($sformatf("AXI read of %03x not accepted", address));
+        #(axi_delay);
+        s_axi_arvalid = 1'b0;
+        data = 'x;
+        return;
+      end
+    end
+    accepted = $realtime;
+    #(axi_delay);
+    s_axi_arvalid = 1'b0;
+    s_axi_araddr = $urandom;
+    s_axi_rready = $urandom_range(1);
+    wait_cycles = 0;
+    stalled = 1'b0;
+    forever begin
+      @(posedge clk_cfg_out);
+      if (stalled && (axi_rvalid_pre !== 1'b1 || axi_rdata_pre !== first_data))
+        fail($sformatf("AXI read data of %03x changed before it was taken", address));
+      if (axi_rvalid_pre === 1'b1 && s_axi_rready) break;
+      if (axi_rvalid_pre === 1'b1) begin
+        stalled = 1'b1;
+        first_data = axi_rdata_pre;
+      end
+      #(axi_delay);
+      s_axi_rready = $urandom_range(3) != 0;
+      if (++wait_cycles > 64) begin
+        fail($sformatf("AXI read of %03x has no data", address));
+        data = 'x;
+        return;
+      end
+    end
+    data = axi_rdata_pre;
+    if (axi_rresp_pre !== 2'b00) fail($sformatf("AXI read of %03x response %b", address, axi_rresp_pre));
+    #(axi_delay);
+    s_axi_rready = 1'b0;
+  endtask
+
+  function automatic logic [11:0] counter_address(int k);
+    return ADDR_COUNTERS + 12'(4 * k);
+  endfunction
+
+  task automatic write_register(input logic [11:0] address, input logic [31:0] data);
+    real accepted;
+    axi_write(address, data, 4'hF, 1'b0, accepted);
+  endtask
+
+  task automatic read_register(input logic [11:0] address, output logic [31:0] data);
+    real accepted;
+    axi_read(address, 1'b0, data, accepted);
+  endtask
+
+  task automatic expect_register(input logic [11:0] address, input logic [31:0] mask, input logic [31:0] value,
+                                 input string what);
+    logic [31:0] data;
+    read_register(address, data);
+    if ((data & mask) !== (value & mask))
+      fail($sformatf("%s: register %03x reads %08x, expected %08x under mask %08x", what, address, data, value, mask));
+  endtask
+
+  // ---------------------------------------------------------------------
+  // traffic
+
+  task automatic wait_ns(real t);
+    #(t);
+  endtask
+
+  // true while a source is sending a fragment at or below this event number
+  function automatic bit busy_with(int s, logic [31:0] number);
+    if (current[s] == null) return 1'b0;
+    return serial_le(current[s].number, number);
+  endfunction
+
+  task automatic wait_feed_done();
+    for (int s = 0; s < 4; s++) while (feed_on[s] && serial_le(next_number[s], feed_last)) #(50.0);
+    while (!inputs_idle()) #(50.0);
+  endtask
+
+  function automatic bit inputs_idle();
+    for (int s = 0; s < 4; s++)
+      if (current[s] != null || queue[s].size() > 0 || taken[s].size() > 0) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic logic [31:0] highest_started();
+    logic [31:0] top;
+    top = last_started[0];
+    for (int s = 1; s < 4; s++) if (serial_le(top, last_started[s])) top = last_started[s];
+    for (int s = 0; s < 4; s++) if (serial_le(top, next_number[s] - 1)) top = next_number[s] - 1;
+    return top;
+  endfunction
+
+  function automatic void start_feed(logic [31:0] first);
+    for (int s = 0; s < 4; s++) begin
+      next_number[s] = first;
+      feed_on[s] = 1'b1;
+      feed_hold[s] = 1'b0;
+    end
+  endfunction
+
+  function automatic void stop_feed();
+    for (int s = 0; s < 4; s++) feed_on[s] = 1'b0;
+  endfunction
+
+  // Wait until every source is idle and every event that the model holds is out.
+  task automatic drain(real quiet_ns, real limit_ns, string what);
+    real start;
+    real quiet_since;
+    start = $realtime;
+    while (!inputs_idle()) begin
+      #(100.0);
+      if ($realtime - start > limit_ns) begin
+        fail($sformatf("%s: inputs still busy after %0.0f ns", what, limit_ns));
+        return;
+      end
+    end
+    quiet_since = $realtime;
+    forever begin
+      #(100.0);
+      if (model.unsent(0, $realtime, 0.0, 1'b0) == 0 && model.unsent(1, $realtime, 0.0, 1'b0) == 0 &&
+          event_words[0].size() == 0 && event_words[1].size() == 0 && model.open_events.size() == 0)
+        break;
+      if ($realtime - last_out_time[0] < 100.0 || $realtime - last_out_time[1] < 100.0) quiet_since = $realtime;
+      if ($realtime - quiet_since > quiet_ns) break;
+      if ($realtime - start > limit_ns) break;
+    end
+    #(500.0);
+  endtask
+
+  // Check every counter, FREE and STATUS against the model once traffic is done.
+  task automatic final_checks(string what);
+    logic [31:0] value;
+    longint counter[COUNTERS];
+    int low;
+    int high;
+    int unsent_events[2];
+
+    for (int o = 0; o < 2; o++) unsent_events[o] = model.unsent(o, $realtime, 0.0, 1'b1);
+    collect_model();
+    for (int k = 0; k < COUNTERS; k++) begin
+      read_register(counter_address(k), value);
+      counter[k] = value;
+    end
+
+    for (int k = 0; k < 12; k++)
+      if (counter[k] < model.count_min[k] || counter[k] > model.count_max[k])
+        fail($sformatf("%s: counter %0d reads %0d, expected %0d to %0d", what, k, counter[k], model.count_min[k],
+                       model.count_max[k]));
+    for (int s = 0; s < 4; s++) begin
+      // every fragment that reached the core is counted once
+      longint reached_min;
+      longint reached_max;
+      reached_min = model.count_min[CNT_FRAGS + s] + model.count_min[CNT_DROPS + s];
+      reached_max = model.count_max[CNT_FRAGS + s] + model.count_max[CNT_DROPS + s];
+      if (counter[CNT_FRAGS + s] + counter[CNT_DROPS + s] < reached_min ||
+          counter[CNT_FRAGS + s] + counter[CNT_DROPS + s] > reached_max)
+        fail($sformatf("%s: FRAGS%0d + DROPS%0d = %0d, expected %0d to %0d", what, s, s,
+                       counter[CNT_FRAGS + s] + counter[CNT_DROPS + s], reached_min, reached_max));
+    end
+    for (int o = 0; o < 2; o++) begin
+      model.closed_range(o, low, high);
+      if (model.tx_losses == 0) begin
+        if (counter[CNT_SENT + o] != model.seen_events[o])
+          fail($sformatf("%s: SENT%0d reads %0d, %0d events were sent", what, o, counter[CNT_SENT + o],
+                         model.seen_events[o]));
+        if (counter[CNT_ABANDONED + o] != 0)
+          fail($sformatf("%s: ABANDONED%0d reads %0d without a tx loss", what, o, counter[CNT_ABANDONED + o]));
+      end else begin
+        if (counter[CNT_SENT + o] < model.seen_events[o])
+          fail($sformatf("%s: SENT%0d reads %0d, %0d events were seen", what, o, counter[CNT_SENT + o],
+                         model.seen_events[o]));
+        if (counter[CNT_ABANDONED + o] > model.tx_losses)
+          fail($sformatf("%s: ABANDONED%0d reads %0d after %0d tx losses", what, o, counter[CNT_ABANDONED + o],
+                         model.tx_losses));
+        if (counter[CNT_SENT + o] + counter[CNT_ABANDONED + o] < low ||
+            counter[CNT_SENT + o] + counter[CNT_ABANDONED + o] > high)
+          fail($sformatf("%s: SENT%0d + ABANDONED%0d = %0d, %0d to %0d events closed", what, o, o,
+                         counter[CNT_SENT + o] + counter[CNT_ABANDONED + o], low, high));
+        if (unsent_events[o] > counter[CNT_SENT + o] - model.seen_events[o] + counter[CNT_ABANDONED + o])
+          fail($sformatf("%s: %0d events towards out%0d are missing, counters explain %0d", what,
+                         unsent_events[o], o,
+                         counter[CNT_SENT + o] - model.seen_events[o] + counter[CNT_ABANDONED + o]));
+      end
+    end
+    if (model.tx_losses == 0) begin
+      if (counter[CNT_INCOMPLETE] != model.seen_incomplete)
+        fail($sformatf("%s: INCOMPLETE reads %0d, %0d incomplete events were sent", what, counter[CNT_INCOMPLETE],
+                       model.seen_incomplete));
+      if (counter[CNT_TIMEOUTS] != model.seen_timeouts)
+        fail($sformatf("%s: TIMEOUTS reads %0d, %0d timed-out events were sent", what, counter[CNT_TIMEOUTS],
+                       model.seen_timeouts));
+      for (int o = 0; o < 2; o++)
+        if (unsent_events[o] != 0) fail($sformatf("%s: %0d events never came out of out%0d", what, unsent_events[o], o));
+    end else begin
+      if (counter[CNT_INCOMPLETE] < model.seen_incomplete)
+        fail($sformatf("%s: INCOMPLETE reads %0d, %0d incomplete events were sent", what, counter[CNT_INCOMPLETE],
+                       model.seen_incomplete));
+      if (counter[CNT_TIMEOUTS] < model.seen_timeouts)
+        fail($sformatf("%s: TIMEOUTS reads %0d, %0d timed-out events were sent", what, counter[CNT_TIMEOUTS],
+                       model.seen_timeouts));
+    end
+
+    expect_register(ADDR_FREE, 32'h3FF, IDLE_FREE, {what, ": FREE after the drain"});
+    expect_register(ADDR_STATUS, 32'h001F_0000, 32'h0, {what, ": STATUS open events after the drain"});
+    $display("%s: sent %0d + %0d events, %0d incomplete, %0d timed out", what, model.seen_events[0],
+             model.seen_events[1], model.seen_incomplete, model.seen_timeouts);
+  endtask
+
+  // Configuration writes go to the model once the slice has taken them.
+  task automatic set_control(logic [3:0] enables, int dest);
+    write_register(ADDR_CONTROL, {19'd0, 5'(dest), 4'd0, enables});
+    model.src_en = enables;
+    model.dest_bit = dest;
+  endtask
+
+  task automatic set_timeout(int ticks);
+    write_register(ADDR_TIMEOUT, 32'(ticks));
+    model.timeout = ticks;
+  endtask
+
+  // ---------------------------------------------------------------------
+  // link stops and resets
+
+  function automatic bit started_before(int s, logic [31:0] number);
+    if (current[s] != null) begin
+      if (current[s].number != number && serial_le(current[s].number, number)) return 1'b1;
+    end
+    if (feed_on[s] && !feed_hold[s] && serial_le(next_number[s], number - 1)) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // After a link restart each restarted source first sends a fragment without
+  // payload, which is discarded and so clears no down bit. Then the restarted
+  // sources rejoin one at a time: the source sends a new event X first, and
+  // every other source starts X only after that, once all have finished the
+  // events before X. A source that is still down skips X. Otherwise an event
+  // could close as soon as the first restarted source arrives, with the rest
+  // late, or lose its down bit and wait for the timeout.
+  task automatic restart_sources(logic [3:0] sources);
+    logic [31:0] number;
+    real start;
+    number = highest_started() + 1;
+    for (int s = 0; s < 4; s++) begin
+      if (!sources[s]) continue;
+      queue[s].delete();
+      queue[s].push_back(new_fragment(number, 0, 0));
+      restart_hold[s] = 1'b1;
+      resync[s] = 1'b0;
+    end
+    for (int r = 0; r < 4; r++) begin
+      if (!sources[r]) continue;
+      number = highest_started() + 1;
+      barrier_on = 1'b1;
+      barrier_number = number;
+      barrier_sources = 4'b0001 << r;
+      start = $realtime;
+      forever begin
+        bit busy;
+        busy = queue[r].size() > 0 || current[r] != null;
+        for (int s = 0; s < 4; s++) if (s != r && !restart_hold[s] && started_before(s, number)) busy = 1'b1;
+        if (!busy || $realtime - start > 8000.0) break;
+        #(20.0);
+      end
+      #(300.0);
+      next_number[r] = number;
+      restart_hold[r] = 1'b0;
+      start = $realtime;
+      forever begin
+        bit busy;
+        busy = 1'b0;
+        if (feed_on[r]) begin
+          if (serial_le(next_number[r], number)) busy = 1'b1;
+          if (current[r] != null) begin
+            if (current[r].number == number) busy = 1'b1;
+          end
+        end
+        if (!busy || $realtime - start > 8000.0) break;
+        #(20.0);
+      end
+      #(300.0);
+      barrier_on = 1'b0;
+    end
+  endtask
+
+  function automatic void hold_sources(logic [3:0] sources);
+    for (int s = 0; s < 4; s++) if (sources[s]) resync[s] = 1'b1;
+  endfunction
+
+  task automatic wait_barrier();
+    while (barrier_on) #(50.0);
+  endtask
+
+  // Stop one link clock with its lock low, restart it and measure the restart.
+  task automatic stop_link(int domain, real down_ns);
+    real t_down;
+    real t_up;
+    logic [3:0] sources;
+    longint edges_at_up;
+    longint first_edge;
+    sources = (domain == 0) ? 4'b0011 : (domain == 1) ? 4'b1100 : 4'b0000;
+    t_down = $realtime;
+    if (domain == 0) rxa_lock = 1'b0;
+    if (domain == 1) rxb_lock = 1'b0;
+    if (domain == 2) tx_lock = 1'b0;
+    reset_asserted(domain);
+    if (domain < 2) begin
+      hold_sources(sources);
+      model.link_loss(sources, t_down, 1.0e30);
+    end else begin
+      model.tx_loss(t_down, 1.0e30);
+    end
+    #($urandom_range(8000) / 1000.0);
+    if (domain == 0) rxa_run = 1'b0;
+    if (domain == 1) rxb_run = 1'b0;
+    if (domain == 2) tx_run = 1'b0;
+    #(down_ns);
+    if (domain == 0) rxa_run = 1'b1;
+    if (domain == 1) rxb_run = 1'b1;
+    if (domain == 2) tx_run = 1'b1;
+    if (domain < 2) begin
+      fork
+        restart_sources(sources);
+      join_none
+    end
+    #((2 + $urandom_range(4)) * LINK_NS + $urandom_range(9000) / 1000.0);
+    t_up = $realtime;
+    if (domain == 0) rxa_lock = 1'b1;
+    if (domain == 1) rxb_lock = 1'b1;
+    if (domain == 2) tx_lock = 1'b1;
+    if (domain < 2) model.link_restart(sources, t_up);
+    else model.tx_loss(t_down, t_up);
+
+    // first word within 64 cycles of the restarted clock
+    if (domain < 2) begin
+      int s0;
+      s0 = 2 * domain;
+      edges_at_up = rx_edges[s0];
+      first_edge = -1;
+      while (rx_edges[s0] - edges_at_up <= RESTART_CYCLES + 1) begin
+        if (domain == 0) @(posedge clk_rxa);
+        else @(posedge clk_rxb);
+        if (in_ready_pre[s0] === 1'b1 && in_ready_pre[s0 + 1] === 1'b1) begin
+          first_edge = rx_edges[s0] - edges_at_up;
+          break;
+        end
+      end
+      if (first_edge < 0)
+        fail($sformatf("inputs of clk_%s not ready %0d cycles after the restart", domain ? "rxb" : "rxa",
+                       RESTART_CYCLES));
+      else if (first_edge > restart_worst[domain]) restart_worst[domain] = first_edge;
+    end else begin
+      edges_at_up = tx_edges;
+      first_valid_edge[0] = -1;
+      first_valid_edge[1] = -1;
+      while (tx_edges - edges_at_up <= RESTART_CYCLES + 1 && first_valid_edge[0] < 0 && first_valid_edge[1] < 0)
+        @(posedge clk_tx);
+      if (first_valid_edge[0] < 0 && first_valid_edge[1] < 0 && tx_pending(t_down))
+        fail($sformatf("no output sends within %0d cycles of the clk_tx restart", RESTART_CYCLES));
+      else if (first_valid_edge[0] >= 0 || first_valid_edge[1] >= 0) begin
+        longint first;
+        first = (first_valid_edge[0] >= 0) ? first_valid_edge[0] : first_valid_edge[1];
+        if (first_valid_edge[1] >= 0 && first_valid_edge[1] < first) first = first_valid_edge[1];
+        if (first - edges_at_up > restart_worst[2]) restart_worst[2] = first - edges_at_up;
+      end
+    end
+  endtask
+
+  longint restart_worst[3];
+
+  // true when an output has sent the header and a few words of an event
+  function automatic bit inside_event(int o, bit long_only);
+    int total;
+    if (event_words[o].size() < 3) return 1'b0;
+    total = 0;
+    for (int s = 0; s < 4; s++) total += int'(event_words[o][0][32 + 7*s +: 7]);
+    return !long_only || total >= 192;
+  endfunction
+
+  // an event that closed while clk_tx was stopped waits for the outputs
+  function automatic bit tx_pending(real t_down);
+    foreach (model.events[number]) begin
+      if (model.events[number].dead || model.events[number].seen || !model.events[number].closed) continue;
+      if (model.events[number].t_close > t_down && model.events[number].required != 0) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // Pulse lock inputs at their minimum length while the clocks run.
+  task automatic pulse_locks(logic [2:0] domains);
+    logic [3:0] sources;
+    real t_down;
+    sources = {{2{domains[1]}}, {2{domains[0]}}};
+    t_down = $realtime;
+    if (domains[0]) rxa_lock = 1'b0;
+    if (domains[1]) rxb_lock = 1'b0;
+    if (domains[2]) tx_lock = 1'b0;
+    for (int d = 0; d < 3; d++) if (domains[d]) reset_asserted(d);
+    if (sources != 0) begin
+      hold_sources(sources);
+      model.link_loss(sources, t_down, 1.0e30);
+      fork
+        restart_sources(sources);
+      join_none
+    end
+    if (domains[2]) model.tx_loss(t_down, 1.0e30);
+    #(LOCK_MIN_NS);
+    if (domains[0]) rxa_lock = 1'b1;
+    if (domains[1]) rxb_lock = 1'b1;
+    if (domains[2]) tx_lock = 1'b1;
+    if (sources != 0) model.link_restart(sources, $realtime);
+    if (domains[2]) model.tx_loss(t_down, $realtime);
+  endtask
+
+  // rst_n: the model and the sources start again from nothing.
+  function automatic void full_reset_state();
+    logic [31:0] number;
+    number = highest_started() + 1;
+    model.full_reset();
+    for (int s = 0; s < 4; s++) begin
+      queue[s].delete();
+      taken[s].delete();
+      next_number[s] = number;
+      resync[s] = 1'b0;
+      restart_hold[s] = 1'b0;
+    end
+    for (int o = 0; o < 2; o++) event_words[o].delete();
+    barrier_on = 1'b0;
+  endfunction
+
+  task automatic core_reset(real length_ns);
+    rst_n = 1'b0;
+    reset_asserted(3);
+    full_reset_state();
+    #(length_ns);
+    rst_n = 1'b1;
+  endtask
+
+  // Wait until every port is ready after a reset.
+  task automatic wait_ports_ready(string what);
+    real start;
+    start = $realtime;
+    while (in_ready_pre !== 4'hF) begin
+      #(LINK_NS);
+      if ($realtime - start > RESTART_CYCLES * LINK_NS + 100.0) begin
+        fail($sformatf("%s: inputs not ready %0d cycles after reset (ready %b)", what, RESTART_CYCLES, in_ready_pre));
+        return;
+      end
+    end
+  endtask
+
+  // ---------------------------------------------------------------------
+  // runs
+
+  task automatic run_workload();
+    longint window_words[4];
+    longint window_edges[4];
+    logic [31:0] free_cells;
+    int events_first;
+    int events_fill;
+    real in_gbps;
+    real out_gbps;
+    longint drain_total;
+
+    events_first = 16;
+    events_fill = 14;
+    length_mode = 0;
+    ready_mode[0] = 1;
+    ready_mode[1] = 1;
+
+    // line rate with free outputs
+    feed_last = base_number + events_first - 1;
+    feed_limit = 1'b1;
+    start_feed(base_number);
+    // each input counted over its own clock cycles, 32 bits a word
+    #(1000.0);
+    for (int s = 0; s < 4; s++) begin
+      window_words[s] = words_taken[s];
+      window_edges[s] = rx_edges[s];
+    end
+    #(7000.0);
+    in_gbps = 0.0;
+    for (int s = 0; s < 4; s++)
+      in_gbps += real'(words_taken[s] - window_words[s]) * 32.0 / (real'(rx_edges[s] - window_edges[s]) * LINK_NS);
+    $display("FIGURE in_gbps %0.3f", in_gbps);
+    if (in_gbps < RATE_TARGET_GBPS) fail($sformatf("in_gbps %0.3f below %0.2f", in_gbps, RATE_TARGET_GBPS));
+
+    // fill the buffer behind stopped outputs
+    ready_mode[0] = 0;
+    ready_mode[1] = 0;
+    feed_last = base_number + events_first + events_fill - 1;
+    begin
+      // the fill ends when the sources are done or the slice holds them off
+      longint taken_before;
+      taken_before = -1;
+      while (!(inputs_idle() && next_number[0] == feed_last + 1)) begin
+        if (taken_before == words_taken[0] + words_taken[1] + words_taken[2] + words_taken[3]) break;
+        taken_before = words_taken[0] + words_taken[1] + words_taken[2] + words_taken[3];
+        #(2000.0);
+      end
+    end
+    #(1500.0);
+    read_register(ADDR_FREE, free_cells);
+    $display("workload: %0d cells free before the drain", free_cells[9:0]);
+    if (free_cells[9:0] > 384) fail($sformatf("workload: buffer not filled for the drain (%0d cells free)", free_cells[9:0]));
+
+    // drain both outputs at once
+    for (int o = 0; o < 2; o++) begin
+      drain_target[o] = model.unsent(o, $realtime, 0.0, 1'b0);
+      drain_done[o] = 0;
+      drain_words[o] = 0;
+      drain_end[o] = 0.0;
+    end
+    $display("workload: drain of %0d and %0d events", drain_target[0], drain_target[1]);
+    @(posedge clk_tx);
+    drain_start = $realtime + LINK_NS;
+    measure_drain = 1'b1;
+    ready_mode[0] = 1;
+    ready_mode[1] = 1;
+    drain(2000.0, 40000.0, "workload");
+    measure_drain = 1'b0;
+    begin
+      real t_end;
+      t_end = (drain_end[0] < drain_end[1]) ? drain_end[0] : drain_end[1];
+      if (drain_end[0] == 0.0 || drain_end[1] == 0.0 || t_end <= drain_start) begin
+        fail("workload: drain window not measured");
+        out_gbps = 0.0;
+      end else begin
+        drain_total = drain_words[0] + drain_words[1];
+        out_gbps = real'(drain_total) * 64.0 / (t_end + LINK_NS - drain_start);
+      end
+    end
+    $display("FIGURE out_gbps %0.3f", out_gbps);
+    if (out_gbps < RATE_TARGET_GBPS) fail($sformatf("out_gbps %0.3f below %0.2f", out_gbps, RATE_TARGET_GBPS));
+    final_checks("workload");
+  endtask
+
+  task automatic run_fixed();
+    logic [31:0] free_cells;
+    int lowest_free;
+    ready_mode[0] = 1;
+    ready_mode[1] = 1;
+    lowest_free = 512;
+    fixed_lengths = '{9, 10, 11, 17};
+    fixed_count = 10;
+    length_mode = 1;
+    feed_limit = 1'b1;
+    feed_last = base_number + 4 * fixed_count - 1;
+    start_feed(base_number);
+    for (int k = 0; k < 4; k++) begin
+      logic [31:0] first;
+      real t0;
+      longint words0;
+      longint stalls0;
+      longint stalls;
+      real rate;
+      first = base_number + k * fixed_count;
+      while (serial_le(next_number[0], first + 1)) #(20.0);
+      t0 = last_word_time[0];
+      words0 = words_taken[0];
+      stalls0 = stall_cycles[0] + stall_cycles[1] + stall_cycles[2] + stall_cycles[3];
+      max_close_delay = 0.0;
+      while (serial_le(next_number[0], first + fixed_count - 1) || busy_with(0, first + fixed_count - 1)) begin
+        read_register(ADDR_FREE, free_cells);
+        if (free_cells[9:0] < lowest_free) lowest_free = free_cells[9:0];
+      end
+      rate = real'(words_taken[0] - words0) * LINK_NS / (last_word_time[0] - t0);
+      stalls = stall_cycles[0] + stall_cycles[1] + stall_cycles[2] + stall_cycles[3] - stalls0;
+      $display("fixed: %0d payload words, input rate %0.4f of line rate, %0d stall cycles, lowest FREE %0d",
+               fixed_lengths[k], rate, stalls, lowest_free);
+      if (stalls != 0)
+        fail($sformatf("fixed: %0d-word fragments stalled the inputs for %0d cycles", fixed_lengths[k], stalls));
+      if (lowest_free < 512 - 128)
+        fail($sformatf("fixed: buffer filling at %0d-word fragments (%0d free)", fixed_lengths[k], lowest_free));
+    end
+    drain(2000.0, 20000.0, "fixed");
+    $display("fixed: longest delay from the final fragment to the header %0.1f ns", max_close_delay);
+    if (max_close_delay > 1000.0) fail($sformatf("fixed: outputs fall behind, %0.1f ns to a header", max_close_delay));
+    final_checks("fixed");
+  endtask
+
+  task automatic run_latency();
+    int lengths[12] = '{1, 8, 9, 2, 16, 33, 64, 5, 17, 40, 3, 11};
+    logic [31:0] number;
+    ready_mode[0] = 1;
+    ready_mode[1] = 1;
+    number = base_number;
+    max_latency = 0.0;
+    foreach (lengths[k]) begin
+      link_fragment f[4];
+      // the rx clocks differ in phase, so fragments of one clock start one cycle apart to end together
+      wait_ns($urandom_range(40000) / 1000.0);
+      @(posedge clk_rxa);
+      for (int s = 0; s < 4; s++) begin
+        f[s] = new_fragment(number, lengths[k], 0);
+        push(s, f[s]);
+      end
+      #(1500.0);
+      number++;
+    end
+    drain(1000.0, 5000.0, "latency");
+    $display("FIGURE latency_ns %0.1f", max_latency);
+    if (latency_count != $size(lengths))
+      fail($sformatf("latency: %0d of %0d events measured", latency_count, $size(lengths)));
+    if (max_latency > LATENCY_LIMIT_NS) fail($sformatf("latency_ns %0.1f above %0.0f", max_latency, LATENCY_LIMIT_NS));
+    final_checks("latency");
+  endtask
+
+  task automatic run_stop_restart();
+    int order[$];
+    ready_mode[0] = 1;
+    ready_mode[1] = 1;
+    length_mode = 6;
+    set_timeout(24);
+    feed_limit = 1'b0;
+    start_feed(base_number);
+    #(2000.0);
+    for (int k = 0; k < 20; k++) begin
+      order.delete();
+      order.push_back(0);
+      order.push_back(1);
+      order.push_back(2);
+      order.shuffle();
+      foreach (order[j]) begin
+        int domain;
+        bit idle;
+        domain = order[j];
+        idle = (k % 4) == 3;
+        wait_barrier();
+        if (domain == 2 && k >= 14) length_mode = 2;
+        else length_mode = 6;
+        if (idle) begin
+          if (domain < 2) begin
+            // the link finishes its fragments and stays quiet
+            logic [3:0] sources;
+            sources = domain ? 4'b1100 : 4'b0011;
+            for (int s = 0; s < 4; s++) if (sources[s]) feed_hold[s] = 1'b1;
+            while (current[2*domain] != null || current[2*domain + 1] != null) #(20.0);
+            #(500.0);
+            stop_link(domain, 100.0 + $urandom_range(500));
+            for (int s = 0; s < 4; s++) feed_hold[s] = 1'b0;
+          end else begin
+            for (int s = 0; s < 4; s++) feed_hold[s] = 1'b1;
+            while (!inputs_idle()) #(20.0);
+            #(1500.0);
+            stop_link(2, 100.0 + $urandom_range(500));
+            for (int s = 0; s < 4; s++) feed_hold[s] = 1'b0;
+          end
+        end else begin
+          if (domain == 2) begin
+            // stop the outputs inside an event, a large one in the last rounds
+            real start;
+            start = $realtime;
+            while ($realtime - start < 4000.0 && !(inside_event(0, k >= 14) || inside_event(1, k >= 14))) #(4.0);
+            if (k >= 14 && !inside_event(0, 1'b1) && !inside_event(1, 1'b1))
+              fail("stop_restart: no large event at the outputs to stop clk_tx in");
+          end else begin
+            #($urandom_range(600));
+          end
+          stop_link(domain, 100.0 + $urandom_range(500));
+        end
+        #(300.0 + $urandom_range(700));
+      end
+    end
+    stop_feed();
+    drain(24 * 205.0 + 3000.0, 40000.0, "stop_restart");
+    $display("stop_restart: worst restart %0d clk_rxa, %0d clk_rxb, %0d clk_tx cycles", restart_worst[0],
+             restart_worst[1], restart_worst[2]);
+    final_checks("stop_restart");
+  endtask
+
+  task automatic run_resets();
+    int kinds[$];
+
+    // an event right after the power-on reset
+    ready_mode[0] = 1;
+    ready_mode[1] = 1;
+    for (int s = 0; s < 4; s++) push(s, new_fragment(base_number - 2, 5, 0));
+    for (int s = 0; s < 4; s++) push(s, new_fragment(base_number - 1, 5, 0));
+    #(2000.0);
+    if (!model.events[base_number - 2].seen || !model.events[base_number - 1].seen)
+      fail("resets: no event sent after the power-on reset, which was asserted before the clocks ran");
+
+    ready_mode[0] = 1;
+    ready_mode[1] = 2;
+    ready_percent = 90;
+    length_mode = 4;
+    set_timeout(24);
+    feed_limit = 1'b0;
+    start_feed(base_number);
+    for (int k = 0; k < 6; k++) for (int r = 0; r < 4; r++) kinds.push_back(k);
+    kinds.shuffle();
+    foreach (kinds[k]) begin
+      int kind;
+      real offset;
+      kind = kinds[k];
+      #(300.0 + $urandom_range(1200));
+      wait_barrier();
+      // step through the cycles of a transfer between clocks
+      offset = (k % 24) * 2.7 + $urandom_range(1000) / 1000.0;
+      if (kind == 2) begin
+        real start;
+        start = $realtime;
+        while (!(out_valid_pre[0] && out_last_pre[0]) && $realtime - start < 2000.0) @(posedge clk_tx);
+      end else begin
+        @(posedge clk_rxa iff (in_valid[0] && in_last[0]));
+      end
+      #(offset);
+      case (kind)
+        0, 1, 2: pulse_locks(3'b001 << kind);
+        3: begin
+          // rst_n, then an access in the first register cycle after it
+          fork
+            begin
+              real accepted;
+              logic [31:0] data;
+              rst_n = 1'b0;
+              reset_asserted(3);
+              full_reset_state();
+              #(RESET_MIN_NS);
+              fork
+                begin
+                  real write_time;
+                  axi_write(ADDR_TIMEOUT, 32'd24, 4'hF, 1'b1, write_time);
+                  model.timeout = 24;
+                end
+                begin
+                  real read_time;
+                  logic [31:0] id;
+                  axi_read(ADDR_ID, 1'b1, id, read_time);
+                  if (id !== ID_VALUE) fail($sformatf("resets: ID reads %08x after rst_n", id));
+                end
+                begin
+                  #(0.5);
+                  rst_n = 1'b1;
+                end
+              join
+            end
+          join
+        end
+        4: begin
+          pulse_locks(3'b111);
+        end
+        default: begin
+          // every reset at once, each at its own minimum length
+          fork
+            begin
+              rst_n = 1'b0;
+              reset_asserted(3);
+              full_reset_state();
+              rxa_lock = 1'b0;
+              rxb_lock = 1'b0;
+              tx_lock = 1'b0;
+              #(LOCK_MIN_NS);
+              rxa_lock = 1'b1;
+              rxb_lock = 1'b1;
+              tx_lock = 1'b1;
+              #(RESET_MIN_NS - LOCK_MIN_NS);
+              fork
+                begin
+                  real write_time;
+                  axi_write(ADDR_TIMEOUT, 32'd24, 4'hF, 1'b1, write_time);
+                  model.timeout = 24;
+                end
+                begin
+                  real read_time;
+                  logic [31:0] control;
+                  axi_read(ADDR_CONTROL, 1'b1, control, read_time);
+                  if (control[12:0] !== 13'h000F) fail($sformatf("resets: CONTROL reads %08x after rst_n", control));
+                end
+                begin
+                  #(0.5);
+                  rst_n = 1'b1;
+                end
+              join
+            end
+          join
+        end
+      endcase
+      if (kind < 3) begin
+        // a register read in the first cycle after a lock reset
+        logic [31:0] status;
+        real read_time;
+        axi_read(ADDR_STATUS, 1'b1, status, read_time);
+      end
+    end
+    stop_feed();
+    ready_mode[1] = 1;
+    drain(24 * 205.0 + 3000.0, 40000.0, "resets");
+    final_checks("resets");
+  endtask
+
+  task automatic run_crc_errors();
+    logic [31:0] number;
+    longint sent_words[4];
+    ready_mode[0] = 2;
+    ready_mode[1] = 2;
+    ready_percent = 80;
+    set_timeout(4);
+    number = base_number;
+    for (int s = 0; s < 4; s++) sent_words[s] = 0;
+    for (int k = 0; k < 28; k++) begin
+      int n;
+      longint front;
+      n = 1 + $urandom_range(63);
+      front = 0;
+      for (int s = 0; s < 4; s++) if (sent_words[s] > front) front = sent_words[s];
+      for (int s = 0; s < 4; s++) begin
+        link_fragment f;
+        f = new_fragment(number, n, 0);
+        case (k)
+          2: if (s == 1) begin
+            int index;
+            index = 1 + $urandom_range(n - 1);
+            f.words[index] ^= 32'h0000_0400;
+          end
+          4: if (s == 2) f.words[0] ^= 32'h8000_0000;
+          6: if (s == 3) f = new_fragment(number, 0, 0);
+          8: if (s == 0) begin
+            f = new_fragment(number, 0, 0);
+            void'(f.words.pop_back());
+          end
+          10: if (s == 1) f = new_fragment(number, 65, 0);
+          12: if (s == 2) f = new_fragment(number, 100, 0);
+          14: if (s == 0) begin
+            int index;
+            index = f.words.size() - 1;
+            f.words[index] ^= 32'h0000_0001;
+          end
+          16: if (s == 3) f.words[0] ^= 32'h0000_0002;
+          18: if (s == 1) f.words[1] ^= 32'h0001_0000;
+          default: ;
+        endcase
+        // idle cycles keep the fragments of one event starting together
+        f.gap = int'(front - sent_words[s]);
+        sent_words[s] = front + f.words.size();
+        push(s, f);
+      end
+      number++;
+    end
+    while (!inputs_idle()) #(200.0);
+    drain(4000.0, 20000.0, "crc_errors");
+    final_checks("crc_errors");
+    expect_register(counter_address(CNT_BAD), 32'hFFFF_FFFF, 32'd9, "crc_errors: BAD_FRAGS");
+    expect_register(counter_address(CNT_INCOMPLETE), 32'hFFFF_FFFF, 32'd9, "crc_errors: INCOMPLETE");
+    expect_register(counter_address(CNT_TIMEOUTS), 32'hFFFF_FFFF, 32'd9, "crc_errors: TIMEOUTS");
+    for (int s = 0; s < 4; s++) begin
+      int dropped;
+      dropped = (s == 0) ? 2 : (s == 1) ? 3 : 2;
+      expect_register(counter_address(CNT_DROPS + s), 32'hFFFF_FFFF, 32'(dropped),
+                      $sformatf("crc_errors: DROPS%0d", s));
+    end
+  endtask
+
+  task automatic run_timeout();
+    logic [31:0] number;
+    link_fragment f;
+    ready_mode[0] = 1;
+    ready_mode[1] = 1;
+    set_timeout(3);
+    number = base_number;
+
+    // missing source: source 3 skips every other event
+    for (int s = 0; s < 4; s++) aligned_words[s] = 0;
+    for (int k = 0; k < 6; k++) begin
+      push_event(number, 4 + $urandom_range(20), k[0] ? 4'b1111 : 4'b0111);
+      number++;
+    end
+    drain(3000.0, 10000.0, "timeout: missing source");
+
+    // late fragment, then a newer one that clears the late record
+    for (int s = 0; s < 3; s++) push(s, new_fragment(number, 6, 0));
+    #(2600.0);
+    push(3, new_fragment(number, 6, 0));
+    for (int s = 0; s < 4; s++) push(s, new_fragment(number + 1, 7, 0));
+    number += 2;
+    drain(3000.0, 10000.0, "timeout: late fragment");
+
+    // a disabled source keeps sending
+    set_control(4'b0111, 0);
+    for (int s = 0; s < 4; s++) aligned_words[s] = 0;
+    for (int k = 0; k < 24; k++) begin
+      push_event(number, 2 + $urandom_range(10), 4'b1111);
+      number++;
+    end
+    drain(3000.0, 20000.0, "timeout: disabled source");
+    set_control(4'b1111, 0);
+    for (int s = 0; s < 4; s++) aligned_words[s] = 0;
+    for (int k = 0; k < 4; k++) begin
+      push_event(number, 2 + $urandom_range(10), 4'b1111);
+      number++;
+    end
+    drain(3000.0, 10000.0, "timeout: enabled again");
+
+    // a second fragment of one source for one open event
+    push(1, new_fragment(number, 4, 0));
+    push(1, new_fragment(number, 4, 0));
+    f = new_fragment(number, 3, 14);
+    push(0, f);
+    push(2, new_fragment(number, 3, 14));
+    push(3, new_fragment(number, 3, 14));
+    number++;
+    for (int s = 0; s < 4; s++) push(s, new_fragment(number, 5, 0));
+    number++;
+    drain(3000.0, 10000.0, "timeout: second fragment");
+
+    // timeout racing nothing: TIMEOUT at zero never closes an event
+    set_timeout(0);
+    for (int s = 0; s < 3; s++) push(s, new_fragment(number, 3, 0));
+    #(3000.0);
+    if (model.events.exists(number) && model.events[number].seen)
+      fail("timeout: event closed with TIMEOUT at zero");
+    push(3, new_fragment(number, 3, 0));
+    number++;
+    drain(2000.0, 10000.0, "timeout: disabled timeout");
+    final_checks("timeout");
+  endtask
+
+  task automatic run_full();
+    logic [31:0] status;
+    logic [31:0] free_cells;
+    longint stalls0;
+    logic [31:0] number;
+    number = base_number;
+
+    // full event table behind stopped outputs
+    ready_mode[0] = 0;
+    ready_mode[1] = 0;
+    set_timeout(0);
+    length_mode = 3;
+    feed_limit = 1'b1;
+    feed_last = number + 47;
+    stalls0 = stall_cycles[0];
+    start_feed(number);
+    #(4000.0);
+    read_register(ADDR_STATUS, status);
+    $display("full: %0d open events with the table full, %0d stall cycles at in0", status[20:16],
+             stall_cycles[0] - stalls0);
+    if (status[20:16] < EVENTS - 2 || status[20:16] > EVENTS)
+      fail($sformatf("full: STATUS shows %0d open events with the table full, %0d slots", status[20:16], EVENTS));
+    if (stall_cycles[0] - stalls0 < 50) fail("full: inputs not held off with the event table full");
+    ready_mode[0] = 1;
+    ready_mode[1] = 1;
+    drain(2000.0, 20000.0, "full: table");
+
+    // full buffer
+    stalls0 = stall_cycles[0];
+    ready_mode[0] = 0;
+    ready_mode[1] = 0;
+    length_mode = 2;
+    number = feed_last + 1;
+    feed_last = number + 19;
+    start_feed(number);
+    begin
+      real start;
+      start = $realtime;
+      while (stall_cycles[0] - stalls0 < 200 && $realtime - start < 25000.0) #(200.0);
+    end
+    read_register(ADDR_FREE, free_cells);
+    $display("full: %0d cells free behind the stopped outputs", free_cells[9:0]);
+    if (free_cells[9:0] > 512 - EVENTS * 16)
+      fail($sformatf("full: buffer not filled behind the stopped outputs (%0d cells free)", free_cells[9:0]));
+    if (stall_cycles[0] - stalls0 < 200) fail("full: inputs not held off behind the stopped outputs");
+    ready_mode[0] = 1;
+    ready_mode[1] = 1;
+    drain(2000.0, 40000.0, "full: buffer");
+
+    // clk_tx stopped longer than the timeout under full load
+    set_timeout(4);
+    model.strict_hold = 1'b1;
+    number = feed_last + 1;
+    feed_last = number + 27;
+    start_feed(number);
+    #(3000.0);
+    stop_link(2, 4000.0);
+    drain(3000.0, 40000.0, "full: tx stop");
+    final_checks("full");
+    expect_register(counter_address(CNT_TIMEOUTS), 32'hFFFF_FFFF, 32'd0, "full: TIMEOUTS");
+    expect_register(counter_address(CNT_INCOMPLETE), 32'hFFFF_FFFF, 32'd0, "full: INCOMPLETE");
+  endtask
+
+  task automatic run_registers();
+    logic [31:0] data;
+    logic [31:0] old_value;
+    logic [11:0] unlisted[10] = '{12'h014, 12'h018, 12'h020, 12'h03C, 12'h088, 12'h08C, 12'h0FC, 12'h100,
+                                  12'h7FC, 12'hFFC};
+    real write_time;
+    real read_time;
+    int same_cycle;
+    ready_mode[0] = 2;
+    ready_mode[1] = 2;
+
+    // several core resets at different lengths and phases
+    for (int k = 0; k < 4; k++) begin
+      wait_ns(100.0 + $urandom_range(900) + $urandom_range(1000) / 1000.0);
+      core_reset(RESET_MIN_NS + k * 37.5);
+      fork
+        axi_read(ADDR_ID, 1'b1, data, read_time);
+      join
+      if (data !== ID_VALUE) fail($sformatf("registers: ID reads %08x after core reset %0d", data, k));
+    end
+    wait_ports_ready("registers");
+    #(200.0);
+
+    // reset values
+    expect_register(ADDR_ID, 32'hFFFF_FFFF, ID_VALUE, "registers: ID");
+    expect_register(ADDR_CONTROL, 32'hFFFF_FFFF, 32'h0000_000F, "registers: CONTROL reset");
+    expect_register(ADDR_TIMEOUT, 32'hFFFF_FFFF, 32'h0000_0100, "registers: TIMEOUT reset");
+    expect_register(ADDR_STATUS, 32'h001F_03FF, 32'h0000_03F0, "registers: STATUS reset");
+    expect_register(ADDR_FREE, 32'hFFFF_FFFF, IDLE_FREE, "registers: FREE reset");
+    for (int k = 0; k < COUNTERS; k++)
+      expect_register(counter_address(k), 32'hFFFF_FFFF, 32'd0, $sformatf("registers: counter %0d reset", k));
+
+    // read and write
+    write_register(ADDR_CONTROL, 32'hFFFF_E1FA);
+    expect_register(ADDR_CONTROL, 32'h0000_1F0F, 32'h0000_010A, "registers: CONTROL write");
+    write_register(ADDR_TIMEOUT, 32'hFFFF_FABC);
+    expect_register(ADDR_TIMEOUT, 32'h0000_0FFF, 32'h0000_0ABC, "registers: TIMEOUT write");
+
+    // byte strobes
+    axi_write(ADDR_CONTROL, 32'hFFFF_1F05, 4'b0001, 1'b0, write_time);
+    expect_register(ADDR_CONTROL, 32'h0000_1F0F, 32'h0000_0105, "registers: CONTROL strobe 0001");
+    axi_write(ADDR_CONTROL, 32'h0000_0300, 4'b0010, 1'b0, write_time);
+    expect_register(ADDR_CONTROL, 32'h0000_1F0F, 32'h0000_0305, "registers: CONTROL strobe 0010");
+    axi_write(ADDR_CONTROL, 32'h0000_1E0C, 4'b1100, 1'b0, write_time);
+    expect_register(ADDR_CONTROL, 32'h0000_1F0F, 32'h0000_0305, "registers: CONTROL strobe 1100");
+    axi_write(ADDR_CONTROL, 32'h0000_1E0C, 4'b0000, 1'b0, write_time);
+    expect_register(ADDR_CONTROL, 32'h0000_1F0F, 32'h0000_0305, "registers: CONTROL strobe 0000");
+    axi_write(ADDR_TIMEOUT, 32'h0000_0012, 4'b0001, 1'b0, write_time);
+    expect_register(ADDR_TIMEOUT, 32'h0000_0FFF, 32'h0000_0A12, "registers: TIMEOUT strobe 0001");
+    axi_write(ADDR_TIMEOUT, 32'h0000_0500, 4'b0010, 1'b0, write_time);
+    expect_register(ADDR_TIMEOUT, 32'h0000_0FFF, 32'h0000_0512, "registers: TIMEOUT strobe 0010");
+
+    // read-only and unlisted addresses
+    write_register(ADDR_ID, 32'h0);
+    write_register(ADDR_FREE, 32'h0);
+    write_register(ADDR_STATUS, 32'hFFFF_FFFF);
+    write_register(ADDR_COUNTERS, 32'h1234_5678);
+    expect_register(ADDR_ID, 32'hFFFF_FFFF, ID_VALUE, "registers: ID after a write");
+    expect_register(ADDR_FREE, 32'hFFFF_FFFF, IDLE_FREE, "registers: FREE after a write");
+    expect_register(ADDR_COUNTERS, 32'hFFFF_FFFF, 32'd0, "registers: FRAGS0 after a write");
+    foreach (unlisted[k]) begin
+      expect_register(unlisted[k], 32'hFFFF_FFFF, 32'h0, $sformatf("registers: unlisted %03x", unlisted[k]));
+      write_register(unlisted[k], 32'hFFFF_FFFF);
+      expect_register(unlisted[k], 32'hFFFF_FFFF, 32'h0, $sformatf("registers: unlisted %03x after a write", unlisted[k]));
+    end
+    expect_register(ADDR_CONTROL, 32'h0000_1F0F, 32'h0000_0305, "registers: CONTROL after unlisted writes");
+    expect_register(ADDR_TIMEOUT, 32'h0000_0FFF, 32'h0000_0512, "registers: TIMEOUT after unlisted writes");
+
+    // a read and a write of one register in one cycle
+    same_cycle = 0;
+    for (int k = 0; k < 6; k++) begin
+      logic [11:0] address;
+      logic [31:0] mask;
+      logic [31:0] previous_value;
+      logic [31:0] after;
+      address = k[0] ? ADDR_TIMEOUT : ADDR_CONTROL;
+      mask = k[0] ? 32'h0000_0FFF : 32'h0000_1F0F;
+      read_register(address, previous_value);
+      after = $urandom & mask;
+      @(posedge clk_cfg_out);
+      #(axi_delay);
+      fork
+        axi_write(address, after, 4'hF, 1'b1, write_time);
+        axi_read(address, 1'b1, data, read_time);
+      join
+      if (read_time == write_time) same_cycle++;
+      if (read_time <= write_time) begin
+        if ((data & mask) !== (previous_value & mask))
+          fail($sformatf("registers: read of %03x with a write in the same cycle gives %08x, old value %08x",
+                         address, data, previous_value));
+      end else if ((data & mask) !== (after & mask)) begin
+        fail($sformatf("registers: read of %03x after a write gives %08x, expected %08x", address, data, after));
+      end
+      expect_register(address, mask, after, "registers: value after the write");
+    end
+    $display("registers: %0d of 6 reads taken in the cycle of a write to the same register", same_cycle);
+
+    // back to the defaults, then counters while they count
+    set_control(4'hF, 0);
+    set_timeout(256);
+    length_mode = 5;
+    feed_limit = 1'b1;
+    feed_last = base_number + 19;
+    start_feed(base_number);
+    begin
+      logic [31:0] previous[5];
+      for (int k = 0; k < 5; k++) previous[k] = 0;
+      while (next_number[0] == base_number) #(20.0);
+      while (serial_le(next_number[0], feed_last) || !inputs_idle()) begin
+        for (int k = 0; k < 5; k++) begin
+          logic [11:0] address;
+          longint low;
+          longint high;
+          address = ADDR_COUNTERS + 12'(4 * ((k < 4) ? k : CNT_SENT));
+          low = (k < 4) ? model.count_min[CNT_FRAGS + k] : 0;
+          high = (k < 4) ? fragments_done[k] : model.seen_events[0];
+          if (k < 4) low = 0;
+          read_register(address, data);
+          if (k == 4) low = model.seen_events[0] > 0 ? model.seen_events[0] - 1 : 0;
+          if (data < previous[k]) fail($sformatf("registers: counter %03x went back from %0d to %0d", address,
+                                                 previous[k], data));
+          if (k < 4 && data > fragments_done[k])
+            fail($sformatf("registers: FRAGS%0d reads %0d, only %0d fragments were taken", k, data, fragments_done[k]));
+          previous[k] = data;
+        end
+      end
+    end
+    drain(2000.0, 20000.0, "registers: counters");
+
+    // STATUS and FREE with events held at the outputs
+    ready_mode[0] = 0;
+    ready_mode[1] = 0;
+    length_mode = 5;
+    feed_last = base_number + 24;
+    start_feed(base_number + 20);
+    wait_feed_done();
+    #(1000.0);
+    read_register(ADDR_STATUS, data);
+    if (data[20:16] < 1 || data[20:16] > 5) fail($sformatf("registers: STATUS shows %0d open events, 1 to 5 expected", data[20:16]));
+    read_register(ADDR_FREE, data);
+    if (data[9:0] >= IDLE_FREE || data[9:0] < IDLE_FREE - 5 * 4 * 8) fail($sformatf("registers: FREE reads %0d with 5 events held", data[9:0]));
+    ready_mode[0] = 2;
+    ready_mode[1] = 2;
+    drain(2000.0, 20000.0, "registers: held events");
+    expect_register(ADDR_FREE, 32'h3FF, IDLE_FREE, "registers: FREE after the events left");
+
+    // STATUS across a loss of rxb_lock and of tx_lock
+    rxb_lock = 1'b0;
+    reset_asserted(1);
+    hold_sources(4'b1100);
+    model.link_loss(4'b1100, $realtime, 1.0e30);
+    #(500.0);
+    expect_register(ADDR_STATUS, 32'h0000_03FF, 32'h0000_033C, "registers: STATUS with rxb_lock low");
+    rxb_lock = 1'b1;
+    model.link_restart(4'b1100, $realtime);
+    for (int s = 2; s < 4; s++) resync[s] = 1'b0;
+    #(RESTART_CYCLES * LINK_NS + 200.0);
+    expect_register(ADDR_STATUS, 32'h0000_03FF, 32'h0000_03FC, "registers: STATUS after rxb restart");
+    // the restarted sources go first, so that their fragments clear the down bits
+    for (int s = 2; s < 4; s++) push(s, new_fragment(base_number + 25, 3, 0));
+    #(600.0);
+    for (int s = 0; s < 2; s++) push(s, new_fragment(base_number + 25, 3, 0));
+    drain(2000.0, 10000.0, "registers: after rxb");
+    expect_register(ADDR_STATUS, 32'h0000_03FF, 32'h0000_03F0, "registers: STATUS down mask cleared");
+    tx_lock = 1'b0;
+    reset_asserted(2);
+    model.tx_loss($realtime, 1.0e30);
+    #(300.0);
+    expect_register(ADDR_STATUS, 32'h0000_0300, 32'h0000_0000, "registers: STATUS with tx_lock low");
+    tx_lock = 1'b1;
+    model.tx_loss($realtime - 300.0, $realtime);
+    #(RESTART_CYCLES * LINK_NS + 200.0);
+    expect_register(ADDR_STATUS, 32'h0000_0300, 32'h0000_0300, "registers: STATUS after tx restart");
+    final_checks("registers");
+  endtask
+
+  // ---------------------------------------------------------------------
+  // main
+
+  initial begin : watchdog
+    real limit;
+    limit = 600000.0;
+    #(limit);
+    if (!finished) begin
+      fail($sformatf("watchdog: run %s did not end within %0.0f ns", test_name, limit));
+      finish_run();
+    end
+  end
+
+  initial begin : main
+    string text;
+    int hash;
+    real period;
+
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    hash = 0;
+    foreach (test_name[k]) hash = hash * 31 + test_name[k];
+    if (!$value$plusargs("seed=%d", seed)) seed = 32'(hash);
+    void'($urandom(seed));
+    if ($value$plusargs("period_ns=%f", period)) core_ns = period;
+
+    core_phase = $urandom_range(12000) / 1000.0;
+    rxa_phase = $urandom_range(15900) / 1000.0;
+    rxb_phase = $urandom_range(15900) / 1000.0;
+    tx_phase = $urandom_range(15900) / 1000.0;
+    // Inputs change a few ns after each edge, after the clock has passed the
+    // clock muxes of the gate models.
+    in_delay = 3.0 + $urandom_range(2000) / 1000.0;
+    out_delay = 3.0 + $urandom_range(2000) / 1000.0;
+    axi_delay = 3.0 + $urandom_range(2000) / 1000.0;
+    phases_set = 1'b1;
+    base_number = $urandom;
+    if (test_name == "timeout") base_number = 32'hFFFF_FFF0;
+
+    model = new();
+    model.core_ns = core_ns;
+    model.verbose = $test$plusargs("verbose");
+    text = model.self_test();
+    if (text != "") fail({"model self-test: ", text});
+
+    for (int d = 0; d < 4; d++) begin
+      reset_fall[d] = 0.0;
+    end
+    for (int s = 0; s < 4; s++) begin
+      current[s] = null;
+      position[s] = 0;
+      feed_on[s] = 1'b0;
+      feed_hold[s] = 1'b0;
+      resync[s] = 1'b0;
+      restart_hold[s] = 1'b0;
+      next_number[s] = base_number;
+      last_started[s] = base_number - 1;
+      words_taken[s] = 0;
+      fragments_done[s] = 0;
+      stall_cycles[s] = 0;
+      rx_edges[s] = 0;
+      input_reset_seen[s] = 1'b0;
+    end
+    for (int o = 0; o < 2; o++) begin
+      ready_mode[o] = 1;
+      held[o] = 1'b0;
+      last_out_time[o] = 0.0;
+      first_valid_edge[o] = -1;
+      output_reset_seen[o] = 1'b0;
+      drain_target[o] = 0;
+      drain_done[o] = 0;
+    end
+    for (int d = 0; d < 3; d++) restart_worst[d] = 0;
+    tx_edges = 0;
+
+    // Power-on reset. The resets run asserts rst_n before any clock edge, as
+    // the reset must act whether or not the clocks run. The other runs let the
+    // clocks run from a random state first.
+    if (test_name == "resets") #(2.0);
+    else #(150.0 + $urandom_range(150000) / 1000.0);
+    rst_n = 1'b0;
+    reset_asserted(3);
+    #(100.0 + $urandom_range(20000) / 1000.0);
+    rst_n = 1'b1;
+    checking = 1'b1;
+    wait_ports_ready("power-on");
+    #(100.0);
+
+    case (test_name)
+      "workload": run_workload();
+      "fixed": run_fixed();
+      "latency": run_latency();
+      "stop_restart": run_stop_restart();
+      "resets": run_resets();
+      "crc_errors": run_crc_errors();
+      "timeout": run_timeout();
+      "full": run_full();
+      "registers": run_registers();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
