@@ -111,33 +111,37 @@ module cfg_regs
   logic [7:0] timeout_low_q;
   logic [3:0] timeout_high_q;
 
-  assign control_write = wr_pending_q & (wr_addr_q == ADDR_CONTROL);
-  assign timeout_write = wr_pending_q & (wr_addr_q == ADDR_TIMEOUT);
+  // The gates also open while the reset acts. A simulator that starts every
+  // register at zero sees no falling edge on a reset that is low from the
+  // start, so these registers take their non-zero reset values from the
+  // register clock edges before the reset ends.
+  assign control_write = wr_pending_q & (wr_addr_q == ADDR_CONTROL) | ~cfg_rst_n;
+  assign timeout_write = wr_pending_q & (wr_addr_q == ADDR_TIMEOUT) | ~cfg_rst_n;
 
   clock_gate u_control_low_gate (
     .clk    (cfg_clk),
-    .enable (control_write & wr_strb_q[0]),
+    .enable (control_write & (wr_strb_q[0] | ~cfg_rst_n)),
     .scan_en(scan_en),
     .gclk   (control_low_clk)
   );
 
   clock_gate u_control_high_gate (
     .clk    (cfg_clk),
-    .enable (control_write & wr_strb_q[1]),
+    .enable (control_write & (wr_strb_q[1] | ~cfg_rst_n)),
     .scan_en(scan_en),
     .gclk   (control_high_clk)
   );
 
   clock_gate u_timeout_low_gate (
     .clk    (cfg_clk),
-    .enable (timeout_write & wr_strb_q[0]),
+    .enable (timeout_write & (wr_strb_q[0] | ~cfg_rst_n)),
     .scan_en(scan_en),
     .gclk   (timeout_low_clk)
   );
 
   clock_gate u_timeout_high_gate (
     .clk    (cfg_clk),
-    .enable (timeout_write & wr_strb_q[1]),
+    .enable (timeout_write & (wr_strb_q[1] | ~cfg_rst_n)),
     .scan_en(scan_en),
     .gclk   (timeout_high_clk)
   );
