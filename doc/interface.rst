@@ -302,8 +302,8 @@ the read returns the value before the write.
    * - 0x010
      - ``FREE``
      - RO
-     - 512
-     - [9:0] free cells
+     - 500
+     - [9:0] cells on the free list; each input takes three free cells within a few cycles of the core reset and keeps them ready, and these are not counted, so an idle slice reads 500
    * - 0x040 + 4k
      - counters
      - RO
