@@ -1,0 +1,35 @@
+# evb_slice, scan shift mode
+
+# scan_clk reaches every flop through the five test muxes
+create_clock -name scan_clk -period 40.0 [get_ports scan_clk]
+set_clock_uncertainty -setup 1.2 [get_clocks scan_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks scan_clk]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# Test mode selects scan_clk at every test mux, and the scan enable selects
+# the scan input of every flop.
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+source [file join [file dirname [info script]] evb_slice_common.sdc]
+source /opt/signoff/sdc.tcl
+
+# Ports
+# Every port but scan_clk gets the scan port budget, so that all are
+# constrained. The functional clock ports stop at the test muxes, and
+# clk_cfg_out carries scan_clk, so their delays time no path.
+set scan [at_mean_arrival scan_clk]
+set inputs [get_ports * -filter "direction == input && name != scan_clk"]
+set_input_delay {*}$scan -max 10.0 $inputs
+set_input_delay {*}$scan -min 0.0 $inputs
+set_output_delay {*}$scan -max 10.0 [all_outputs]
+set_output_delay {*}$scan -min 0.0 [all_outputs]
+
+# The reset is held inactive while the chains shift and is asynchronous to
+# scan_clk, so it is bounded in length only.
+set_max_delay 12.8 -ignore_clock_latency -from [get_ports rst_n]
+# No hold relation exists for an asynchronous input.
+set_false_path -hold -from [get_ports rst_n]

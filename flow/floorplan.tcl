@@ -1,0 +1,175 @@
+# Outline, macros, keep-outs, pins and taps
+
+source [file join [file dirname [info script]] setup.tcl]
+
+read_lef $tech_lef
+read_lef $cell_lef
+read_lef $sram_lef
+read_verilog $out/synth.v
+link_design evb_slice
+read_constraints $sdc_func
+check_constraints
+
+# Outline
+# The core is sized for 45% utilization of the placed and tapped block, at
+# 1.6:1 with the long side east-west.
+set core_width [expr {[info exists ::env(CORE_WIDTH)] ? $::env(CORE_WIDTH) : 3580.0}]
+set core_height [expr {[info exists ::env(CORE_HEIGHT)] ? $::env(CORE_HEIGHT) : 2240.0}]
+set margin 10.0
+set site_width 0.46
+set row_height 2.72
+initialize_floorplan -site unithd \
+    -die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \
+    -core_area [list $margin $margin [expr {$core_width + $margin}] [expr {$core_height + $margin}]]
+
+make_tracks li1 -x_offset 0.23 -x_pitch 0.46 -y_offset 0.17 -y_pitch 0.34
+make_tracks met1 -x_offset 0.17 -x_pitch 0.34 -y_offset 0.17 -y_pitch 0.34
+make_tracks met2 -x_offset 0.23 -x_pitch 0.46 -y_offset 0.23 -y_pitch 0.46
+make_tracks met3 -x_offset 0.34 -x_pitch 0.68 -y_offset 0.34 -y_pitch 0.68
+make_tracks met4 -x_offset 0.46 -x_pitch 0.92 -y_offset 0.46 -y_pitch 0.92
+make_tracks met5 -x_offset 1.70 -x_pitch 3.40 -y_offset 1.70 -y_pitch 3.40
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_x [expr {double([$core xMin]) / $dbu}]
+set core_y [expr {double([$core yMin]) / $dbu}]
+set core_top [expr {double([$core yMax]) / $dbu}]
+
+# Macros
+set sram [[ord::get_db] findMaster $sram_master]
+set sram_width [expr {double([$sram getWidth]) / $dbu}]
+set sram_height [expr {double([$sram getHeight]) / $dbu}]
+
+# Macro origins sit on the site and row grid of the core.
+proc on_grid {value origin pitch} {
+    return [expr {$origin + round(($value - $origin) / $pitch) * $pitch}]
+}
+
+# Data banks: two rows of four, 60 um between columns, around a central
+# write channel of about 150 um. The north row is R0 and the south row MX,
+# so that both turn their port 0 edge (din0, wmask0, addr0[1:0]) to the
+# channel and their dout1 edge outwards to the read channels.
+set column_gap 60.0
+set write_channel 150.0
+set field_width [expr {4 * $sram_width + 3 * $column_gap}]
+set field_x [on_grid [expr {$core_x + ($core_width - $field_width) / 2}] $core_x $site_width]
+set middle [expr {$core_y + $core_height / 2}]
+set north_y [on_grid [expr {$middle + $write_channel / 2}] $core_y $row_height]
+set south_y [on_grid [expr {$middle - $write_channel / 2 - $sram_height}] $core_y $row_height]
+set column_x {}
+for {set column 0} {$column < 4} {incr column} {
+    lappend column_x [on_grid [expr {$field_x + $column * ($sram_width + $column_gap)}] $core_x $site_width]
+}
+
+# The link RAM sits in the north strip under the east end of the field and
+# the free list in the south strip under its west end. Each keeps a strip
+# of rows to the core edge for the pins on its outer edge. The link RAM is
+# MX and the free list R0, so that both turn dout1 to their read channel.
+set edge_strip 40.0
+set link_y [on_grid [expr {$core_top - $edge_strip - $sram_height}] $core_y $row_height]
+set free_y [on_grid [expr {$core_y + $edge_strip}] $core_y $row_height]
+set link_x [lindex $column_x 3]
+set free_x [lindex $column_x 0]
+
+set macros [get_cells -filter "ref_name == $sram_master"]
+if {[llength $macros] != 10} { error "expected 10 SRAMs, found [llength $macros]" }
+foreach macro $macros {
+    set name [get_full_name $macro]
+    if {[regexp {^u_bank(\d)\.u_macro$} $name -> bank]} {
+        set x [lindex $column_x [expr {$bank % 4}]]
+        if {$bank < 4} {
+            set location [list $x $north_y R0]
+        } else {
+            set location [list $x $south_y MX]
+        }
+    } elseif {$name eq "u_link_ram.u_macro"} {
+        set location [list $link_x $link_y MX]
+    } elseif {$name eq "u_free_ram.u_macro"} {
+        set location [list $free_x $free_y R0]
+    } else {
+        error "unexpected SRAM $name"
+    }
+    lassign $location x y orientation
+    place_macro -macro_name $name -location [list $x $y] -orientation $orientation
+    puts [format "macro %-20s %9.3f %9.3f %s" $name $x $y $orientation]
+}
+
+# Keep-outs
+# Rows are cut 10 um around every macro, so that no cell or tap lands next
+# to an SRAM pin edge.
+set halo 10.0
+cut_rows -halo_width_x $halo -halo_width_y $halo
+
+# The gaps between bank columns carry the pins of both ports on the short
+# sides. Soft blockages keep global placement out of them while leaving
+# room for buffers.
+foreach row_y [list $north_y $south_y] {
+    for {set column 0} {$column < 3} {incr column} {
+        set x1 [expr {[lindex $column_x $column] + $sram_width}]
+        set x2 [lindex $column_x [expr {$column + 1}]]
+        set blockage [odb::dbBlockage_create $block \
+            [expr {round($x1 * $dbu)}] [expr {round($row_y * $dbu)}] \
+            [expr {round($x2 * $dbu)}] [expr {round(($row_y + $sram_height) * $dbu)}]]
+        $blockage setSoft
+    }
+}
+
+# Pins
+# West and east pins are on met3, south pins on met2, spread evenly along
+# their edge in the order of the pin table.
+proc ports_matching {patterns} {
+    set names {}
+    foreach pattern $patterns {
+        set found {}
+        foreach port [get_ports $pattern] { lappend found [get_full_name $port] }
+        set found [lsort -dictionary $found]
+        if {![llength $found]} { error "no port matches $pattern" }
+        lappend names {*}$found
+    }
+    return $names
+}
+
+set west [ports_matching {in0_* clk_rxa rxa_lock in1_* in2_* clk_rxb rxb_lock in3_*}]
+set east [ports_matching {out0_* clk_tx tx_lock out1_*}]
+set south_west [ports_matching {scan_in* scan_en test_mode rst_n scan_clk}]
+set south_east [ports_matching {clk_cfg_out s_axi_* scan_out*}]
+set placed [expr {[llength $west] + [llength $east] + [llength $south_west] + [llength $south_east] + 1}]
+if {$placed != [llength [get_ports *]]} {
+    error "pin table places $placed of [llength [get_ports *]] ports"
+}
+
+set die_width [expr {$core_width + 2 * $margin}]
+set pitch [expr {floor($core_height / ([llength $west] + 1) / 0.68) * 0.68}]
+set y [expr {$core_top - $pitch}]
+foreach name $west {
+    place_pin -pin_name $name -layer met3 -location [list 0 [on_grid $y 0.34 0.68]] -pin_size {1.0 0.3} -force_to_die_boundary
+    set y [expr {$y - $pitch}]
+}
+set pitch [expr {floor($core_height / ([llength $east] + 1) / 0.68) * 0.68}]
+set y [expr {$core_top - $pitch}]
+foreach name $east {
+    place_pin -pin_name $name -layer met3 -location [list $die_width [on_grid $y 0.34 0.68]] -pin_size {1.0 0.3} -force_to_die_boundary
+    set y [expr {$y - $pitch}]
+}
+
+# clk_core enters at the middle of the south edge, with scan_clk beside it.
+set pitch 9.66
+set die_middle [on_grid [expr {$die_width / 2}] 0.23 0.46]
+place_pin -pin_name clk_core -layer met2 -location [list $die_middle 0] -pin_size {0.3 1.0} -force_to_die_boundary
+set x [expr {$die_middle - [llength $south_west] * $pitch}]
+foreach name $south_west {
+    place_pin -pin_name $name -layer met2 -location [list $x 0] -pin_size {0.3 1.0} -force_to_die_boundary
+    set x [expr {$x + $pitch}]
+}
+set x [expr {$die_middle + $pitch}]
+foreach name $south_east {
+    place_pin -pin_name $name -layer met2 -location [list $x 0] -pin_size {0.3 1.0} -force_to_die_boundary
+    set x [expr {$x + $pitch}]
+}
+
+# Taps, checkerboard at 14 um so every cell is within the kit's 15 um
+tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1
+
+write_db $out/floorplan.odb
+stage_done floorplan

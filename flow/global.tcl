@@ -1,0 +1,34 @@
+# Global placement and scan chains
+
+source [file join [file dirname [info script]] setup.tcl]
+
+read_db $out/pdn.odb
+
+# The scan inputs are open until the chains are stitched, so check_setup
+# waits until then.
+read_constraints $sdc_func
+set_corner_rc
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_dont_use $dont_use
+
+# The block is mostly SRAM, so the free rows are at about 12%. A target
+# density of 0.5 keeps the logic of each unit together near its pins.
+# Timing-driven placement triples the run time, so CI may turn it off
+# with GPL_TIMING_DRIVEN=0.
+set timing_driven [expr {[info exists ::env(GPL_TIMING_DRIVEN)] ? $::env(GPL_TIMING_DRIVEN) : 1}]
+global_placement -density 0.5 -pad_left 1 -pad_right 1 {*}[expr {$timing_driven ? "-timing_driven" : ""}]
+
+source [file join [file dirname [info script]] chains.tcl]
+check_constraints
+
+# Legal placement, so that CI can judge macros, keep-outs and supplies here
+# conb_1 beside some cells breaks npc.2, so it gets a site of room each side.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+check_placement -verbose
+global_connect
+check_power_grid -net $power_net
+check_power_grid -net $ground_net
+
+write_db $out/global.odb
+stage_done global

@@ -1,0 +1,32 @@
+# Repair and legal placement
+
+set stage_corners ss_100C_1v60
+source [file join [file dirname [info script]] setup.tcl]
+
+read_db $out/global.odb
+read_constraints $sdc_func
+check_constraints
+set_corner_rc
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_dont_use $dont_use
+
+estimate_parasitics -placement
+repair_design -slew_margin 10 -cap_margin 10
+
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.1 -max_utilization 60
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# Supplies of every added cell
+global_connect
+check_power_grid -net $power_net
+check_power_grid -net $ground_net
+
+write_db $out/place.odb
+write_def $out/place.def
+stage_done place
+
