@@ -706,6 +706,8 @@ module out_port
 
   // tx side: output register with a skid register behind it. out_ready only
   // enables the output register, which keeps it to a few gates from the pin.
+  // out_last takes the FIFO row only while it is valid, because the rows are
+  // never reset and the flag must not be unknown after reset.
 
   logic skid_valid_q;
   logic [64:0] skid_q;
@@ -722,7 +724,7 @@ module out_port
     end else begin
       if (load) begin
         out_valid <= skid_valid_q || rvalid;
-        out_last <= skid_valid_q ? skid_q[64] : rdata[64];
+        out_last <= skid_valid_q ? skid_q[64] : rvalid && rdata[64];
         skid_valid_q <= 1'b0;
       end else if (rvalid && !skid_valid_q) begin
         skid_valid_q <= 1'b1;

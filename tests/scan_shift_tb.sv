@@ -45,7 +45,8 @@ module scan_shift_tb;
   // Delay at which the bits seen match the pattern, or -1
   function automatic int measured_length(int chain);
     for (int delay = 1; delay + EXTRA <= cycles; delay++) begin
-      bit match = 1'b1;
+      bit match;
+      match = 1'b1;
       for (int k = 0; k < pattern[chain].size() && delay + k < cycles; k++) begin
         if (seen[chain][delay + k] != pattern[chain][k]) begin
           match = 1'b0;
@@ -112,8 +113,11 @@ module scan_shift_tb;
       if (errors[i] == 0) begin
         $display("scan_shift chain %0d length %0d ok %0d bits", i, length[i], pattern[i].size());
       end else begin
-        $display("scan_shift chain %0d length %0d mismatch %0d of %0d bits, first at bit %0d, pattern seen after %0d cycles",
-                 i, length[i], errors[i], pattern[i].size(), first_error[i], measured_length(i));
+        int delay;
+        delay = measured_length(i);
+        $display("scan_shift chain %0d length %0d mismatch %0d of %0d bits, first at bit %0d, %s",
+                 i, length[i], errors[i], pattern[i].size(), first_error[i],
+                 delay < 0 ? "pattern not seen at any delay" : $sformatf("pattern seen after %0d cycles", delay));
       end
     end
     $display("scan_shift_done chains %0d cycles %0d", chains, cycles);
