@@ -130,6 +130,7 @@ module evb_tb;
 
   // link timing
   localparam real LINK_NS = 16.0;
+  localparam real SCAN_NS = 40.0;
   localparam real RESET_MIN_NS = 32.0;
   localparam real LOCK_MIN_NS = 2.0;
   localparam int RESTART_CYCLES = 64;
@@ -149,6 +150,8 @@ module evb_tb;
   bit finished = 1'b0;
 
   // clock control and phases
+  bit core_run = 1'b1;
+  bit scan_run = 1'b0;
   bit rxa_run = 1'b1;
   bit rxb_run = 1'b1;
   bit tx_run = 1'b1;
@@ -263,18 +266,30 @@ module evb_tb;
   // ---------------------------------------------------------------------
   // clocks
 
+  function automatic void sample_axi();
+    axi_awready_pre = s_axi_awready;
+    axi_wready_pre = s_axi_wready;
+    axi_bvalid_pre = s_axi_bvalid;
+    axi_bresp_pre = s_axi_bresp;
+    axi_arready_pre = s_axi_arready;
+    axi_rvalid_pre = s_axi_rvalid;
+    axi_rdata_pre = s_axi_rdata;
+    axi_rresp_pre = s_axi_rresp;
+  endfunction
+
+  function automatic void sample_outputs();
+    out_valid_pre = out_valid;
+    out_last_pre = out_last;
+    out_data_pre[0] = out_data[0];
+    out_data_pre[1] = out_data[1];
+  endfunction
+
   initial begin : core_clock
     wait (phases_set);
     #(core_phase);
     forever begin
-      axi_awready_pre = s_axi_awready;
-      axi_wready_pre = s_axi_wready;
-      axi_bvalid_pre = s_axi_bvalid;
-      axi_bresp_pre = s_axi_bresp;
-      axi_arready_pre = s_axi_arready;
-      axi_rvalid_pre = s_axi_rvalid;
-      axi_rdata_pre = s_axi_rdata;
-      axi_rresp_pre = s_axi_rresp;
+      if (!core_run) wait (core_run);
+      sample_axi();
       clk_core = 1'b1;
       #(core_ns / 2.0);
       clk_core = 1'b0;
@@ -315,14 +330,25 @@ module evb_tb;
     #(tx_phase);
     forever begin
       if (!tx_run) wait (tx_run);
-      out_valid_pre = out_valid;
-      out_last_pre = out_last;
-      out_data_pre[0] = out_data[0];
-      out_data_pre[1] = out_data[1];
+      sample_outputs();
       clk_tx = 1'b1;
       #(LINK_NS / 2.0);
       clk_tx = 1'b0;
       #(LINK_NS / 2.0);
+    end
+  end
+
+  // In test mode every domain runs on scan_clk, so one edge serves all ports.
+  initial begin : scan_clock
+    forever begin
+      if (!scan_run) wait (scan_run);
+      sample_axi();
+      in_ready_pre = in_ready;
+      sample_outputs();
+      scan_clk = 1'b1;
+      #(SCAN_NS / 2.0);
+      scan_clk = 1'b0;
+      #(SCAN_NS / 2.0);
     end
   end
 
@@ -384,9 +410,11 @@ module evb_tb;
             s_axi_bvalid === 1'b1 || s_axi_rvalid === 1'b1)
           fail("AXI ready or valid high while rst_n is low");
       end
-      if (scan_out !== 8'h00) fail($sformatf("scan_out reads %02x in functional mode", scan_out));
-      if (!rst_n && $realtime - reset_fall[3] >= ASYNC_NS + core_ns && clk_cfg_out === 1'b1)
-        fail("clk_cfg_out not parked low while rst_n is low");
+      if (!test_mode) begin
+        if (scan_out !== 8'h00) fail($sformatf("scan_out reads %02x in functional mode", scan_out));
+        if (!rst_n && $realtime - reset_fall[3] >= ASYNC_NS + core_ns && clk_cfg_out === 1'b1)
+          fail("clk_cfg_out not parked low while rst_n is low");
+      end
       if (failures > 20) finish_run();
     end
   end
@@ -451,6 +479,24 @@ module evb_tb;
       push(s, f);
     end
     for (int s = 0; s < 4; s++) if (!present[s]) aligned_words[s] = front;
+  endfunction
+
+  // Queue one event with a length per source, the fragments ending together.
+  function automatic void push_event_ending(logic [31:0] number, int lengths[4]);
+    longint front;
+    int longest;
+    front = 0;
+    longest = 0;
+    for (int s = 0; s < 4; s++) begin
+      if (aligned_words[s] > front) front = aligned_words[s];
+      if (lengths[s] > longest) longest = lengths[s];
+    end
+    for (int s = 0; s < 4; s++) begin
+      link_fragment f;
+      f = new_fragment(number, lengths[s], int'(front - aligned_words[s]) + longest - lengths[s]);
+      aligned_words[s] = front + longest + 2;
+      push(s, f);
+    end
   endfunction
 
   function automatic bit barrier_blocks(int s, logic [31:0] number);
@@ -543,8 +589,8 @@ module evb_tb;
       in_data[gi] = '0;
       in_last[gi] = 1'b0;
       forever begin
-        if (gi < 2) @(posedge clk_rxa);
-        else @(posedge clk_rxb);
+        if (gi < 2) @(posedge clk_rxa or posedge scan_clk);
+        else @(posedge clk_rxb or posedge scan_clk);
         input_edge(gi);
       end
     end
@@ -656,7 +702,7 @@ module evb_tb;
     initial begin
       out_ready[go] = 1'b0;
       forever begin
-        @(posedge clk_tx);
+        @(posedge clk_tx or posedge scan_clk);
         output_edge(go);
       end
     end
@@ -1344,6 +1390,18 @@ module evb_tb;
     if (latency_count != $size(lengths))
       fail($sformatf("latency: %0d of %0d events measured", latency_count, $size(lengths)));
     if (max_latency > LATENCY_LIMIT_NS) fail($sformatf("latency_ns %0.1f above %0.0f", max_latency, LATENCY_LIMIT_NS));
+
+    // With source 1 alone enabled, its message closes the event at once, and
+    // the idle output reaches the fragment's last cell while the input is
+    // still writing it.
+    set_control(4'b0010, 0);
+    for (int k = 0; k < 30; k++) begin
+      push(1, new_fragment(number, (k % 3 == 2) ? 16 : 8, 0));
+      number++;
+      #(400.0 + $urandom_range(200));
+    end
+    drain(1000.0, 10000.0, "latency: single source");
+    set_control(4'hF, 0);
     final_checks("latency");
   endtask
 
@@ -1529,6 +1587,82 @@ module evb_tb;
     ready_mode[1] = 1;
     drain(24 * 205.0 + 3000.0, 40000.0, "resets");
     final_checks("resets");
+    run_test_mode();
+  endtask
+
+  // Test mode with scan_en low: the functional clocks stop, scan_clk drives
+  // every domain, and traffic and registers still work.
+  task automatic park_clocks(bit scan);
+    core_run = 1'b0;
+    rxa_run = 1'b0;
+    rxb_run = 1'b0;
+    tx_run = 1'b0;
+    scan_run = 1'b0;
+    #(SCAN_NS);
+    test_mode = scan;
+    #(SCAN_NS);
+    if (scan) begin
+      scan_run = 1'b1;
+    end else begin
+      core_run = 1'b1;
+      rxa_run = 1'b1;
+      rxb_run = 1'b1;
+      tx_run = 1'b1;
+    end
+  endtask
+
+  task automatic run_test_mode();
+    logic [31:0] number;
+    logic [31:0] data;
+    real start;
+
+    rst_n = 1'b0;
+    reset_asserted(3);
+    full_reset_state();
+    park_clocks(1'b1);
+    model.core_ns = SCAN_NS;
+    number = highest_started() + 1;
+    for (int s = 0; s < 4; s++) aligned_words[s] = 0;
+    for (int k = 0; k < 8; k++) begin
+      push_event(number, 2 + $urandom_range(20), 4'b1111);
+      number++;
+    end
+
+    // In test mode rst_n releases every flop at once, so it rises between edges.
+    repeat (4) @(posedge scan_clk);
+    #(SCAN_NS / 4.0);
+    rst_n = 1'b1;
+    start = $realtime;
+    while (in_ready_pre !== 4'hF && $realtime - start < RESTART_CYCLES * SCAN_NS) @(posedge scan_clk);
+    if (in_ready_pre !== 4'hF) fail($sformatf("test mode: inputs not ready %0d scan_clk cycles after reset (ready %b)",
+                                              RESTART_CYCLES, in_ready_pre));
+    expect_register(ADDR_ID, 32'hFFFF_FFFF, ID_VALUE, "test mode: ID");
+    set_timeout(40);
+    expect_register(ADDR_TIMEOUT, 32'hFFFF_FFFF, 32'd40, "test mode: TIMEOUT");
+    drain(3000.0, 40000.0, "test mode");
+    read_register(ADDR_STATUS, data);
+    if (data[9:4] !== 6'h3F) fail($sformatf("test mode: STATUS reads %08x, every link should be up", data));
+    final_checks("test mode");
+    if (model.seen_events[0] + model.seen_events[1] != 8)
+      fail($sformatf("test mode: %0d of 8 events sent", model.seen_events[0] + model.seen_events[1]));
+
+    // back to the functional clocks
+    rst_n = 1'b0;
+    reset_asserted(3);
+    full_reset_state();
+    park_clocks(1'b0);
+    model.core_ns = core_ns;
+    #(RESET_MIN_NS);
+    rst_n = 1'b1;
+    wait_ports_ready("after test mode");
+    number = highest_started() + 1;
+    for (int s = 0; s < 4; s++) aligned_words[s] = 0;
+    for (int k = 0; k < 4; k++) begin
+      push_event(number, 2 + $urandom_range(20), 4'b1111);
+      number++;
+    end
+    drain(2000.0, 10000.0, "after test mode");
+    final_checks("after test mode");
   endtask
 
   task automatic run_crc_errors();
@@ -1644,6 +1778,22 @@ module evb_tb;
     for (int s = 0; s < 4; s++) push(s, new_fragment(number, 5, 0));
     number++;
     drain(3000.0, 10000.0, "timeout: second fragment");
+
+    // The disabled source's one-word fragments end with two-cell fragments
+    // of the others, so its link entry waits behind theirs and its cell goes
+    // to the reclaim walker at once.
+    set_control(4'b1011, 0);
+    for (int s = 0; s < 4; s++) aligned_words[s] = 0;
+    for (int k = 0; k < 30; k++) begin
+      int lengths[4];
+      int others;
+      others = (k % 4 == 3) ? 17 : 9;
+      lengths = '{others, others, 1, others};
+      push_event_ending(number, lengths);
+      number++;
+    end
+    drain(3000.0, 20000.0, "timeout: disabled source behind link entries");
+    set_control(4'b1111, 0);
 
     // timeout racing nothing: TIMEOUT at zero never closes an event
     set_timeout(0);
