@@ -105,3 +105,12 @@ foreach {launch capture} {
     # Asynchronous clocks have no hold relation.
     set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture]
 }
+
+# Scan lockup latches, once the chains are stitched
+set lockups [get_cells -quiet scan_lockup_*]
+if {[llength $lockups]} {
+    # A lockup latch passes only scan data from one clock tree to the next
+    # tree's scan inputs, and every scan flop takes its scan input only while
+    # scan_en is high, which the case analysis above rules out in this mode.
+    set_false_path -from $lockups
+}

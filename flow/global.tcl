@@ -1,5 +1,7 @@
 # Global placement and scan chains
 
+# Placement and its repair look at setup alone, so the slow corner is enough
+set stage_corners ss_100C_1v60
 source [file join [file dirname [info script]] setup.tcl]
 
 read_db $out/pdn.odb

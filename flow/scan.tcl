@@ -33,6 +33,46 @@ foreach inst [$block getInsts] {
     incr replaced
 }
 
+# Scan enable tree. Leaving 16,000 scan enable pins on the port net made
+# every later repair step recompute that one net's parasitics, which stalled
+# repair_design for over an hour. The flops take the enable from leaf
+# buffers of 48 pins each, grouped in name order so that each group stays
+# within one unit, and the leaves from a level of buffers on the port.
+set enable_pins {}
+foreach pin [$scan_enable getITerms] {
+    set inst [$pin getInst]
+    if {[regexp {^sky130_fd_sc_hd__sdf} [[$inst getMaster] getName]]} {
+        lappend enable_pins [list [$inst getName] $pin]
+    }
+}
+set enable_pins [lsort -index 0 $enable_pins]
+set leaf_master [$db findMaster sky130_fd_sc_hd__buf_4]
+set trunk_master [$db findMaster sky130_fd_sc_hd__buf_8]
+set leaves {}
+for {set first 0} {$first < [llength $enable_pins]} {incr first 48} {
+    set index [llength $leaves]
+    set leaf [odb::dbInst_create $block $leaf_master scan_en_leaf_$index]
+    set net [odb::dbNet_create $block scan_en_leaf_$index]
+    [$leaf findITerm X] connect $net
+    foreach item [lrange $enable_pins $first [expr {$first + 47}]] {
+        set pin [lindex $item 1]
+        $pin disconnect
+        $pin connect $net
+    }
+    lappend leaves $leaf
+}
+for {set first 0} {$first < [llength $leaves]} {incr first 24} {
+    set index [expr {$first / 24}]
+    set trunk [odb::dbInst_create $block $trunk_master scan_en_trunk_$index]
+    set net [odb::dbNet_create $block scan_en_trunk_$index]
+    [$trunk findITerm A] connect $scan_enable
+    [$trunk findITerm X] connect $net
+    foreach leaf [lrange $leaves $first [expr {$first + 23}]] {
+        [$leaf findITerm A] connect $net
+    }
+}
+puts "scan enable: [llength $enable_pins] flops behind [llength $leaves] leaf buffers"
+
 # Every register must now be a scan flop, latches and clock gates aside
 set plain 0
 set scan 0

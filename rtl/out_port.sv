@@ -500,29 +500,47 @@ module out_port
     end
   end
 
-  // Word register in front of the FIFO, and the CRC over what it writes
+  // Word register in front of the FIFO, and the CRC over what it writes.
+  // The CRC step is linear, so the data's share is taken a cycle ahead into
+  // crc_term_q and the state's share is added the cycle after. This halves
+  // the XOR depth of the 64-bit step, which missed the core period in one
+  // cycle. The trailer takes the CRC with the last word's share included.
 
-  logic [31:0] crc_next;
+  logic [31:0] crc_state_next;
+  logic [31:0] crc_word_share;
+  logic [31:0] crc_term_q;
+  logic crc_term_valid_q;
+  logic [31:0] crc_now;
 
-  crc32_dword u_crc (
+  crc32_dword u_crc_state (
     .crc (crc_q),
-    .data(word_q),
-    .next(crc_next)
+    .data(64'h0),
+    .next(crc_state_next)
   );
+
+  crc32_dword u_crc_word (
+    .crc (32'h0),
+    .data(word_q),
+    .next(crc_word_share)
+  );
+
+  assign crc_now = crc_term_valid_q ? crc_state_next ^ crc_term_q : crc_q;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       word_valid_q <= 1'b0;
       word_trailer_q <= 1'b0;
       crc_q <= '1;
+      crc_term_valid_q <= 1'b0;
       room_q <= 1'b0;
     end else begin
       word_valid_q <= produce;
       word_trailer_q <= write_q == WRITE_TRAILER;
+      crc_term_valid_q <= word_valid_q && !word_trailer_q && !clear;
       if (clear || word_valid_q && word_trailer_q) begin
         crc_q <= '1;
-      end else if (word_valid_q) begin
-        crc_q <= crc_next;
+      end else if (crc_term_valid_q) begin
+        crc_q <= crc_state_next ^ crc_term_q;
       end
       room_q <= wfree >= level_t'(2) + level_t'(word_valid_q);
     end
@@ -530,9 +548,10 @@ module out_port
 
   always_ff @(posedge core_clk) begin
     word_q <= word_d;
+    crc_term_q <= crc_word_share;
   end
 
-  assign fifo_wdata = {word_trailer_q, word_q[63:32], word_trailer_q ? ~crc_q : word_q[31:0]};
+  assign fifo_wdata = {word_trailer_q, word_q[63:32], word_trailer_q ? ~crc_now : word_q[31:0]};
 
   // Frees: a queue behind the output register. owed_q counts every cell read
   // and not yet taken by the buffer manager, so the queue cannot overflow.
