@@ -19,7 +19,7 @@ RTL_FILES := $(wildcard rtl/*.sv)
 SDC_FILES := $(wildcard constraints/*.sdc)
 FLOW_SETUP := flow/setup.tcl $(SDC_FILES) $(SRAM_VIEWS)
 
-.PHONY: synth floorplan global place check-floorplan check-floorplan-case
+.PHONY: synth floorplan global place picture check-floorplan check-floorplan-case
 
 synth: $(EVB_BUILD)/synth.v
 floorplan: $(EVB_BUILD)/floorplan.odb
@@ -80,5 +80,10 @@ check-floorplan-case: $(CHECK_DB)
 	grep -q 'rst_n on the north edge' $(FLOW_LOGS)/check_floorplan_case.log && \
 	grep -q 'chain 3 does not reach' $(FLOW_LOGS)/check_floorplan_case.log
 
-$(EVB_BUILD)/reports/place.png: $(EVB_BUILD)/place.odb flow/picture.py
+# Layout picture, one colour per unit
+PICTURE_STAGE ?= place
+export PICTURE_STAGE
+
+picture: $(EVB_BUILD)/$(PICTURE_STAGE).odb flow/picture_cells.tcl flow/picture.py
+	$(call OPENROAD_STAGE,picture_cells)
 	timeout 600 klayout -b -r flow/picture.py

@@ -18,6 +18,12 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.1 -max_utilization 60
 detailed_placement
+
+# Timing repair and legalization move cells and leave some long nets, mostly
+# on the reset and scan enable trees, over the slew limit again.
+estimate_parasitics -placement
+repair_design -slew_margin 10 -cap_margin 10
+detailed_placement
 optimize_mirroring
 check_placement -verbose
 
