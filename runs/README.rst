@@ -1,0 +1,67 @@
+Runs
+====
+
+One row per run that decided something, failed ones too. Timing is at
+ss_100C_1v60 for setup and ff_n40C_1v95 for hold, with 5% OCV and the
+specification's uncertainty, ideal clocks before the tree. Area is the
+standard-cell area; utilization counts cells, taps and macros over the core.
+The SRAMs have only a typical view, so every figure that passes through them
+is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS clk_core / clk_cfg (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - cells, area
+   * - r01 first synthesis
+     - ``516a02f``
+     - synthesis, ``EVENTS`` 16
+     -
+     -
+     -
+     -
+     -
+     - 53,771 cells, 17,803 flops, 0.62 mm2
+   * - r02 first placement
+     - ``516a02f``
+     - failed in repair after global placement (over 3,000 s)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - r03 synthesis at ``EVENTS`` 8
+     - ``76bb9c5``
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 48,885 cells, 16,274 flops, 0.57 mm2
+   * - r04 placement, timing-driven
+     - ``38a4ce0`` with the scan enable tree
+     - placed and repaired
+     - -1.10 / -2.32
+     - -36.7 / -15.4
+     - +0.013
+     -
+     -
+     - utilization 45.8%
+   * - r05 placement, not timing-driven
+     - as r04
+     - placed and repaired
+     - -1.63 / -2.46
+     - -49.1 / -16.4
+     - +0.013
+     -
+     -
+     -
