@@ -112,5 +112,8 @@ if {[llength $lockups]} {
     # A lockup latch passes only scan data from one clock tree to the next
     # tree's scan inputs, and every scan flop takes its scan input only while
     # scan_en is high, which the case analysis above rules out in this mode.
-    set_false_path -from $lockups
+    # These paths are therefore bounded in length only, like a crossing.
+    set_max_delay 12.8 -ignore_clock_latency -from $lockups
+    # Scan data is never captured in this mode, so there is no hold relation.
+    set_false_path -hold -from $lockups
 }
