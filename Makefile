@@ -5,7 +5,7 @@ DESIGN := evb_slice
 CONFIG := signoff/$(DESIGN).toml
 SIGNOFF_OUT := $(BUILD)/signoff
 
-.PHONY: all lock bench ci-bench ci-early early model signoff check-floorplan check-floorplan-bad clean
+.PHONY: all lock bench ci-bench ci-flow ci-early ci-floorplan ci-checks early model signoff clean
 
 all: place
 
@@ -23,7 +23,19 @@ bench:
 ci-bench:
 	signoff run $(CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci-bench
 
-early ci-early: place
+# CI stops the flow after global placement, without timing-driven placement
+ci-flow:
+	$(MAKE) global GPL_TIMING_DRIVEN=0
+
+ci-early: ci-flow
+	signoff run $(CONFIG) --early $(BUILD)/$(DESIGN)/global.odb --out $(SIGNOFF_OUT)/early
+
+ci-floorplan: ci-flow
+	$(MAKE) check-floorplan check-floorplan-case CHECK_DB=$(BUILD)/$(DESIGN)/global.odb
+
+ci-checks: four-state fifo-latency four-state-case fifo-latency-case
+
+early: place
 	signoff run $(CONFIG) --early $(BUILD)/$(DESIGN)/place.odb --out $(SIGNOFF_OUT)/early
 
 signoff:
