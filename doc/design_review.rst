@@ -4,8 +4,11 @@ evb_slice design review
 The plan was read against the requirements before design work began, working
 concrete cases through it, and fixed for every fault found. The first table
 holds the findings of that review, the second those of a later reading of the
-plan. None of the covering runs has been made yet. The bench runs are named
-by their ``test=`` argument.
+plan. The bench runs are named by their ``test=`` argument. Every bench run
+named here has been run on the RTL and passes (see the verification notes).
+The covering runs on the layout (timing after the clock tree, the skew and
+insertion script, the routed congestion map, the utilization of the routed
+block and the scan shift simulation) have not been made yet.
 
 Review of the plan
 ------------------
@@ -34,7 +37,9 @@ Review of the plan
        83% of the slots on average and does not show it.
      - serious
      - An output may use its spare slot for any cell it already holds (heads
-       and tails), with a two-deep cell register.
+       and tails). The cell register holds four cells, since a read takes
+       five cycles from request to capture and two were too few to keep the
+       tx link busy.
      - ``test=fixed``, output rate and free cells never exhausted
    * - R3
      - The divider restarts on an unknown core edge. A fabric one core cycle

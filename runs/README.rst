@@ -65,3 +65,12 @@ is an estimate.
      -
      -
      -
+   * - r06 placement after the CRC split
+     - ``8a8f50d``
+     - placed and repaired
+     - -0.59 / +6.54
+     - -74.1 / 0
+     - +0.013
+     -
+     -
+     - utilization 46.0%; 255 nets over the slew limit

@@ -1,0 +1,84 @@
+# evb_slice
+
+`evb_slice` is the shared-memory event-builder switch slice of a DAQ network
+interface chip, on sky130hd. It takes fragments from four 32-bit front-end
+links, checks their CRC-32, stores them in a 16 KB cell buffer of eight
+512x32 SRAM banks, builds events from one fragment per source, and sends each
+event, packed into 64-bit words with a header and a CRC trailer, on one of two
+farm links. It has five clock domains (core, register, two input PHYs, one
+output PHY) that stop and restart on their own, and a scan mode.
+
+![Placed layout, one colour per unit](runs/place.png)
+
+The picture is the placed block of run r06 (grey: SRAMs; blue and green:
+input ports at the west edge; purple: output ports at the east edge; orange:
+write crossbar; red: event tracker; brown: buffer manager; yellow: register
+file by the south pins).
+
+**The block is not signed off.** The RTL, its bench with mutants, the
+constraints and the flow to a placed database are in place; the clock tree,
+routing, GDS and a whole sign-off run are still open.
+
+## Targets and results
+
+| target | specification | measured | run |
+| --- | --- | --- | --- |
+| input rate | at least 7.92 Gb/s | 8.000 Gb/s | bench `test=workload`, commit `e6ef2bb` |
+| output rate | at least 7.92 Gb/s | 8.000 Gb/s | bench `test=workload`, commit `e6ef2bb` |
+| latency, edge to edge, output idle | at most 320 ns | 279.1 ns | bench `test=latency`, commit `e6ef2bb` |
+| latency, FIFO to FIFO, output idle | at most 12 core cycles | 11 | `make fifo-latency`, commit `38a4ce0` |
+| restart after a link stop | within 64 own cycles | 20 (rx), 46 (tx) | bench `test=stop_restart`, commit `e6ef2bb` |
+| control outputs after reset | never unknown | 15 of 15 known | `make four-state`, commit `38a4ce0` |
+| mutants | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | `signoff --only mutants`, commit `e6ef2bb` |
+| cells | about 37,000 (ceiling 74,000) | 48,885 at `EVENTS` 8 | synthesis r03, commit `76bb9c5` |
+| setup, clk_core 12.8 ns at ss_100C_1v60 | slack not negative | -0.589 ns placed, ideal clocks | r06, commit `8a8f50d` |
+| setup, clk_cfg 25.6 ns | slack not negative | +6.535 ns placed | r06 |
+| setup, clk_rxa, clk_rxb, clk_tx 16 ns | slack not negative | +3.018, +3.299, +5.123 ns placed | r06 |
+| hold at ff_n40C_1v95 | slack not negative | +0.013 ns placed, ideal clocks | r06 |
+| outline | 1.6:1, long side east-west | 1.599 | `make check-floorplan`, r06 |
+| utilization | 45% | 46.0% placed, before the tree | `make check-floorplan`, r06 |
+| scan chains | eight, within 5% of each other | 2,042 to 2,043 flops (0.05%) | `make check-floorplan`, r06 |
+| skew and insertion per clock and mode | 0.6 / 3.5 ns core, 0.5 / 3.5 cfg, 0.5 / 3.0 others | not measured: no clock tree yet | |
+| static IR drop | 3% per rail | not run | |
+| DRC, LVS, antennas | clean | not run | |
+| recovery and removal at ss and ff | met | not run | |
+
+The SRAMs have only a typical timing view, so every timing figure through
+them is an estimate. Placed timing uses ideal clocks and estimated wires.
+`runs/` holds the table of runs and a record of each run that decided
+something.
+
+## Building and testing
+
+Tools the project needs: the machine's `signoff` command (the project's
+sign-off; only its `SIGNOFF PASS` counts as signed off), Yosys with
+read_slang, OpenROAD, Verilator, Icarus Verilog, KLayout, and rumur for the
+protocol models. The PDK is sky130A in `$PDK_ROOT`.
+
+The test command, which CI runs through `.ci/run`:
+
+    signoff run signoff/evb_slice.toml --only lock,design,bench,mutants
+
+Other targets:
+
+| command | what it does |
+| --- | --- |
+| `bash .ci/run` | the landing checks: lock, bench with mutants, own checks, flow to global placement, early sign-off, floorplan check |
+| `make place` | synthesis, floorplan, scan, power grid, timing-driven placement and repair, placed timing reports |
+| `make picture` | the layout picture of the placed block |
+| `make four-state`, `make fifo-latency` | own checks on the RTL |
+| `make check-floorplan` | outline, utilization, pins, macros, layers and chains of the placed database |
+| `make check-scripts-fail` | each own check on its bad input under `tests/cases`, where it must fail |
+| `make model` | the Murphi models of cell ownership and FIFO restart (outside CI) |
+| `make signoff` | a whole sign-off run (the flow stops at placement for now, so it cannot pass yet) |
+
+Flat timing across a hierarchy does not apply: the block is one flat level
+with no hardened partition.
+
+## Documents
+
+- `doc/plan.rst`: the specification with its budgets, floorplan and clocking
+- `doc/interface.rst`: ports, formats, registers and behaviour at the ports
+- `doc/design_review.rst`: the review findings with their fixes and tests
+- `doc/verification.rst`: bench runs, mutants, own checks and models
+- `doc/integration.rst`: notes for the chip team
