@@ -20,9 +20,16 @@ repair_timing -setup -setup_margin 0.1 -max_utilization 60
 detailed_placement
 
 # Timing repair and legalization move cells and leave some long nets, mostly
-# on the reset and scan enable trees, over the slew limit again.
+# on the reset trees, over the slew limit again.
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
+
+# The functional mode holds scan_en and test_mode constant, and
+# repair_design passes over constant nets, so the scan enable tree and the
+# test-mode reset bypass nets are repaired with those cases lifted.
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement
 optimize_mirroring
 check_placement -verbose

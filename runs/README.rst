@@ -74,3 +74,12 @@ is an estimate.
      -
      -
      - utilization 46.0%; 255 nets over the slew limit
+   * - r07 placement with the scan enable repaired
+     - ``r07`` below
+     - placed and repaired
+     - -0.59 / +6.50
+     - -74.2 / 0
+     - +0.013
+     -
+     -
+     - utilization 46.1%; 86 pins over the slew limit
