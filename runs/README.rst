@@ -75,7 +75,7 @@ is an estimate.
      -
      - utilization 46.0%; 255 nets over the slew limit
    * - r07 placement with the scan enable repaired
-     - ``r07`` below
+     - ``befd7e4``
      - placed and repaired
      - -0.59 / +6.50
      - -74.2 / 0

@@ -10,7 +10,7 @@ output PHY) that stop and restart on their own, and a scan mode.
 
 ![Placed layout, one colour per unit](runs/place.png)
 
-The picture is the placed block of run r06 (grey: SRAMs; blue and green:
+The picture is the placed block of run r07 (grey: SRAMs; blue and green:
 input ports at the west edge; purple: output ports at the east edge; orange:
 write crossbar; red: event tracker; brown: buffer manager; yellow: register
 file by the south pins).
@@ -31,13 +31,14 @@ routing, GDS and a whole sign-off run are still open.
 | control outputs after reset | never unknown | 15 of 15 known | `make four-state`, commit `38a4ce0` |
 | mutants | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | `signoff --only mutants`, commit `e6ef2bb` |
 | cells | about 37,000 (ceiling 74,000) | 48,885 at `EVENTS` 8 | synthesis r03, commit `76bb9c5` |
-| setup, clk_core 12.8 ns at ss_100C_1v60 | slack not negative | -0.589 ns placed, ideal clocks | r06, commit `8a8f50d` |
-| setup, clk_cfg 25.6 ns | slack not negative | +6.535 ns placed | r06 |
-| setup, clk_rxa, clk_rxb, clk_tx 16 ns | slack not negative | +3.018, +3.299, +5.123 ns placed | r06 |
-| hold at ff_n40C_1v95 | slack not negative | +0.013 ns placed, ideal clocks | r06 |
-| outline | 1.6:1, long side east-west | 1.599 | `make check-floorplan`, r06 |
-| utilization | 45% | 46.0% placed, before the tree | `make check-floorplan`, r06 |
-| scan chains | eight, within 5% of each other | 2,042 to 2,043 flops (0.05%) | `make check-floorplan`, r06 |
+| setup, clk_core 12.8 ns at ss_100C_1v60 | slack not negative | -0.589 ns placed, ideal clocks | r07, commit `befd7e4` |
+| setup, clk_cfg 25.6 ns | slack not negative | +6.497 ns placed | r07 |
+| setup, clk_rxa, clk_rxb, clk_tx 16 ns | slack not negative | +3.018, +3.299, +5.123 ns placed | r07 |
+| hold at ff_n40C_1v95 | slack not negative | +0.013 ns placed, ideal clocks | r07 |
+| outline | 1.6:1, long side east-west | 1.599 | `make check-floorplan`, r07 |
+| utilization | 45% | 46.1% placed, before the tree | `make check-floorplan`, r07 |
+| scan chains | eight, within 5% of each other | 2,042 to 2,043 flops (0.05%) | `make check-floorplan`, r07 |
+| slew, capacitance, fanout | within limits | 86 pins over 1.5 ns placed, on constant inputs | r07 |
 | skew and insertion per clock and mode | 0.6 / 3.5 ns core, 0.5 / 3.5 cfg, 0.5 / 3.0 others | not measured: no clock tree yet | |
 | static IR drop | 3% per rail | not run | |
 | DRC, LVS, antennas | clean | not run | |
