@@ -10,6 +10,7 @@ SIGNOFF_OUT := $(BUILD)/signoff
 all: place
 
 include flow/flow.mk
+include flow/backend.mk
 include scripts/checks.mk
 
 # Sign-off groups

@@ -83,3 +83,12 @@ is an estimate.
      -
      -
      - utilization 46.1%; 86 pins over the slew limit
+   * - r09 clock trees and global route on r06
+     - ``8a8f50d`` with the clock and route stages
+     - global route stopped, not converging
+     - -1.20 / -1.03 after the tree
+     - -612.8 / -7.9
+     - positive after repair
+     - 20,981
+     -
+     - 11,858 hold buffers added

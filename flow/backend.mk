@@ -1,0 +1,31 @@
+# Clock tree, routing and the hand-off views of evb_slice, included by the
+# top Makefile after flow.mk
+
+PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
+KIT_MAP := $(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.map
+CELL_KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
+
+.PHONY: cts route final
+
+cts: $(EVB_BUILD)/cts.odb
+route: $(EVB_BUILD)/route.odb
+final: $(EVB_BUILD)/final.odb $(EVB_BUILD)/final.def $(EVB_BUILD)/final.v $(EVB_BUILD)/final.gds
+
+$(EVB_BUILD)/cts.odb: $(EVB_BUILD)/place.odb flow/clock.tcl flow/report.tcl $(FLOW_SETUP)
+	$(call OPENROAD_STAGE,clock)
+
+$(EVB_BUILD)/route.odb: $(EVB_BUILD)/cts.odb flow/route.tcl $(FLOW_SETUP)
+	$(call OPENROAD_STAGE,route)
+
+$(EVB_BUILD)/final.odb $(EVB_BUILD)/final.def $(EVB_BUILD)/final.v &: $(EVB_BUILD)/route.odb flow/finish.tcl $(FLOW_SETUP)
+	$(call OPENROAD_STAGE,finish)
+
+# The LEFs are named by absolute path, and the kit's map puts pins on
+# datatype 16 and their names on datatype 5.
+$(EVB_BUILD)/final.gds: $(EVB_BUILD)/final.def flow/stream.py $(SRAM_VIEWS)
+	timeout $(STAGE_TIMEOUT) $(PYTHON) flow/stream.py --def $(EVB_BUILD)/final.def --top evb_slice \
+	    --map $(KIT_MAP) \
+	    --lef $(CELL_KIT)/techlef/sky130_fd_sc_hd__nom.tlef $(CELL_KIT)/lef/sky130_fd_sc_hd.lef \
+	        $(EVB_BUILD)/lib/$(SRAM).lef \
+	    --gds $(CELL_KIT)/gds/sky130_fd_sc_hd.gds $(SRAM_KIT)/gds/$(SRAM).gds \
+	    --out $@ > $(FLOW_LOGS)/stream.log 2>&1
