@@ -55,7 +55,7 @@ opt_clean -purge
 
 # Constants and netlist clean-up
 setundef -zero
-hilomap -singleton -hicell sky130_fd_sc_hd__conb_1 HI -locell sky130_fd_sc_hd__conb_1 LO
+hilomap -hicell sky130_fd_sc_hd__conb_1 HI -locell sky130_fd_sc_hd__conb_1 LO
 splitnets
 insbuf -buf sky130_fd_sc_hd__buf_2 A X
 opt_clean -purge
