@@ -92,3 +92,12 @@ is an estimate.
      - 20,981
      -
      - 11,858 hold buffers added
+   * - r08 placement with one tie cell per constant
+     - ``d52e59b``
+     - placed and repaired
+     - -0.44 / +5.95
+     - -4.3 / 0
+     - +0.013
+     -
+     -
+     - 50,093 cells at synthesis; utilization 46.1%; no slew violation

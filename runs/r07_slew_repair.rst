@@ -25,3 +25,16 @@ The rest sit on constant inputs: the SRAM write masks and the first stages of
 the reset synchronizers, whose D pins are tied high. Synthesis mapped every
 constant to one tie cell (``hilomap -singleton``), so one net crosses the
 die. The next synthesis gives each constant its own tie cell.
+
+r08 applied that change: synthesis grew to 50,093 cells (one tie cell per
+constant input), and the placed design has no pin over the slew limit. clk_core
+improved to -0.444 ns (TNS -4.3 ns, from -74.2 ns), with the worst paths at the
+scan outputs, which the functional mode times with the 10 ns scan port
+budget, and in the tracker's one-cycle-ahead stage::
+
+    Startpoint: g_in[0].u_in_port.g_row[9].row_word[7]
+    Endpoint: scan_out[6] (output port clocked by clk_core)
+                     -0.44   slack (VIOLATED)
+    Startpoint: u_event_tracker.grant[3]
+    Endpoint: u_event_tracker.ahead_below_pick
+                     -0.26   slack (VIOLATED)

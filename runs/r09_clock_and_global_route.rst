@@ -68,3 +68,8 @@ channel for the crossbar.
 
 No detailed route, fill, final database or GDS was made, so the router's DRC
 count and the antenna count are not known.
+
+A first try at that region (``odb::dbRegion_create`` over the north strip
+west of the link RAM, inclusive and then exclusive, with the tracker's 2,155
+named registers as its group) placed globally but failed legalization on 21
+cells outside the group (``DPL-0036``), so it is not in the flow yet.

@@ -10,14 +10,15 @@ output PHY) that stop and restart on their own, and a scan mode.
 
 ![Placed layout, one colour per unit](runs/place.png)
 
-The picture is the placed block of run r07 (grey: SRAMs; blue and green:
+The picture is the placed block of run r08 (grey: SRAMs; blue and green:
 input ports at the west edge; purple: output ports at the east edge; orange:
 write crossbar; red: event tracker; brown: buffer manager; yellow: register
 file by the south pins).
 
 **The block is not signed off.** The RTL, its bench with mutants, the
-constraints and the flow to a placed database are in place; the clock tree,
-routing, GDS and a whole sign-off run are still open.
+constraints and the flow to a placed database are in place. A first clock
+tree misses its insertion and skew targets, global routing does not converge
+yet, and no GDS or whole sign-off run exists.
 
 ## Targets and results
 
@@ -30,16 +31,17 @@ routing, GDS and a whole sign-off run are still open.
 | restart after a link stop | within 64 own cycles | 20 (rx), 46 (tx) | bench `test=stop_restart`, commit `e6ef2bb` |
 | control outputs after reset | never unknown | 15 of 15 known | `make four-state`, commit `38a4ce0` |
 | mutants | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | `signoff --only mutants`, commit `e6ef2bb` |
-| cells | about 37,000 (ceiling 74,000) | 48,885 at `EVENTS` 8 | synthesis r03, commit `76bb9c5` |
-| setup, clk_core 12.8 ns at ss_100C_1v60 | slack not negative | -0.589 ns placed, ideal clocks | r07, commit `befd7e4` |
-| setup, clk_cfg 25.6 ns | slack not negative | +6.497 ns placed | r07 |
-| setup, clk_rxa, clk_rxb, clk_tx 16 ns | slack not negative | +3.018, +3.299, +5.123 ns placed | r07 |
-| hold at ff_n40C_1v95 | slack not negative | +0.013 ns placed, ideal clocks | r07 |
-| outline | 1.6:1, long side east-west | 1.599 | `make check-floorplan`, r07 |
-| utilization | 45% | 46.1% placed, before the tree | `make check-floorplan`, r07 |
-| scan chains | eight, within 5% of each other | 2,042 to 2,043 flops (0.05%) | `make check-floorplan`, r07 |
-| slew, capacitance, fanout | within limits | 86 pins over 1.5 ns placed, on constant inputs | r07 |
-| skew and insertion per clock and mode | 0.6 / 3.5 ns core, 0.5 / 3.5 cfg, 0.5 / 3.0 others | not measured: no clock tree yet | |
+| cells | about 37,000 (ceiling 74,000) | 50,093 at `EVENTS` 8 (48,885 before one tie cell per constant) | synthesis r08, commit `d52e59b` |
+| setup, clk_core 12.8 ns at ss_100C_1v60 | slack not negative | -0.444 ns placed, ideal clocks; -1.20 ns after the first tree (r09) | r08, commit `d52e59b` |
+| setup, clk_cfg 25.6 ns | slack not negative | +5.954 ns placed; -1.03 ns after the first tree (r09) | r08 |
+| setup, clk_rxa, clk_rxb, clk_tx 16 ns | slack not negative | +3.038, +3.504, +5.229 ns placed | r08 |
+| hold at ff_n40C_1v95 | slack not negative | +0.013 ns placed, ideal clocks | r08 |
+| outline | 1.6:1, long side east-west | 1.599 | `make check-floorplan`, r08 |
+| utilization | 45% | 46.1% placed, before the tree | `make check-floorplan`, r08 |
+| scan chains | eight, within 5% of each other | 2,042 to 2,043 flops (0.05%) | `make check-floorplan`, r08 |
+| slew, capacitance, fanout | within limits | none over the limits placed | r08 |
+| skew and insertion per clock and mode | 0.6 / 3.5 ns core, 0.5 / 3.5 cfg, 0.5 / 3.0 others | first tree: core 2.41 / 7.18, cfg 2.55 / 7.12, rxa 0.28 / 3.18, rxb 0.30 / 2.97, tx 0.81 / 4.15 (own script not written yet) | r09 |
+| global route | no overflow | 20,981 overflow, not converging | r09 |
 | static IR drop | 3% per rail | not run | |
 | DRC, LVS, antennas | clean | not run | |
 | recovery and removal at ss and ff | met | not run | |
