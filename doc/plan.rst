@@ -549,21 +549,31 @@ west side (``clk0``, ``csb0``, ``web0``, ``addr0[8:2]``). Port 1 has
 are on met4 and the side pins on met3. The supply pins ``vccd1`` and
 ``vssd1`` are on met3 and met4.
 
-The eight data banks form two rows of four in the middle of the die, 60 um
+The eight data banks form two rows of four in the middle of the die, 62.1 um
 apart in each row. The north row is placed in R0, so its write pins face
 south, and the south row in MX, so its write pins face north. Both rows thus
-face a central write channel of 150 um, which holds the write crossbar's bank
-multiplexers and the registers in front of the banks, fed by the input ports
-from its west end. The field is 4 x 683.1 + 3 x 60 = 2,912 um wide and
-2 x 416.5 + 150 = 983 um tall, which leaves about 330 um on the west for the
-input ports and on the east for the output ports, and about 630 um in each of
-the north and south strips.
+face a central write channel of about 150 um, which holds the write
+crossbar's bank multiplexers and the registers in front of the banks, fed by
+the input ports from its west end. The field is 4 x 683.1 + 3 x 62.1 =
+2,919 um wide and 2 x 416.5 + 150 = 983 um tall, which leaves about 330 um on
+the west for the input ports and on the east for the output ports. The field
+sits 60 um south of the core's middle, so the north strip is about 690 um
+tall and the south strip about 570 um, because the north strip carries the
+tracker as well as the read buses.
+
+The global router works on square cells of 6.9 um (15 met2 pitches) counted
+from the die origin. A macro edge that falls just inside such a cell leaves
+the cell almost no capacity, and the pins along that edge overflow. Each bank
+row is therefore placed so that its top edge lies about 1 um above a cell
+boundary (its bottom edge then lies about 1.5 um below one, since the macro is
+416.54 um tall), and the 62.1 um gap makes the column pitch 745.2 um, exactly
+108 cells, so that every column cuts its side cells in half.
 
 The read data pins (``dout1``) of both rows face outwards into a north and a
 south read channel, each of which carries 128 bits east to the output ports.
 Because ``addr1[8:7]`` sit on the write edge and ``addr1[6:2]`` on the east
 side, a registered copy of the read address runs along the central channel to
-every bank, and each 60 um gap between columns gives pin access to both the
+every bank, and each 62 um gap between columns gives pin access to both the
 east side of one bank (port 1) and the west side of the next (port 0).
 
 The link RAM sits in the north strip towards the east, in MX so that its read
@@ -571,9 +581,25 @@ pins face south towards the read channel and the walkers in the output ports.
 Every list step is a link read whose result decides the next address, so the
 link RAM is kept near its readers. The free list sits in the south strip
 towards the west, in R0 so that its read pins face north, near the input
-ports that pop it at up to one cell per cycle. Each keeps 60 um clear to the
-die edge for its write pins. The tracker takes the middle of the north strip
+ports that pop it at up to one cell per cycle. Each keeps 40 um clear to the
+core edge for its write pins. The tracker takes the middle of the north strip
 and the register file the middle of the south strip, by the AXI pins.
+
+The SRAMs block met1 to met4 over their whole area, so a net from the write
+channel to a read strip must go round the end of the field. Timing-driven
+placement sees only wire length, and in run r06 it spread the tracker and
+parts of the output ports over the channel and both strips. About 770 nets
+then crossed a bank row, and global routing overflowed by 20,981 (run r09).
+Two placement regions keep the units apart. The write channel is an
+exclusive region that holds the write crossbar alone. The tracker has an
+inclusive region over the two middle columns of the north strip, 120 um above
+the banks and 400 um deep, which leaves the first 120 um to the capture
+registers and the read buses. Gates have no unit in their names after flat
+synthesis, so each gate takes the unit of most of its neighbours, over nets
+of at most 24 pins, in rounds outward from the named registers. Repair and
+clock buffers that land inside a region join it before each legalization.
+
+
 
 Pins
 ~~~~

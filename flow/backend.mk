@@ -5,17 +5,26 @@ PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 KIT_MAP := $(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.map
 CELL_KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
 
-.PHONY: cts route final
+.PHONY: cts hold groute route final
 
 cts: $(EVB_BUILD)/cts.odb
+hold: $(EVB_BUILD)/hold.odb
+groute: $(EVB_BUILD)/groute.odb
 route: $(EVB_BUILD)/route.odb
 final: $(EVB_BUILD)/final.odb $(EVB_BUILD)/final.def $(EVB_BUILD)/final.v $(EVB_BUILD)/final.gds
 
 $(EVB_BUILD)/cts.odb: $(EVB_BUILD)/place.odb flow/clock.tcl flow/report.tcl $(FLOW_SETUP)
 	$(call OPENROAD_STAGE,clock)
 
-$(EVB_BUILD)/route.odb: $(EVB_BUILD)/cts.odb flow/route.tcl $(FLOW_SETUP)
+$(EVB_BUILD)/hold.odb: $(EVB_BUILD)/cts.odb flow/hold.tcl flow/report.tcl $(FLOW_SETUP)
+	$(call OPENROAD_STAGE,hold)
+
+$(EVB_BUILD)/groute.odb: $(EVB_BUILD)/hold.odb flow/route.tcl flow/report.tcl $(FLOW_SETUP)
 	$(call OPENROAD_STAGE,route)
+
+# Detailed routing of the whole block takes most of an hour
+$(EVB_BUILD)/route.odb: $(EVB_BUILD)/groute.odb flow/droute.tcl $(FLOW_SETUP)
+	$(call OPENROAD_STAGE,droute,7200)
 
 $(EVB_BUILD)/final.odb $(EVB_BUILD)/final.def $(EVB_BUILD)/final.v &: $(EVB_BUILD)/route.odb flow/finish.tcl $(FLOW_SETUP)
 	$(call OPENROAD_STAGE,finish)

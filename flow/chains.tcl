@@ -88,6 +88,19 @@ proc port_net {block name} {
     return $net
 }
 
+# A constant net and the buffers and tie cell that drive it, once it has no load
+proc remove_tie {net} {
+    if {[llength [$net getBTerms]] || [llength [$net getITerms]] != 1} return
+    set driver [[lindex [$net getITerms] 0] getInst]
+    set inputs {}
+    foreach pin [$driver getITerms] {
+        if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} { lappend inputs [$pin getNet] }
+    }
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    foreach input $inputs { remove_tie $input }
+}
+
 # Stitching
 # Where a chain passes from one clock tree to the next, a latch that is open
 # while the launching clock is low holds the data for half a cycle, so that
@@ -120,9 +133,15 @@ foreach segments $chains {
         }
     }
 
-    # The scan output leaves its tie cell for the last flop of the chain.
+    # The scan output leaves its tie cell for the last flop of the chain. The
+    # tie's net keeps the port's name, so it goes with its buffer and tie
+    # cell, or the netlist would show it as a second driver of the port.
     set port [$block findBTerm "scan_out\[$chain\]"]
-    if {[$port getNet] ne "NULL"} { $port disconnect }
+    set tied [$port getNet]
+    if {$tied ne "NULL"} {
+        $port disconnect
+        remove_tie $tied
+    }
     $port connect $previous
 
     puts $report [format "chain %d: %d flops, from %s to %s" $chain $length \

@@ -1,6 +1,6 @@
 # Clock trees and post-tree repair
 
-set stage_corners [list ss_100C_1v60 ff_n40C_1v95]
+set stage_corners ss_100C_1v60
 source [file join [file dirname [info script]] setup.tcl]
 set_thread_count 8
 
@@ -27,7 +27,7 @@ foreach mux $muxes { $mux setPlacementStatus FIRM }
 clock_tree_synthesis -buf_list {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
     -root_buf sky130_fd_sc_hd__clkbuf_16 -sink_clustering_enable \
     -sink_clustering_size 60 -sink_clustering_max_diameter 150 -distance_between_buffers 600 \
-    -repair_clock_nets
+    -balance_levels -repair_clock_nets
 
 # Root drivers
 # A mux2_2 cannot drive the trunk to the root buffer in the middle of the
@@ -49,7 +49,7 @@ foreach mux $muxes {
     set name [regsub {^u_clock_reset\.u_(\w+)_mux\.u_mux$} [$mux getName] {\1}]
     insert_buffer -net [get_nets [$net getName]] -buffer_cell sky130_fd_sc_hd__clkbuf_16 \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu + 2.72}]] \
-        -buffer_name ${name}_clock_root -net_name ${name}_clock_root
+        -buffer_name ${name}_clock_root -net_name ${name}_clock_root_net
     set tree_root($name) [[[net_buffer $net] findITerm X] getNet]
 }
 set_dont_use $dont_use
@@ -170,13 +170,14 @@ proc clock_report {file} {
 clock_report $reports/cts_clocks_built.txt
 
 # Legal placement of the tree
-detailed_placement
+legalize
 estimate_parasitics -placement
 
-# Repair, setup at the slow corner, then hold at the fast corner
+# Setup repair at the slow corner. Hold is repaired in a session of its own
+# with the fast corner alone, since with both corners loaded the divided
+# and forwarded clocks take slow latencies at the fast corner.
 repair_timing -setup -setup_margin 0.05 -max_utilization 60
-repair_timing -hold -hold_margin 0.05 -max_utilization 60
-detailed_placement
+legalize
 optimize_mirroring
 check_placement -verbose
 

@@ -46,30 +46,51 @@ proc on_grid {value origin pitch} {
     return [expr {$origin + round(($value - $origin) / $pitch) * $pitch}]
 }
 
-# Data banks: two rows of four, 60 um between columns, around a central
-# write channel of about 150 um. The north row is R0 and the south row MX,
+# The global router's cells are 6.9 um square (15 met2 pitches) from the die
+# origin. A macro edge that lies just inside a routing cell leaves that cell
+# almost no capacity, and the pins along the edge then overflow. Each macro
+# row is therefore placed so that its top edge is about 1 um above a cell
+# boundary, which leaves its bottom edge about 1.5 um below one, and each
+# column so that its side edges cut their cells in half.
+set gcell 6.9
+proc gcell_aligned {target origin pitch extent phase {lowest -8}} {
+    set base [expr {round(($target - $origin) / $pitch)}]
+    set best ""
+    for {set step $lowest} {$step <= 8} {incr step} {
+        set value [expr {$origin + ($base + $step) * $pitch}]
+        set edge [expr {$value + $extent}]
+        set miss [expr {abs($edge - $::gcell * floor($edge / $::gcell) - $phase) + 0.01 * abs($value - $target)}]
+        if {$best eq "" || $miss < [lindex $best 0]} { set best [list $miss $value] }
+    }
+    return [lindex $best 1]
+}
+
+# Data banks: two rows of four around a central write channel of about
+# 150 um. The columns are 62.1 um apart, nine routing cells, so that every
+# column has the same alignment. The north row is R0 and the south row MX,
 # so that both turn their port 0 edge (din0, wmask0, addr0[1:0]) to the
 # channel and their dout1 edge outwards to the read channels.
-set column_gap 60.0
+set column_gap 62.1
 set write_channel 150.0
 set field_width [expr {4 * $sram_width + 3 * $column_gap}]
-set field_x [on_grid [expr {$core_x + ($core_width - $field_width) / 2}] $core_x $site_width]
+set field_x [gcell_aligned [expr {$core_x + ($core_width - $field_width) / 2}] $core_x $site_width 0.0 3.45]
 set middle [expr {$core_y + $core_height / 2}]
-set north_y [on_grid [expr {$middle + $write_channel / 2}] $core_y $row_height]
-set south_y [on_grid [expr {$middle - $write_channel / 2 - $sram_height}] $core_y $row_height]
+set north_y [gcell_aligned [expr {$middle + $write_channel / 2}] $core_y $row_height $sram_height 1.0]
+set south_y [gcell_aligned [expr {$middle - $write_channel / 2 - $sram_height}] $core_y $row_height $sram_height 1.0]
 set column_x {}
 for {set column 0} {$column < 4} {incr column} {
     lappend column_x [on_grid [expr {$field_x + $column * ($sram_width + $column_gap)}] $core_x $site_width]
 }
 
-# The link RAM sits in the north strip under the east end of the field and
-# the free list in the south strip under its west end. Each keeps a strip
-# of rows to the core edge for the pins on its outer edge. The link RAM is
-# MX and the free list R0, so that both turn dout1 to their read channel.
+# The link RAM and the free list sit side by side in the south strip under
+# the west half of the field, in R0 so that dout1 faces the read channel.
+# Each keeps a strip of rows to the core edge for the write pins on its
+# outer edge. The north strip is then free for the tracker and for the
+# output ports' cell registers, which take the north banks' read data.
 set edge_strip 40.0
-set link_y [on_grid [expr {$core_top - $edge_strip - $sram_height}] $core_y $row_height]
-set free_y [on_grid [expr {$core_y + $edge_strip}] $core_y $row_height]
-set link_x [lindex $column_x 3]
+set link_y [gcell_aligned [expr {$core_y + $edge_strip}] $core_y $row_height $sram_height 1.0 0]
+set free_y $link_y
+set link_x [lindex $column_x 1]
 set free_x [lindex $column_x 0]
 
 set macros [get_cells -filter "ref_name == $sram_master"]
@@ -84,7 +105,7 @@ foreach macro $macros {
             set location [list $x $south_y MX]
         }
     } elseif {$name eq "u_link_ram.u_macro"} {
-        set location [list $link_x $link_y MX]
+        set location [list $link_x $link_y R0]
     } elseif {$name eq "u_free_ram.u_macro"} {
         set location [list $free_x $free_y R0]
     } else {
@@ -166,6 +187,11 @@ set x [expr {$die_middle + $pitch}]
 foreach name $south_east {
     place_pin -pin_name $name -layer met2 -location [list $x 0] -pin_size {0.3 1.0} -force_to_die_boundary
     set x [expr {$x + $pitch}]
+}
+
+# Clock ports are marked as clocks in the abstract
+foreach name {clk_core clk_rxa clk_rxb clk_tx scan_clk clk_cfg_out} {
+    [$block findBTerm $name] setSigType CLOCK
 }
 
 # Taps, checkerboard at 14 um so every cell is within the kit's 15 um

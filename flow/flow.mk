@@ -8,7 +8,7 @@ export EVB_BUILD GPL_TIMING_DRIVEN
 YOSYS ?= yosys
 OPENROAD ?= openroad
 FLOW_LOGS := $(EVB_BUILD)/logs
-OPENROAD_STAGE = mkdir -p $(FLOW_LOGS) && timeout $(STAGE_TIMEOUT) $(OPENROAD) -exit -no_init -threads 6 \
+OPENROAD_STAGE = mkdir -p $(FLOW_LOGS) && timeout $(if $(2),$(2),$(STAGE_TIMEOUT)) $(OPENROAD) -exit -no_init -threads 6 \
 	-log $(FLOW_LOGS)/$(1).log flow/$(1).tcl
 
 SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
@@ -54,7 +54,7 @@ $(EVB_BUILD)/scan.odb: $(EVB_BUILD)/floorplan.odb flow/scan.tcl $(FLOW_SETUP)
 $(EVB_BUILD)/pdn.odb: $(EVB_BUILD)/scan.odb flow/pdn.tcl $(FLOW_SETUP)
 	$(call OPENROAD_STAGE,pdn)
 
-$(EVB_BUILD)/global.odb: $(EVB_BUILD)/pdn.odb flow/global.tcl flow/chains.tcl $(FLOW_SETUP)
+$(EVB_BUILD)/global.odb: $(EVB_BUILD)/pdn.odb flow/global.tcl flow/fences.tcl flow/chains.tcl $(FLOW_SETUP)
 	$(call OPENROAD_STAGE,global)
 
 $(EVB_BUILD)/place.odb: $(EVB_BUILD)/global.odb flow/place.tcl $(FLOW_SETUP)

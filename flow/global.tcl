@@ -17,6 +17,8 @@ set_dont_use $dont_use
 # density of 0.5 keeps the logic of each unit together near its pins.
 # Timing-driven placement triples the run time, so CI may turn it off
 # with GPL_TIMING_DRIVEN=0.
+source [file join [file dirname [info script]] fences.tcl]
+
 set timing_driven [expr {[info exists ::env(GPL_TIMING_DRIVEN)] ? $::env(GPL_TIMING_DRIVEN) : 1}]
 global_placement -density 0.5 -pad_left 1 -pad_right 1 {*}[expr {$timing_driven ? "-timing_driven" : ""}]
 
@@ -26,7 +28,7 @@ check_constraints
 # Legal placement, so that CI can judge macros, keep-outs and supplies here
 # conb_1 beside some cells breaks npc.2, so it gets a site of room each side.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-detailed_placement
+legalize
 check_placement -verbose
 global_connect
 check_power_grid -net $power_net

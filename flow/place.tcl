@@ -14,10 +14,10 @@ estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-detailed_placement
+legalize
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.1 -max_utilization 60
-detailed_placement
+legalize
 
 # Timing repair and legalization move cells and leave some long nets, mostly
 # on the reset trees, over the slew limit again.
@@ -30,7 +30,7 @@ repair_design -slew_margin 10 -cap_margin 10
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-detailed_placement
+legalize
 optimize_mirroring
 check_placement -verbose
 

@@ -27,17 +27,22 @@ proc report_stage {stage} {
     set clocks {}
     foreach clock [all_clocks] { lappend clocks [get_name $clock] }
 
+    # A stage times only the corners that it loaded
     set file [open $reports/${stage}_timing.txt w]
-    puts $file "setup at $slow_corner"
-    puts $file [clock_summary $clocks $slow_corner max]
-    puts $file "\nhold at $fast_corner"
-    puts $file [clock_summary $clocks $fast_corner min]
+    if {$slow_corner in $::corners} {
+        puts $file "setup at $slow_corner"
+        puts $file [clock_summary $clocks $slow_corner max]
+        report_checks -path_delay max -corner $slow_corner -group_path_count 10 -fields {slew cap fanout} \
+            -format full_clock_expanded > $reports/${stage}_setup_paths.txt
+    }
+    if {$fast_corner in $::corners} {
+        puts $file "hold at $fast_corner"
+        puts $file [clock_summary $clocks $fast_corner min]
+        report_checks -path_delay min -corner $fast_corner -group_path_count 10 \
+            -format full_clock_expanded > $reports/${stage}_hold_paths.txt
+    }
     close $file
 
-    report_checks -path_delay max -corner $slow_corner -group_path_count 10 -fields {slew cap fanout} \
-        -format full_clock_expanded > $reports/${stage}_setup_paths.txt
-    report_checks -path_delay min -corner $fast_corner -group_path_count 10 \
-        -format full_clock_expanded > $reports/${stage}_hold_paths.txt
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_electrical.txt
     report_design_area > $reports/${stage}_area.txt
     puts [exec cat $reports/${stage}_timing.txt]

@@ -38,6 +38,8 @@ foreach inst [$block getInsts] {
 # repair_design for over an hour. The flops take the enable from leaf
 # buffers of 48 pins each, grouped in name order so that each group stays
 # within one unit, and the leaves from a level of buffers on the port.
+# A net never takes its driver's name, since Yosys cannot read a netlist in
+# which a net and an instance share one.
 set enable_pins {}
 foreach pin [$scan_enable getITerms] {
     set inst [$pin getInst]
@@ -52,7 +54,7 @@ set leaves {}
 for {set first 0} {$first < [llength $enable_pins]} {incr first 48} {
     set index [llength $leaves]
     set leaf [odb::dbInst_create $block $leaf_master scan_en_leaf_$index]
-    set net [odb::dbNet_create $block scan_en_leaf_$index]
+    set net [odb::dbNet_create $block scan_en_leaf_net_$index]
     [$leaf findITerm X] connect $net
     foreach item [lrange $enable_pins $first [expr {$first + 47}]] {
         set pin [lindex $item 1]
@@ -64,7 +66,7 @@ for {set first 0} {$first < [llength $enable_pins]} {incr first 48} {
 for {set first 0} {$first < [llength $leaves]} {incr first 24} {
     set index [expr {$first / 24}]
     set trunk [odb::dbInst_create $block $trunk_master scan_en_trunk_$index]
-    set net [odb::dbNet_create $block scan_en_trunk_$index]
+    set net [odb::dbNet_create $block scan_en_trunk_net_$index]
     [$trunk findITerm A] connect $scan_enable
     [$trunk findITerm X] connect $net
     foreach leaf [lrange $leaves $first [expr {$first + 23}]] {
