@@ -256,8 +256,9 @@ Rates and latency
 
 Every input takes one word per ``clk_rx`` cycle at line rate, and every output
 sends one word per ``clk_tx`` cycle while it has events, for fragments of 2 to
-64 payload words. Fragments of one payload word are accepted at about 94% of
-line rate, because the event table takes one fragment per core cycle. With an idle output, the header of an event appears at its
+64 payload words. Fragments of one payload word are accepted at no less
+than 90% of line rate (the bench's ``test=fixed`` measured 91 to 92%),
+because the event table takes one fragment per core cycle. With an idle output, the header of an event appears at its
 output at most 320 ns after the last word of the event's final fragment was
 taken at its input.
 

@@ -158,8 +158,9 @@ One-word payloads are the exception. A fragment then takes 3 link words
 (48 ns, 3.75 core cycles), so the four inputs make 4 / 3.75 = 1.07 fragment
 messages, cell grants and link writes per core cycle, while the tracker, the
 free list and the link RAM write port each take one per cycle. The inputs are
-then held to about 94% of line rate, and an output needs 8 read cycles per
-event against 7.5. Every payload of two words or more is inside the budget.
+then held to at most 15/16 of line rate (94%), and the bench measures 91 to
+92%, since the round robin also loses a few cycles. An output needs 8 read
+cycles per event against 7.5. Every payload of two words or more is inside the budget.
 
 The bench checks the rates with the workload run (payloads drawn from 8 to 64
 words) and the fixed-payload run at 9, 10, 11, 17 and 64 words. Each must

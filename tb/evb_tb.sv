@@ -136,6 +136,7 @@ module evb_tb;
   localparam int RESTART_CYCLES = 64;
   localparam real LATENCY_LIMIT_NS = 320.0;
   localparam real RATE_TARGET_GBPS = 7.92;
+  localparam real ONE_WORD_RATE = 0.90;
 
   // Outputs of the slice may take a few ns to follow an asynchronous reset
   // through the gate models, so a reset counts as acting from this age on.
@@ -1363,6 +1364,35 @@ module evb_tb;
     drain(2000.0, 20000.0, "fixed");
     $display("fixed: longest delay from the final fragment to the header %0.1f ns", max_close_delay);
     if (max_close_delay > 1000.0) fail($sformatf("fixed: outputs fall behind, %0.1f ns to a header", max_close_delay));
+
+    // One-word payloads, where the event table and not the link sets the rate
+    begin
+      logic [31:0] first;
+      real t0[4];
+      longint words0[4];
+      real rate;
+      real lowest_rate;
+      fixed_lengths = '{1};
+      first = base_number + 4 * fixed_count;
+      feed_last = first + 59;
+      start_feed(first);
+      for (int s = 0; s < 4; s++) begin
+        while (serial_le(next_number[s], first + 9)) #(4.0);
+        t0[s] = last_word_time[s];
+        words0[s] = words_taken[s];
+      end
+      while (!inputs_idle() || serial_le(next_number[0], feed_last)) #(20.0);
+      lowest_rate = 1.0;
+      for (int s = 0; s < 4; s++) begin
+        rate = real'(words_taken[s] - words0[s]) * LINK_NS / (last_word_time[s] - t0[s]);
+        if (rate < lowest_rate) lowest_rate = rate;
+      end
+      $display("fixed: 1 payload word, lowest input rate %0.4f of line rate", lowest_rate);
+      if (lowest_rate < ONE_WORD_RATE)
+        fail($sformatf("fixed: 1-word fragments taken at %0.4f of line rate, %0.2f expected", lowest_rate,
+                       ONE_WORD_RATE));
+    end
+    drain(2000.0, 20000.0, "fixed: one word");
     final_checks("fixed");
   endtask
 
@@ -1794,6 +1824,27 @@ module evb_tb;
     end
     drain(3000.0, 20000.0, "timeout: disabled source behind link entries");
     set_control(4'b1111, 0);
+
+    // The last fragment comes at a later offset in each event, so that some
+    // reach the table in the cycle in which the scanner times the event out.
+    set_timeout(1);
+    for (int k = 0; k < 48; k++) begin
+      wait_ns($urandom_range(25600) / 1000.0);
+      for (int s = 0; s < 3; s++) push(s, new_fragment(number, 3, 0));
+      push(3, new_fragment(number, 3, 6 + k / 2));
+      number++;
+      #(1200.0);
+    end
+    drain(3000.0, 10000.0, "timeout: racing fragment");
+
+    // Every other event lacks source 3 and times out among complete events
+    // at line rate, so the scanner often finds the table taken by a message.
+    for (int s = 0; s < 4; s++) aligned_words[s] = 0;
+    for (int k = 0; k < 64; k++) begin
+      push_event(number, 1 + $urandom_range(1), k[0] ? 4'b1111 : 4'b0111);
+      number++;
+    end
+    drain(3000.0, 10000.0, "timeout: among complete events");
 
     // timeout racing nothing: TIMEOUT at zero never closes an event
     set_timeout(0);
