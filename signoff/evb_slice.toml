@@ -44,3 +44,86 @@ reason = "scan flops, chains and lockup latches are added by the flow after synt
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock tree to the next"
+
+# AXI4-Lite fields that the register map leaves out
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp", "s_axi_rresp"]
+reason = "every access gets an OKAY response, as the interface specification's register section states"
+
+[[allow]]
+what = "unread_input"
+names = [
+    "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]",
+    "s_axi_wdata[13]", "s_axi_wdata[14]", "s_axi_wdata[15]", "s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]",
+    "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]",
+    "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]",
+    "s_axi_wdata[31]",
+    "s_axi_wstrb[2]", "s_axi_wstrb[3]",
+]
+reason = "registers are word aligned, and no register has a writable bit above bit 12, so the low address bits, the upper data bits and their byte strobes are not used"
+
+# Clock-domain FIFOs between the link clocks and clk_core
+[[crossing]]
+scheme = "synchroniser"
+from = [
+    "g_in[*].u_in_port.u_fifo.wgray_q", "g_in[*].u_in_port.u_fifo.rgray_q",
+    "g_out[*].u_out_port.u_tx_fifo.wgray_q", "g_out[*].u_out_port.u_tx_fifo.rgray_q",
+]
+reason = "Gray-coded FIFO pointers, registered on their own clock so that one bit changes per write or read, each bit with a two-stage synchronizer on the other side's clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = [
+    "g_in[*].u_in_port.u_fifo.wflag_q", "g_in[*].u_in_port.u_fifo.wrun_q",
+    "g_in[*].u_in_port.u_fifo.rflag_q", "g_in[*].u_in_port.u_fifo.rrun_q",
+    "g_out[*].u_out_port.u_tx_fifo.wflag_q", "g_out[*].u_out_port.u_tx_fifo.wrun_q",
+    "g_out[*].u_out_port.u_tx_fifo.rflag_q", "g_out[*].u_out_port.u_tx_fifo.rrun_q",
+]
+reason = "ready and running flags of the FIFO handshake, register levels that hold for several cycles, each with its own two-stage synchronizer on the other side's clock"
+
+[[crossing]]
+scheme = "qualified"
+from = [
+    "g_in[*].u_in_port.u_fifo.g_row[*].row_q",
+    "g_out[*].u_out_port.u_tx_fifo.g_row[*].row_q",
+]
+reason = "FIFO rows are read on the other clock only once the synchronized write pointer shows them written, at least three read cycles after the write"
+
+# Reset and lock inputs
+# The leaves of the core reset tree are cleared by rst_n directly, so that
+# assertion reaches the far flops without waiting for the synchronizer. They
+# are not synchronizer stages, so this entry comes ahead of the reset scheme.
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_clock_reset.core_leaf_q"]
+modes = ["func"]
+reason = "each leaf takes its data from the tree's trunk flop, which the core reset synchronizer holds low for two core cycles after rst_n rises, so a leaf's data and output are both low while its reset releases and it cannot go metastable"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the chip reset asserts every domain asynchronously and is released through a reset synchronizer on each clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["rxa_lock", "rxb_lock", "tx_lock"]
+modes = ["func"]
+reason = "a low lock resets its link domain and sets the core's loss flag asynchronously, even while the PHY clock is stopped, and each is released through a reset synchronizer on its own clock"
+
+# In shift the reset synchronizers are scan flops and every reset output
+# follows rst_n through its bypass, while the lock inputs are gated off.
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "rxa_lock", "rxb_lock", "tx_lock"]
+modes = ["shift"]
+reason = "in test mode every asynchronous reset and set pin is driven by rst_n alone, which is held high while the chains shift, and the lock inputs are gated off by test_mode"
+
+# A scan chain that ends on a synchronizer's first stage gives that stage a
+# second load, which the crossing entries above must reject.
+[[fault]]
+name = "chain_on_first_stage"
+build = "openroad -exit -no_init tests/cases/chain_on_first_stage.tcl"
+fails = "crossings"
