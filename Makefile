@@ -11,6 +11,7 @@ all: place
 
 include flow/flow.mk
 include flow/backend.mk
+include flow/views.mk
 include scripts/checks.mk
 
 # Sign-off groups
@@ -22,7 +23,7 @@ bench:
 	signoff run $(CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
 
 ci-bench:
-	signoff run $(CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci-bench
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci-bench
 
 # CI stops the flow after global placement, without timing-driven placement
 ci-flow:
@@ -39,8 +40,22 @@ ci-checks: four-state fifo-latency four-state-case fifo-latency-case
 early: place
 	signoff run $(CONFIG) --early $(BUILD)/$(DESIGN)/place.odb --out $(SIGNOFF_OUT)/early
 
+# Whole sign-off from a clean build: the flow to GDS, the command, then our
+# own checks on its parasitics. Every step runs whatever failed before it,
+# and the summary decides. The command passes only on SIGNOFF PASS, since it
+# also exits 0 on SIGNOFF OPEN.
 signoff:
-	signoff run $(CONFIG) --out $(SIGNOFF_OUT)/full
+	rm -rf $(EVB_BUILD) $(SIGNOFF_OUT)/full $(SIGNOFF_LOGS)
+	mkdir -p $(SIGNOFF_LOGS)
+	$(MAKE) final > $(SIGNOFF_LOGS)/flow.log 2>&1; \
+	$(call step_result,flow)
+	signoff run $(CONFIG) --out $(SIGNOFF_OUT)/full > $(SIGNOFF_LOGS)/command.log 2>&1; \
+	tail -n 1 $(SIGNOFF_LOGS)/command.log | grep -qx 'SIGNOFF PASS'; \
+	$(call step_result,command)
+	-$(MAKE) own-checks SKEW_SPEF=$(SIGNOFF_OUT)/full/parasitics
+	@echo "sign-off summary"
+	@cat $(SIGNOFF_LOGS)/summary.txt
+	! grep -q ': FAIL' $(SIGNOFF_LOGS)/summary.txt
 
 # Protocol models, outside CI
 

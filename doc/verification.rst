@@ -29,8 +29,9 @@ lock,design,bench`` on commit ``e6ef2bb``.
        gives ``in_gbps``, ``out_gbps`` and the activity for power
      - pass, ``in_gbps`` 8.000, ``out_gbps`` 8.000 (target 7.92)
    * - ``test=fixed``
-     - fixed payloads of 9, 10, 11 and 17 words at line rate (review R1, R2, R11)
-     - pass, no input stall
+     - fixed payloads of 9, 10, 11 and 17 words at line rate (review R1, R2,
+       R11), then one-word payloads on every input
+     - pass, no input stall; one-word payloads at 0.916 of line rate
    * - ``test=latency``
      - single events with idle outputs and all four fragments ending together
        (R10); single-source events whose last cell an idle output reaches
@@ -51,7 +52,9 @@ lock,design,bench`` on commit ``e6ef2bb``.
      - pass
    * - ``test=timeout``
      - timeouts, late fragments, a record cleared by a newer fragment, a
-       disabled source that keeps sending, a second fragment of one source
+       disabled source that keeps sending, a second fragment of one source,
+       a last fragment at 24 offsets around the timeout, and events that time
+       out between complete ones at line rate
      - pass
    * - ``test=full``
      - outputs stalled until the inputs are held off, and ``clk_tx`` stopped
@@ -66,6 +69,13 @@ lock,design,bench`` on commit ``e6ef2bb``.
 With ``EVENTS`` at 8 the buffer cannot fill before the event table does, so
 ``test=full`` checks that the inputs are held off with the table full and
 ``FREE`` at most 384, not a full buffer.
+
+With one-word payloads the event table, which takes one fragment per core
+cycle, limits each input to 15 of 16 link cycles at these clocks. The
+slowest input measured 0.911 to 0.922 of line rate over eight seeds, so the
+interface document gives 90% as the bound, the bench requires 0.90 and
+prints the figure. The check was seen to fail with a bar of 0.92. The one-word
+figure is from the bench run of 2026-12-24.
 
 Mutants
 -------
@@ -93,7 +103,57 @@ wrapper loading in every cycle, whose value nothing reads outside the cycle
 it is used, and a clock gate's scan enable, which only acts with ``scan_en``
 high.
 
-Coverage is not measured yet; it joins CI at RTL freeze.
+Coverage
+--------
+
+``signoff run signoff/evb_slice.toml --only coverage`` measured the nine runs
+on 2026-12-24 against the specification's 90%:
+
+.. list-table::
+   :header-rows: 1
+
+   * - measure
+     - covered
+     - result
+   * - lines
+     - 1,277 of 1,283
+     - 99.5%
+   * - branches
+     - 555 of 560
+     - 99.1%
+
+Before the one-word payloads of ``test=fixed`` and the racing and
+interleaved timeouts of ``test=timeout`` were added, the figures were 99.4%
+and 98.6%. The one-word payloads make an input wait for a cell while a closed
+event waits for its output, which pauses the timeout clock. The new timeout
+phases make the scanner hold a slot that the message path closes or writes in
+the same cycle.
+
+The branches that no run reaches are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - place
+     - branch
+     - reason
+   * - ``cdc_fifo.sv`` lines 147 and 172 (write side), 244 and 266 (read side)
+     - flush of a running side that sees its peer go down
+     - Not reachable from the ports. Both sides of every FIFO take their
+       reset from one asynchronous source (``rst_n`` with the lock input),
+       which asserts both at once, so a side is never running while its peer
+       restarts. The flush is kept as a guard.
+   * - ``in_port.sv`` line 323
+     - a lost link that waits before it cuts off the fragment at the core
+     - Reached only when a link is lost while the port's last finished
+       fragment still waits for the event table and the next one has
+       started. We tried a loss of ``rxa_lock`` with the table full behind
+       stopped outputs. It did not reach the branch, and the model rejected
+       the run. The model takes every fragment finished more than 400 ns
+       before a loss to have left the rx FIFO, which does not hold while the
+       table is full, and the words still in the FIFO are dropped without
+       being counted, as the interface document allows. The trial was not
+       kept.
 
 Own checks
 ----------
@@ -115,13 +175,43 @@ under ``tests/cases`` by ``make check-scripts-fail`` and must fail there.
      - pass: 11 core cycles worst over 80 events (limit 12)
    * - scan shift through every chain
      - ``make scan-shift``
-     - not run on the slice yet: it needs the stitched final netlist
+     - pass on the netlist of the r08 placement: 8 chains of 2,042 and 2,043
+       flops flushed in 4,102 cycles (build 77 s, shift 1 s)
    * - floorplan, pins, macros, layers and chains
      - ``make check-floorplan``
      - pass on the placed database
    * - skew and insertion delay per clock and mode
-     -
-     - not written yet: it needs the clock tree
+     - ``make clock-skew``
+     - fail on the r09 tree: clk_core skew 2.41 ns and insertion 7.18 ns
+
+``make signoff`` builds the flow to GDS from a clean build folder, runs the
+sign-off command and then every script above on the final database, and
+fails if any of them fails.
+
+The skew script times the built trees in one OpenROAD session for each mode
+and corner, because the latency of the generated ``clk_cfg`` mixes corners
+when several are loaded. For each clock it reads the late arrival at every
+flop, latch and SRAM clock pin, and judges the largest arrival and the spread
+at ss_100C_1v60. The ff and tt figures are printed only. ``clk_cfg`` counts
+from the ``clk_core`` pin with the divider included. The two divider flops are
+clocked at the core root by design, so they are printed on their own lines
+and kept out of the skew. ``make signoff`` gives the script the extracted SPEF
+of each corner; otherwise it uses the placement estimate and says so.
+
+On the routed block the floorplan check leaves fill and decap cells out of
+the utilization, so cells, taps and macros over the core count.
+
+The scan shift simulates the final netlist, without its tap and fill
+instances, in Verilator with cell models that Yosys builds from the kit's
+Liberty functions, since the kit's Verilog models took too long to compile at
+this size. The clock gate's model is in the testbench. With ``test_mode`` and
+``scan_en`` high, ``rst_n`` high and the lock inputs low, it flushes a pattern
+through each of the eight chains and checks each chain's length against the
+chain report.
+
+The SDC does not limit the slew on clock paths separately
+(``set_max_transition -clock_path``), so no own clock-slew script is needed;
+sign-off's clocks check holds the clock-pin slew at the typical corner.
 
 The four-state check found ``out0_last`` and ``out1_last`` unknown after reset,
 because the tx output register loaded a FIFO row that had never been written;

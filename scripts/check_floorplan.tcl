@@ -1,4 +1,4 @@
-# Placed design against the floorplan and scan targets
+# Placed or routed design against the floorplan and scan targets
 # Usage: openroad -exit -no_init scripts/check_floorplan.tcl
 # EVB_BUILD names the build folder (build/evb_slice) and CHECK_EDIT an
 # optional script that alters the database before the checks.
@@ -27,24 +27,32 @@ set ratio [expr {$width / $height}]
 figure outline_ratio [format %.3f $ratio] "1.60 +- 0.03, E-W long" [expr {abs($ratio - 1.6) <= 0.03}]
 
 # Utilization of the core by cells, taps and macros
+# Fill cells (CORE SPACER in the LEF, decap included) take no part in
+# utilization and have no pins, so they are left out of every check.
 set sram_master sky130_sram_2kbyte_1rw1r_32x512_8
 set cell_area 0.0
+set fill_area 0.0
 set macros {}
 set cells {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master getType] eq "CORE_SPACER"} {
+        set fill_area [expr {$fill_area + $area}]
+        continue
+    }
     set cell_area [expr {$cell_area + $area}]
     if {[$master getName] eq $sram_master} { lappend macros $inst } else { lappend cells $inst }
 }
 set utilization [expr {100.0 * $cell_area / ($width * $height)}]
 figure utilization_pct [format %.1f $utilization] "45 +- 3" [expr {abs($utilization - 45.0) <= 3.0}]
+puts [format "  fill left out: %.0f um2, %.1f%% of the core" $fill_area [expr {100.0 * $fill_area / ($width * $height)}]]
 
 # Macros
 set expected {
     u_bank0.u_macro {north 0 R0} u_bank1.u_macro {north 1 R0} u_bank2.u_macro {north 2 R0} u_bank3.u_macro {north 3 R0}
     u_bank4.u_macro {south 0 MX} u_bank5.u_macro {south 1 MX} u_bank6.u_macro {south 2 MX} u_bank7.u_macro {south 3 MX}
-    u_link_ram.u_macro {link 3 MX} u_free_ram.u_macro {free 0 R0}
+    u_link_ram.u_macro {link 1 R0} u_free_ram.u_macro {free 0 R0}
 }
 figure macro_count [llength $macros] 10 [expr {[llength $macros] == 10}]
 set boxes {}
@@ -83,8 +91,8 @@ if {[dict size $boxes] == 10} {
     set middle [expr {([um [$core xMin]] + [um [$core xMax]]) / 2}]
     set link [box u_link_ram.u_macro]
     set free [box u_free_ram.u_macro]
-    figure link_ram_place [format "%.0f,%.0f" [lindex $link 0] [lindex $link 1]] "north strip, east" \
-        [expr {[lindex $link 1] >= [lindex [box u_bank0.u_macro] 3] && [lindex $link 0] >= $middle}]
+    figure link_ram_place [format "%.0f,%.0f" [lindex $link 0] [lindex $link 1]] "south strip, west" \
+        [expr {[lindex $link 3] <= [lindex [box u_bank4.u_macro] 1] && [lindex $link 2] <= $middle}]
     figure free_list_place [format "%.0f,%.0f" [lindex $free 0] [lindex $free 1]] "south strip, west" \
         [expr {[lindex $free 3] <= [lindex [box u_bank4.u_macro] 1] && [lindex $free 2] <= $middle}]
     set overlaps 0
@@ -240,7 +248,7 @@ proc scan_load {net} {
         set pin [[$term getMTerm] getName]
         set master [[[$term getInst] getMaster] getName]
         if {$pin eq "SCD" || ($pin eq "D" && [string match *dlxtn* $master])} { return $term }
-        if {$pin eq "A" && [regexp {__(buf|clkbuf|dlygate)} $master]} {
+        if {$pin eq "A" && [regexp {__(buf|clkbuf|dlygate|dlymetal)} $master]} {
             set found [scan_load [[[$term getInst] findITerm X] getNet]]
             if {$found ne "NULL"} { return $found }
         }
@@ -252,7 +260,7 @@ proc drives_port {net port} {
     if {[$port getNet] eq $net} { return 1 }
     foreach term [$net getITerms] {
         set master [[[$term getInst] getMaster] getName]
-        if {[[$term getMTerm] getName] eq "A" && [regexp {__(buf|clkbuf|dlygate)} $master]} {
+        if {[[$term getMTerm] getName] eq "A" && [regexp {__(buf|clkbuf|dlygate|dlymetal)} $master]} {
             if {[drives_port [[[$term getInst] findITerm X] getNet] $port]} { return 1 }
         }
     }

@@ -29,10 +29,11 @@ fail() {
 [ -n "$chain_list" ] && [ -f "$chain_list" ] || fail "no chain list '$chain_list'"
 [[ $expected =~ ^[1-8]$ ]] || fail "chain count '$expected' is not 1 to 8"
 command -v verilator > /dev/null || fail "verilator not found"
+command -v yosys > /dev/null || fail "yosys not found"
 [ -n "${PDK_ROOT:-}" ] || fail "PDK_ROOT is not set"
-cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+liberty=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 sram=$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
-for file in $cells/primitives.v $cells/sky130_fd_sc_hd.v $sram; do
+for file in $liberty $sram; do
   [ -f "$file" ] || fail "missing $file"
 done
 
@@ -59,15 +60,50 @@ for ((i = 0; i < expected; i++)); do
   plusargs="$plusargs +length$i=${lengths[$i]}"
 done
 
-# Build and shift
+# Netlist for Verilator
+# The final netlist lists every tap and fill cell as an instance without
+# ports, several hundred thousand of them, which only slow the build, so
+# they are left out. Verilator refuses an instance that has the name of a
+# net, so any such instance is renamed.
 mkdir -p "$work"
+awk '
+  NR == FNR {
+    if ($1 == "wire" || $1 == "input" || $1 == "output") {
+      name = $NF
+      sub(/;$/, "", name)
+      if (name == "") name = $(NF - 1)
+      declared[name] = 1
+    }
+    next
+  }
+  $1 ~ /^sky130_fd_sc_hd__(tapvpwrvgnd|fill|decap)_[0-9]+$/ && $3 == "();" { dropped++; next }
+  $1 ~ /^sky130_/ && ($2 in declared) {
+    match($0, /^ *[^ ]+ +/)
+    $0 = substr($0, 1, RLENGTH + length($2)) "_cell" substr($0, RLENGTH + length($2) + 1)
+    renamed++
+  }
+  { print }
+  END { printf "scan_shift: %d tap and fill instances left out, %d instances renamed\n", dropped, renamed > "/dev/stderr" }
+' "$netlist" "$netlist" > "$work/netlist.v" || fail "could not prepare $netlist"
+
+# Cell models
+# The kit's Verilog models, with their primitives and timing checks, take
+# hours to compile at this size, so the cells are modelled from the Liberty
+# functions instead. Yosys leaves out the clock gates, whose model is in the
+# testbench.
+start=$SECONDS
+yosys -q -p "read_liberty -ignore_miss_func $liberty; write_verilog -noattr $work/cells.v" \
+  > "$work/cells.log" 2>&1 || fail "no cell models from $liberty, see $work/cells.log"
+
+# Build and shift
 timeout 3600 verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style \
-  -DFUNCTIONAL -DUNIT_DELAY=#1 --top-module scan_shift_tb \
-  --Mdir "$work/obj" -o scan_shift_tb \
-  $cells/primitives.v $cells/sky130_fd_sc_hd.v $sram "$netlist" "$root/tests/scan_shift_tb.sv" \
+  --top-module scan_shift_tb --Mdir "$work/obj" -o scan_shift_tb \
+  "$work/cells.v" $sram "$work/netlist.v" "$root/tests/scan_shift_tb.sv" \
   > "$work/build.log" 2>&1 || fail "Verilator build failed, see $work/build.log"
+built=$SECONDS
 timeout 3600 "$work/obj/scan_shift_tb" $plusargs > "$work/sim.log" 2>&1
 status=$?
+echo "scan_shift: build $((built - start)) s, shift $((SECONDS - built)) s"
 [ $status -eq 0 ] || fail "simulation exited with $status, see $work/sim.log"
 
 # Results

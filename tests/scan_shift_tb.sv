@@ -125,3 +125,22 @@ module scan_shift_tb;
   end
 
 endmodule
+
+// Clock gates, which Yosys does not model from the Liberty statetable
+module sky130_fd_sc_hd__sdlclkp_1 (input CLK, input GATE, input SCE, output GCLK);
+  logic enable;
+  always_latch if (!CLK) enable = GATE | SCE;
+  assign GCLK = CLK & enable;
+endmodule
+
+module sky130_fd_sc_hd__sdlclkp_2 (input CLK, input GATE, input SCE, output GCLK);
+  logic enable;
+  always_latch if (!CLK) enable = GATE | SCE;
+  assign GCLK = CLK & enable;
+endmodule
+
+module sky130_fd_sc_hd__sdlclkp_4 (input CLK, input GATE, input SCE, output GCLK);
+  logic enable;
+  always_latch if (!CLK) enable = GATE | SCE;
+  assign GCLK = CLK & enable;
+endmodule

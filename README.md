@@ -31,6 +31,7 @@ yet, and no GDS or whole sign-off run exists.
 | restart after a link stop | within 64 own cycles | 20 (rx), 46 (tx) | bench `test=stop_restart`, commit `e6ef2bb` |
 | control outputs after reset | never unknown | 15 of 15 known | `make four-state`, commit `38a4ce0` |
 | mutants | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | `signoff --only mutants`, commit `e6ef2bb` |
+| coverage | 90% of lines and branches | 99.5% of lines, 99.1% of branches | `signoff --only coverage`, 2026-12-24 |
 | cells | about 37,000 (ceiling 74,000) | 50,093 at `EVENTS` 8 (48,885 before one tie cell per constant) | synthesis r08, commit `d52e59b` |
 | setup, clk_core 12.8 ns at ss_100C_1v60 | slack not negative | -0.444 ns placed, ideal clocks; -1.20 ns after the first tree (r09) | r08, commit `d52e59b` |
 | setup, clk_cfg 25.6 ns | slack not negative | +5.954 ns placed; -1.03 ns after the first tree (r09) | r08 |
@@ -60,7 +61,7 @@ protocol models. The PDK is sky130A in `$PDK_ROOT`.
 
 The test command, which CI runs through `.ci/run`:
 
-    signoff run signoff/evb_slice.toml --only lock,design,bench,mutants
+    signoff run signoff/evb_slice.toml --only lock,design,bench,coverage,mutants
 
 Other targets:
 
