@@ -121,8 +121,9 @@ Review of the plan
      - Taps, trees and repair add 0.15 to 0.25 mm2, so a core sized at 45%
        from synthesis alone reads about 47% when routed.
      - moderate
-     - The core is sized from the placed and tapped estimate, 3.58 mm by
-       2.24 mm, and fixed at RTL freeze.
+     - The core was sized from the placed and tapped estimate, 3.58 mm by
+       2.24 mm, and derived again at RTL freeze from the placed and tapped
+       netlist: 3.63 mm by 2.27 mm.
      - utilization and outline script on the routed block
    * - R13
      - The SRAM address and control pins sit on all four sides of the macro,

@@ -1,8 +1,8 @@
 evb_slice integration notes
 ===========================
 
-``evb_slice`` is one flat hard block on sky130hd, about 3.58 mm by 2.24 mm
-with ten ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros inside. The chip places
+``evb_slice`` is one flat hard block on sky130hd, 3.65 mm by 2.29 mm, with
+ten ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros inside. The chip places
 two of them. Ports and registers are specified in the interface
 specification, and the floorplan and clocking in the design plan. These notes
 cover what the chip needs to place, connect and time the block.
@@ -50,8 +50,8 @@ Placement and abutment
 ----------------------
 
 The north edge has no pins. Two slices abut along their north edges, with the
-second one mirrored (MX), so that the pair forms a block of about 3.58 mm by
-4.48 mm. Mirroring in X keeps the input links on the west and the output links
+second one mirrored (MX), so that the pair forms a block of about 3.65 mm by
+4.58 mm. Mirroring in X keeps the input links on the west and the output links
 on the east of both slices, and the south-edge pins of each slice face outward.
 
 .. list-table::

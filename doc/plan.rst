@@ -535,9 +535,39 @@ routed block, counting cells, taps and macros over the core.
 
 At 45% the core is 3.595 / 0.45 = 7.99 mm2. With a 1.6:1 ratio, the height is
 the square root of 7.99 / 1.6, which is 2.234 mm, and the width 3.575 mm. We
-take a core of about 3.58 mm by 2.24 mm. The outline is fixed at RTL freeze
-from the placed and tapped netlist, and our utilization and outline script
-checks it on the routed block.
+took a core of 3.58 mm by 2.24 mm for the trial runs.
+
+At RTL freeze (commit ``ebf5a93``, the last that changed the RTL) the outline
+was derived again from the placed and tapped netlist of run r11, which used
+that trial core:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - r11, placed and repaired
+   * - cells, 59,258 (tie, repair and scan-enable buffers included)
+     - 773,095 um2
+   * - taps, 66,551
+     - 83,269 um2, 1.039% of the core
+   * - ten SRAMs
+     - 2,845,385 um2
+   * - core, 3,579.7 um x 2,238.6 um
+     - 8,013,418 um2 (46.2% used)
+
+The taps follow the core area, so for a core area A at 45%::
+
+    773,095 + 2,845,385 + 0.01039 A = 0.45 A
+    A = 3,618,480 / 0.43961 = 8,231,200 um2
+
+At 1.6:1 the height is the square root of A / 1.6, 2,268.1 um, which rounds up
+to 834 rows of 2.72 um, 2,268.48 um. The width is then 1.6 x 2,268.48 =
+3,629.57 um, which rounds to 7,890 sites of 0.46 um, 3,629.40 um. The core is
+3,629.40 um by 2,268.48 um (8.233 mm2, ratio 1.59996), and the die adds 10 um
+on every side. The placed and tapped block fills 45.0% of it. The clock
+trees and hold buffers come on top of that, so the routed block is fuller.
+Our floorplan check measures the ratio and the utilization on every
+database that the flow writes.
 
 Macro placement
 ~~~~~~~~~~~~~~~

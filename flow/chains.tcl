@@ -39,6 +39,32 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Chain ends
+# In func the scan outputs keep the scan port budget, so each chain ends on
+# the clk_core flop nearest its scan_out pin. The hop to that flop is timed
+# only in shift, at the scan clock's period.
+set core_flops [dict get $domains clk_core]
+set ends {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set box [[lindex [[$block findBTerm "scan_out\[$chain\]"] getBPins] 0] getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [$box yMin]
+    set nearest -1
+    set index 0
+    foreach inst $core_flops {
+        lassign [$inst getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {![first_stage $inst] && ($nearest < 0 || $distance < $nearest_distance)} {
+            set nearest $index
+            set nearest_distance $distance
+        }
+        incr index
+    }
+    lappend ends [lindex $core_flops $nearest]
+    set core_flops [lreplace $core_flops $nearest $nearest]
+}
+dict set domains clk_core $core_flops
+
 # Each chain takes an equal share of every tree, in clock order, so that
 # chain lengths differ by at most one flop per tree and every chain starts
 # on clk_rxa and ends on clk_core registers.
@@ -62,6 +88,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
             set moved [lindex $segment $index]
             set segment [linsert [lreplace $segment $index $index] end $moved]
         }
+        if {$clock eq "clk_core"} { lappend segment [lindex $ends $chain] }
         lappend segments $clock $segment
     }
     lappend chains $segments

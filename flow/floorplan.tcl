@@ -11,10 +11,11 @@ read_constraints $sdc_func
 check_constraints
 
 # Outline
-# The core is sized for 45% utilization of the placed and tapped block, at
-# 1.6:1 with the long side east-west.
-set core_width [expr {[info exists ::env(CORE_WIDTH)] ? $::env(CORE_WIDTH) : 3580.0}]
-set core_height [expr {[info exists ::env(CORE_HEIGHT)] ? $::env(CORE_HEIGHT) : 2240.0}]
+# The core is sized for 45% utilization of the placed and tapped block of
+# the frozen RTL, at 1.6:1 with the long side east-west (derived in the
+# plan's floorplan section): 7,890 sites by 834 rows.
+set core_width [expr {[info exists ::env(CORE_WIDTH)] ? $::env(CORE_WIDTH) : 3629.40}]
+set core_height [expr {[info exists ::env(CORE_HEIGHT)] ? $::env(CORE_HEIGHT) : 2268.48}]
 set margin 10.0
 set site_width 0.46
 set row_height 2.72

@@ -40,7 +40,6 @@ if {[regexp {GRT-0115} $text]} {
 # The margin keeps repaired nets 30% under the ratio limit, since detailed
 # routing lengthens some of them again.
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
-legalize
 check_placement -verbose
 
 estimate_parasitics -global_routing

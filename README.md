@@ -67,7 +67,7 @@ Other targets:
 
 | command | what it does |
 | --- | --- |
-| `bash .ci/run` | the landing checks: lock, bench with mutants, own checks, flow to global placement, early sign-off, floorplan check |
+| `bash .ci/run` | the landing checks: lock, bench with coverage and mutants, own checks, flow to global placement, early sign-off, floorplan check |
 | `make place` | synthesis, floorplan, scan, power grid, timing-driven placement and repair, placed timing reports |
 | `make picture` | the layout picture of the placed block |
 | `make four-state`, `make fifo-latency` | own checks on the RTL |
