@@ -192,3 +192,71 @@ Second reading of the plan
        counted in ``OFF_DROPS``, and every event closed without a source
        becomes that source's late record.
      - ``test=timeout`` (disabled source)
+
+Review of the revised floorplan
+-------------------------------
+
+The floorplan was changed after the first routing runs (placement regions,
+the link RAM in the south strip, the outline derived at RTL freeze). The
+plan's floorplan section was read again against the requirements by a
+reader who had no part in the change, with the same method.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - In shift, ``scan_clk`` enters at the middle of the south edge and must
+       reach the ``clk_rxa``, ``clk_rxb`` and ``clk_tx`` muxes at their pins,
+       3.5, 2.4 and 3.0 mm away. At 0.6 to 1 ns a millimetre for the trunk
+       and 1.6 ns for mux and tree, the rx and tx registers arrive at 3.0 to
+       5.1 ns, against 3.0 ns and a 0.5 ns window.
+     - high
+     - Open. The link clock pins move towards the south ends of their edges,
+       or the shift trunks are built on wide met3 and met4 from a measured
+       delay per millimetre. The pin plan is not changed yet.
+     - skew and insertion script in shift (``make clock-skew``)
+   * - F2
+     - The divider flops are clocked at the core root, about 2.5 ns before
+       the core leaves, so a skew measured over every ``clk_core`` flop
+       fails, and in shift the next flop of their chain sees a hold miss.
+     - moderate
+     - The skew script leaves the divider out of the core's skew with the
+       reason printed. Hold in shift is repaired in its own pass with the
+       shift constraints.
+     - skew script; sign-off hold in ``shift``
+   * - F3
+     - With 10 um margins on every side the die was 3,649.40 um by
+       2,288.48 um, a ratio of 1.5947.
+     - low
+     - The east and west margins are 16.085 um, so the die is
+       3,661.57 um by 2,288.48 um (1.6000).
+     - floorplan check
+   * - F4
+     - The outline is sized at 45% of the placed and tapped block, while the
+       utilization target speaks of the routed block, which adds the trees
+       and hold buffers (about 45.2 to 45.5%).
+     - low
+     - None. The outline follows the placed and tapped netlist, as fixed for
+       RTL freeze, and the routed utilization is reported beside it.
+     - floorplan check on the routed block
+   * - F5
+     - The IR budget splits the whole 3% (48 mV) inside the block, which
+       leaves the chip grid nothing.
+     - low
+     - None in the block. The limit is the specification's per-rail figure
+       for the block, and the integration notes say that the chip's own
+       drop to the strap ends comes on top.
+     - sign-off ``ir``
+   * - F6
+     - The write channel is an exclusive region for the write crossbar, yet
+       the read crossbar's address registers belong in the channel, next to
+       the ``addr1[8:7]`` pins on every bank's channel edge.
+     - low
+     - The read crossbar's address registers join the channel region.
+     - placement regions in the flow

@@ -16,8 +16,11 @@ final: $(EVB_BUILD)/final.odb $(EVB_BUILD)/final.def $(EVB_BUILD)/final.v $(EVB_
 $(EVB_BUILD)/cts.odb: $(EVB_BUILD)/place.odb flow/clock.tcl flow/report.tcl $(FLOW_SETUP)
 	$(call OPENROAD_STAGE,clock)
 
-$(EVB_BUILD)/hold.odb: $(EVB_BUILD)/cts.odb flow/hold.tcl flow/report.tcl $(FLOW_SETUP)
+$(EVB_BUILD)/hold_func.odb: $(EVB_BUILD)/cts.odb flow/hold.tcl flow/report.tcl $(FLOW_SETUP)
 	$(call OPENROAD_STAGE,hold)
+
+$(EVB_BUILD)/hold.odb: $(EVB_BUILD)/hold_func.odb flow/hold.tcl flow/hold_shift.tcl flow/report.tcl $(FLOW_SETUP)
+	$(call OPENROAD_STAGE,hold_shift)
 
 $(EVB_BUILD)/groute.odb: $(EVB_BUILD)/hold.odb flow/route.tcl flow/report.tcl $(FLOW_SETUP)
 	$(call OPENROAD_STAGE,route)

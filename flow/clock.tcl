@@ -27,7 +27,7 @@ foreach mux $muxes { $mux setPlacementStatus FIRM }
 clock_tree_synthesis -buf_list {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
     -root_buf sky130_fd_sc_hd__clkbuf_16 -sink_clustering_enable \
     -sink_clustering_size 60 -sink_clustering_max_diameter 150 -distance_between_buffers 600 \
-    -balance_levels -repair_clock_nets
+    -obstruction_aware -repair_clock_nets
 
 # Root drivers
 # A mux2_2 cannot drive the trunk to the root buffer in the middle of the

@@ -27,8 +27,11 @@ set core [$block getCoreArea]
 # Unit of every instance
 # Flops keep their hierarchical names through synthesis, gates do not. A
 # gate takes the unit that most of its neighbours have, over nets of
-# moderate fanout, in rounds outward from the named cells.
+# moderate fanout, in rounds outward from the named cells. The input ports'
+# message registers count as the tracker's, so that the tracker's compare
+# logic behind them stays with the tracker.
 proc unit_of_name {name} {
+    if {[regexp {^g_in\\\[\d+\\\]\.u_in_port\.msg} $name]} { return u_event_tracker }
     if {[regexp {^(u_[a-z_]+|g_[a-z]+\\\[\d+\\\])\.} $name -> unit]} { return $unit }
     return ""
 }
@@ -89,12 +92,29 @@ proc make_fence {name type box members} {
         [expr {($x2 - $x1) / double($::dbu)}] [expr {($y2 - $y1) / double($::dbu)}]]
 }
 
+# Members
+# The input ports, the buffer manager and the register file also keep to
+# a strip beside their pins or memories, so that their own nets never cross
+# a bank row. The input ports' message registers join the tracker,
+# since the tracker's arbitration is the slice's longest path, and the read
+# crossbar's address registers join the channel, since two of the address
+# pins of every bank lie on its channel edge.
 set crossbar {}
 set tracker {}
+set inputs {}
+set registers {}
 foreach inst [array names unit_of] {
-    switch -- $unit_of($inst) {
-        u_write_xbar { lappend crossbar $inst }
-        u_event_tracker { lappend tracker $inst }
+    set unit $unit_of($inst)
+    if {$unit eq "u_write_xbar" || [regexp {^u_read_xbar\.bank_rd_} [$inst getName]]} {
+        lappend crossbar $inst
+    } elseif {$unit eq "u_event_tracker"} {
+        lappend tracker $inst
+    } elseif {[string match {g_in*} $unit]} {
+        lappend inputs $inst
+    } elseif {$unit eq "u_buffer_manager"} {
+        lappend inputs $inst
+    } elseif {$unit eq "u_cfg_regs"} {
+        lappend registers $inst
     }
 }
 
@@ -108,3 +128,12 @@ set strip_gap [expr {round(120.0 * $dbu)}]
 set tracker_box [list $tracker_west [expr {$north_top + $strip_gap}] $tracker_east \
     [expr {$north_top + $strip_gap + $tracker_depth}]]
 make_fence tracker_strip INCLUSIVE $tracker_box $tracker
+
+# West strip, and the south strip under the east half of the field. The
+# buffer manager, which grants the input ports their cells, shares the west
+# strip with them, beside the free list and the link RAM. A region of its
+# own in the lane above those two made global placement diverge (GPL-0307).
+set margin [expr {round(20.0 * $dbu)}]
+make_fence input_strip INCLUSIVE [list [$core xMin] [$core yMin] [expr {$field_west - $margin}] [$core yMax]] $inputs
+lassign [macro_box $banks_by_number(6)] registers_west
+make_fence register_strip INCLUSIVE [list $registers_west [$core yMin] $field_east [expr {$south_bottom - $margin}]] $registers

@@ -16,12 +16,15 @@ check_constraints
 # plan's floorplan section): 7,890 sites by 834 rows.
 set core_width [expr {[info exists ::env(CORE_WIDTH)] ? $::env(CORE_WIDTH) : 3629.40}]
 set core_height [expr {[info exists ::env(CORE_HEIGHT)] ? $::env(CORE_HEIGHT) : 2268.48}]
+# The die is 1.6:1 as well, with 10 um north and south of the core and
+# 16.085 um east and west, on the 5 nm grid.
 set margin 10.0
+set side_margin [expr {round((1.6 * ($core_height + 2 * $margin) - $core_width) / 2 / 0.005) * 0.005}]
 set site_width 0.46
 set row_height 2.72
 initialize_floorplan -site unithd \
-    -die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \
-    -core_area [list $margin $margin [expr {$core_width + $margin}] [expr {$core_height + $margin}]]
+    -die_area [list 0 0 [expr {$core_width + 2 * $side_margin}] [expr {$core_height + 2 * $margin}]] \
+    -core_area [list $side_margin $margin [expr {$core_width + $side_margin}] [expr {$core_height + $margin}]]
 
 make_tracks li1 -x_offset 0.23 -x_pitch 0.46 -y_offset 0.17 -y_pitch 0.34
 make_tracks met1 -x_offset 0.17 -x_pitch 0.34 -y_offset 0.17 -y_pitch 0.34
@@ -161,7 +164,7 @@ if {$placed != [llength [get_ports *]]} {
     error "pin table places $placed of [llength [get_ports *]] ports"
 }
 
-set die_width [expr {$core_width + 2 * $margin}]
+set die_width [expr {$core_width + 2 * $side_margin}]
 set pitch [expr {floor($core_height / ([llength $west] + 1) / 0.68) * 0.68}]
 set y [expr {$core_top - $pitch}]
 foreach name $west {

@@ -11,13 +11,11 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 # Layer adjustments
-# met1 is mostly taken by the cells' own pins and rails and met4 by the
-# grid's straps, so the global router leaves more of them to the detailed
-# router than of met2 and met3.
-set_global_routing_layer_adjustment met1 0.5
-set_global_routing_layer_adjustment met2 0.3
-set_global_routing_layer_adjustment met3 0.2
-set_global_routing_layer_adjustment met4 0.2
+# Every signal layer gives up 20% of its tracks to the detailed router. In
+# r11, 0.5 on met1 and 0.3 on met2 doubled the overflow of the crossings
+# between the write channel and the read strips, which go through the
+# 62 um gaps between bank columns on met2 and met4.
+set_global_routing_layer_adjustment met1-met4 0.2
 
 # The router's summary per layer is kept with the congestion map, which
 # marks any overflow at the gaps between bank columns. An overflowing

@@ -102,53 +102,60 @@ proc stage_done {stage} {
 
 # Repair and clock buffers join no placement group. Before each legal
 # placement, every such cell that lies in a fence joins its group, since the
-# legalizer keeps other cells out of a region. Global placement also leaves
-# some channel logic over the edge of a bank. A cell nearer the channel edge
-# of its bank than the outer edge joins the channel, which is where the
-# legalizer can put it.
+# legalizer keeps other cells out of a region.
 proc fence_strays {} {
     set block [ord::get_db_block]
-    set channel [$block findRegion write_channel]
-    set banks {}
-    foreach inst [$block getInsts] {
-        if {[regexp {^u_bank\d\.u_macro$} [$inst getName]]} { lappend banks [$inst getBBox] }
-    }
-    set middle 0
-    if {$channel ne "NULL"} {
-        set box [lindex [$channel getBoundaries] 0]
-        set middle [expr {([$box yMin] + [$box yMax]) / 2}]
-    }
     array set joined {}
     foreach inst [$block getInsts] {
         if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} continue
         if {![$inst isPlaced] || [$inst isFixed]} continue
         lassign [$inst getLocation] x y
-        set target ""
         foreach region [$block getRegions] {
             foreach box [$region getBoundaries] {
-                if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} { set target $region }
+                if {$x < [$box xMin] || $x >= [$box xMax] || $y < [$box yMin] || $y >= [$box yMax]} continue
+                [lindex [$region getGroups] 0] addInst $inst
+                incr joined([$region getName])
             }
         }
-        if {$target eq "" && $channel ne "NULL"} {
-            foreach bank $banks {
-                if {$x < [$bank xMin] || $x >= [$bank xMax] || $y < [$bank yMin] || $y >= [$bank yMax]} continue
-                set north [expr {[$bank yMin] > $middle}]
-                set to_bottom [expr {$y - [$bank yMin]}]
-                set to_top [expr {[$bank yMax] - $y}]
-                if {($north && $to_bottom < $to_top) || (!$north && $to_top < $to_bottom)} { set target $channel }
-            }
-        }
-        if {$target eq ""} continue
-        [lindex [$target getGroups] 0] addInst $inst
-        incr joined([$target getName])
     }
     foreach name [array names joined] { puts "fence $name: $joined($name) placed cells joined" }
 }
 
-# Legal placement with fences. A cell that global placement leaves over the
-# middle of a macro can be 210 um from the nearest free row, beyond the
-# legalizer's default reach of 100 rows.
+# Global placement and the tree builder leave some cells over a macro or in
+# its 10 um keep-out, where the legalizer can fail (DPL-0017) rather than
+# move them. Each goes straight out of the nearer long edge first.
+proc clear_macros {} {
+    set block [ord::get_db_block]
+    set halo [expr {round(10.0 * [$block getDbUnitsPerMicron])}]
+    set boxes {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} { lappend boxes [$inst getBBox] }
+    }
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] || ![$inst isPlaced] || [$inst isFixed]} continue
+        lassign [$inst getLocation] x y
+        foreach box $boxes {
+            if {$x < [$box xMin] || $x >= [$box xMax]} continue
+            if {$y < [$box yMin] - $halo || $y >= [$box yMax] + $halo} continue
+            if {[$box yMax] - $y < $y - [$box yMin]} {
+                set y [expr {[$box yMax] + $halo}]
+            } else {
+                set y [expr {[$box yMin] - $halo - [[$inst getMaster] getHeight]}]
+            }
+            $inst setLocation $x $y
+            incr moved
+            break
+        }
+    }
+    puts "cells moved off macros: $moved"
+}
+
+# Legal placement with fences. A cell that a repair moves can be far from a
+# free row of its own region, beyond the legalizer's default reach of 100
+# rows.
 proc legalize {} {
+    clear_macros
     fence_strays
-    detailed_placement -max_displacement {1500 200}
+    detailed_placement -max_displacement {1500 300}
 }

@@ -101,3 +101,48 @@ is an estimate.
      -
      -
      - 50,093 cells at synthesis; utilization 46.1%; no slew violation
+   * - r10 placement regions, field shifted south, link RAM north
+     - ``2e862eb`` before the link RAM moved
+     - placed; global route tried
+     - -0.45 / +6.17
+     - -1.1 / 0
+     - +0.013
+     - 10,537 (0.5, 0.3, 0.2, 0.2 adjustment)
+     -
+     -
+   * - r11 link RAM south, trees, hold, global route
+     - ``2e862eb``
+     - global route stopped, not converging
+     - -2.28 / +6.88 after the tree
+     - -1,168 / 0
+     - positive after 9,147 hold buffers
+     - 13,694 (as r10); 6,070 with a flat 0.2
+     -
+     - 47% after hold repair
+   * - r12 outline derived at RTL freeze
+     - ``d151dcf``
+     - placed, tree and hold; global route stopped
+     - -0.28 / +6.50 placed
+     - -4.2 / 0 placed
+     - positive after 7,662 hold buffers
+     - not converging
+     -
+     - placed at 45.1%
+   * - r13 regions for the input ports, buffer manager and register file
+     - after ``d151dcf``
+     - failed in global placement (GPL-0307, divergence in one region)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - r14 clock tree study on r11
+     - r11 database
+     - trees only
+     - -1.37 (best variant, after repair)
+     - -232
+     -
+     -
+     -
+     - clk_core spread 1.14 ns (stock 2.56 ns)
