@@ -126,20 +126,20 @@ package evb_model;
   class event_item;
     logic [31:0] number;
     fragment_item fragment[SOURCES];
-    logic [SOURCES-1:0] required;
-    logic [SOURCES-1:0] optional;
+    logic [SOURCES-1:0] required = '0;
+    logic [SOURCES-1:0] optional = '0;
     real t_open;
     real held_open;
     real t_close;
     real t_close_late;
-    bit closed;
-    bit close_known;
-    bit must_timeout;
-    bit may_timeout;
+    bit closed = 0;
+    bit close_known = 0;
+    bit must_timeout = 0;
+    bit may_timeout = 0;
     logic [SOURCES-1:0] src_en;
     int destination;
-    bit seen;
-    bit dead;
+    bit seen = 0;
+    bit dead = 0;
   endclass
 
   class evb_ref;
@@ -152,9 +152,9 @@ package evb_model;
     event_item open_events[$];
     event_item closed_order[OUTPUTS][$];
 
-    bit late_valid[SOURCES];
+    bit late_valid[SOURCES] = '{default: 0};
     logic [31:0] late_number[SOURCES];
-    bit down[SOURCES];
+    bit down[SOURCES] = '{default: 0};
     real loss_start[SOURCES][$];
     real loss_end[SOURCES][$];
     real tx_loss_end = -1.0;
@@ -177,12 +177,12 @@ package evb_model;
     real timeout_margin = 400.0;
 
     // counter ranges, in register map order
-    longint count_min[COUNTERS];
-    longint count_max[COUNTERS];
-    int seen_events[OUTPUTS];
-    int seen_incomplete;
-    int seen_timeouts;
-    int errors;
+    longint count_min[COUNTERS] = '{default: 0};
+    longint count_max[COUNTERS] = '{default: 0};
+    int seen_events[OUTPUTS] = '{default: 0};
+    int seen_incomplete = 0;
+    int seen_timeouts = 0;
+    int errors = 0;
     string messages[$];
     bit verbose = 0;
 
