@@ -562,9 +562,13 @@ The taps follow the core area, so for a core area A at 45%::
 
 At 1.6:1 the height is the square root of A / 1.6, 2,268.1 um, which rounds up
 to 834 rows of 2.72 um, 2,268.48 um. The width is then 1.6 x 2,268.48 =
-3,629.57 um, which rounds to 7,890 sites of 0.46 um, 3,629.40 um. The core is
-3,629.40 um by 2,268.48 um (8.233 mm2, ratio 1.59996), and the die adds 10 um
-on every side. The placed and tapped block fills 45.0% of it. The clock
+3,629.57 um, which rounds to 7,890 sites of 0.46 um, 3,629.40 um. The flow
+asks for a core of 3,629.40 um by 2,268.48 um. The die is 1.6:1 as well, with
+10 um north and south and 16.085 um east and west, 3,661.57 um by
+2,288.48 um. The floorplan tool keeps only whole sites and rows inside the
+requested core, from the first site and row boundary inside it, so the core
+comes out at 7,889 sites by 833 rows, 3,628.94 um by 2,265.76 um (8.222 mm2),
+0.13% short of the derived area. The clock
 trees and hold buffers come on top of that, so the routed block is fuller.
 Our floorplan check measures the ratio and the utilization on every
 database that the flow writes.
@@ -586,11 +590,9 @@ south, and the south row in MX, so its write pins face north. Both rows thus
 face a central write channel of about 150 um, which holds the write
 crossbar's bank multiplexers and the registers in front of the banks, fed by
 the input ports from its west end. The field is 4 x 683.1 + 3 x 62.1 =
-2,919 um wide and 2 x 416.5 + 150 = 983 um tall, which leaves about 330 um on
-the west for the input ports and on the east for the output ports. The field
-sits 60 um south of the core's middle, so the north strip is about 690 um
-tall and the south strip about 570 um, because the north strip carries the
-tracker as well as the read buses.
+2,919 um wide and 2 x 416.5 + 150 = 983 um tall, which leaves about 355 um on
+the west for the input ports and on the east for the output ports, and about
+640 um in each of the north and south strips.
 
 The global router works on square cells of 6.9 um (15 met2 pitches) counted
 from the die origin. A macro edge that falls just inside such a cell leaves
@@ -607,30 +609,61 @@ side, a registered copy of the read address runs along the central channel to
 every bank, and each 62 um gap between columns gives pin access to both the
 east side of one bank (port 1) and the west side of the next (port 0).
 
-The link RAM sits in the north strip towards the east, in MX so that its read
-pins face south towards the read channel and the walkers in the output ports.
-Every list step is a link read whose result decides the next address, so the
-link RAM is kept near its readers. The free list sits in the south strip
-towards the west, in R0 so that its read pins face north, near the input
-ports that pop it at up to one cell per cycle. Each keeps 40 um clear to the
-core edge for its write pins. The tracker takes the middle of the north strip
-and the register file the middle of the south strip, by the AXI pins.
+The free list and the link RAM sit side by side in the north strip over the
+west half of the field, both in MX so that their read pins face south towards
+the read channel, and each keeps about 54 um to the core edge for its write
+pins. The free list is near the input ports that pop it at up to one cell
+per cycle. The link RAM was first planned in the north strip towards the
+east, near the walkers, but there it took half of the lane through which the
+north banks' data reaches both outputs' cell registers, and global routing
+overflowed there (run r10). In the south strip (r11 to r16) the two memories
+blocked the lane that the input ports' messages take to the tracker. A list
+step still fits the cycle from the west: the walker's address and the
+captured link entry each travel about 2.5 mm.
 
 The SRAMs block met1 to met4 over their whole area, so a net from the write
 channel to a read strip must go round the end of the field. Timing-driven
 placement sees only wire length, and in run r06 it spread the tracker and
 parts of the output ports over the channel and both strips. About 770 nets
 then crossed a bank row, and global routing overflowed by 20,981 (run r09).
-Two placement regions keep the units apart. The write channel is an
-exclusive region that holds the write crossbar alone. The tracker has an
-inclusive region over the two middle columns of the north strip, 120 um above
-the banks and 400 um deep, which leaves the first 120 um to the capture
-registers and the read buses. Gates have no unit in their names after flat
-synthesis, so each gate takes the unit of most of its neighbours, over nets
-of at most 24 pins, in rounds outward from the named registers. Repair and
-clock buffers that land inside a region join it before each legalization.
+Placement regions keep the units apart:
 
+.. list-table::
+   :header-rows: 1
 
+   * - region
+     - kind
+     - holds
+     - place
+   * - write channel
+     - exclusive
+     - the write crossbar, and the read crossbar's address registers, since
+       two address pins of every bank lie on its channel edge
+     - between the bank rows
+   * - tracker
+     - inclusive
+     - the event tracker and the input ports' message registers
+     - south strip under the east half of the field, from 120 um to 500 um
+       below the banks
+   * - west strip
+     - inclusive
+     - the input ports and the buffer manager
+     - west of the field
+
+The 120 um under each bank row are left to the capture registers and the
+read buses that run east to the outputs. The register file has no region and
+settles below the tracker by the AXI pins. The tracker first sat in the north
+strip (runs r10 to r15), where its configuration and counter nets to the
+register file crossed both bank rows. The north strip now holds the two
+memories over its west half and the output ports' cell registers over its
+east half, with the capture registers and the read buses along the banks.
+Gates have no unit in their names after flat synthesis, so each gate takes
+the unit of most of its neighbours, over nets of at most 24 pins, in rounds
+outward from the named registers, and the message registers count as the
+tracker's so that the compare logic behind them stays with it. Repair and
+clock buffers that land inside a region join it before each legalization,
+and cells that the tree builder leaves in a macro's keep-out are first moved
+out of it.
 
 Pins
 ~~~~
@@ -769,8 +802,8 @@ Risks
        share 12.8 ns.
      - The arbitration cycle registers the message, and the free slot is kept
        in a register, so the update starts from flops. The match is one-hot by
-       construction and needs no priority logic. The tracker takes the middle
-       of the north strip, and ``EVENTS`` can come down if the path fails.
+       construction and needs no priority logic. The tracker has a placement
+       region of its own, and ``EVENTS`` can come down if the path fails.
    * - Link RAM data lands after the falling edge, so every list step is a
        half-cycle macro path.
      - The capture flop beside the macro keeps the half cycle to one short

@@ -9,7 +9,10 @@ set ::clock_tree_built 1
 read_constraints $sdc_func
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
-detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
+# Ten rounds bound the stage while global routing still leaves overflow;
+# the markers left are in the report.
+detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 \
+    -droute_end_iter 10 -verbose 1
 
 utl::teeStringBegin
 try { check_antennas -report_file $reports/route_antennas.txt } finally { set text [utl::teeStringEnd] }

@@ -1,10 +1,10 @@
-# Placement regions for the write crossbar and the event tracker
+# Placement regions of the units
 
 # The SRAMs block met1 to met4 completely, so a net between the central
 # channel and a read strip must go round the whole bank field. Global
 # placement sees only wire length and spreads such logic over both sides.
 # The channel is therefore fenced for the write crossbar alone, and the
-# tracker is held in the middle of the north strip.
+# tracker, the register file and the input ports each keep to one strip.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -18,10 +18,8 @@ proc macro_box {inst} {
     return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 lassign [macro_box $banks_by_number(0)] field_west north_bottom
-lassign [macro_box $banks_by_number(3)] - - field_east north_top
+lassign [macro_box $banks_by_number(3)] - - field_east
 lassign [macro_box $banks_by_number(4)] - south_bottom - south_top
-lassign [macro_box $banks_by_number(1)] tracker_west
-lassign [macro_box $banks_by_number(2)] - - tracker_east
 set core [$block getCoreArea]
 
 # Unit of every instance
@@ -93,16 +91,13 @@ proc make_fence {name type box members} {
 }
 
 # Members
-# The input ports, the buffer manager and the register file also keep to
-# a strip beside their pins or memories, so that their own nets never cross
-# a bank row. The input ports' message registers join the tracker,
-# since the tracker's arbitration is the slice's longest path, and the read
-# crossbar's address registers join the channel, since two of the address
-# pins of every bank lie on its channel edge.
+# The input ports and the buffer manager also keep to the strip beside
+# their pins and memories, so that their own nets never cross a bank row.
+# The read crossbar's address registers join the channel, since two of the
+# address pins of every bank lie on its channel edge.
 set crossbar {}
 set tracker {}
 set inputs {}
-set registers {}
 foreach inst [array names unit_of] {
     set unit $unit_of($inst)
     if {$unit eq "u_write_xbar" || [regexp {^u_read_xbar\.bank_rd_} [$inst getName]]} {
@@ -113,27 +108,30 @@ foreach inst [array names unit_of] {
         lappend inputs $inst
     } elseif {$unit eq "u_buffer_manager"} {
         lappend inputs $inst
-    } elseif {$unit eq "u_cfg_regs"} {
-        lappend registers $inst
     }
 }
 
 set channel_box [list $field_west $south_top $field_east $north_bottom]
 make_fence write_channel EXCLUSIVE $channel_box $crossbar
 
-# The first 120 um above the banks are left to the capture registers and
-# the read buses that run east to the outputs.
-set tracker_depth [expr {round(400.0 * $dbu)}]
+# The tracker sits in the south strip under the east half of the field,
+# 120 um below the banks so that the capture registers and the read buses
+# keep a lane, and the register file stays free below it by the AXI pins.
+# In the north strip (r15) the tracker's configuration and counter nets to
+# the register file crossed both bank rows. A region for the register file
+# under the tracker stopped global placement (GPL-0301, 146% of a 130 um
+# strip taken as fixed).
 set strip_gap [expr {round(120.0 * $dbu)}]
-set tracker_box [list $tracker_west [expr {$north_top + $strip_gap}] $tracker_east \
-    [expr {$north_top + $strip_gap + $tracker_depth}]]
-make_fence tracker_strip INCLUSIVE $tracker_box $tracker
-
-# West strip, and the south strip under the east half of the field. The
-# buffer manager, which grants the input ports their cells, shares the west
-# strip with them, beside the free list and the link RAM. A region of its
-# own in the lane above those two made global placement diverge (GPL-0307).
+set tracker_depth [expr {round(380.0 * $dbu)}]
 set margin [expr {round(20.0 * $dbu)}]
+lassign [macro_box $banks_by_number(6)] east_half
+set tracker_top [expr {$south_bottom - $strip_gap}]
+set tracker_bottom [expr {$tracker_top - $tracker_depth}]
+make_fence tracker_strip INCLUSIVE [list $east_half $tracker_bottom $field_east $tracker_top] $tracker
+
+# West strip
+# The buffer manager, which grants the input ports their cells, shares the
+# west strip with them, beside the free list and the link RAM. A region of
+# its own in the lane above those two made global placement diverge
+# (GPL-0307).
 make_fence input_strip INCLUSIVE [list [$core xMin] [$core yMin] [expr {$field_west - $margin}] [$core yMax]] $inputs
-lassign [macro_box $banks_by_number(6)] registers_west
-make_fence register_strip INCLUSIVE [list $registers_west [$core yMin] $field_east [expr {$south_bottom - $margin}]] $registers

@@ -57,10 +57,10 @@ proc on_grid {value origin pitch} {
 # boundary, which leaves its bottom edge about 1.5 um below one, and each
 # column so that its side edges cut their cells in half.
 set gcell 6.9
-proc gcell_aligned {target origin pitch extent phase {lowest -8}} {
+proc gcell_aligned {target origin pitch extent phase {lowest -8} {highest 8}} {
     set base [expr {round(($target - $origin) / $pitch)}]
     set best ""
-    for {set step $lowest} {$step <= 8} {incr step} {
+    for {set step $lowest} {$step <= $highest} {incr step} {
         set value [expr {$origin + ($base + $step) * $pitch}]
         set edge [expr {$value + $extent}]
         set miss [expr {abs($edge - $::gcell * floor($edge / $::gcell) - $phase) + 0.01 * abs($value - $target)}]
@@ -86,13 +86,13 @@ for {set column 0} {$column < 4} {incr column} {
     lappend column_x [on_grid [expr {$field_x + $column * ($sram_width + $column_gap)}] $core_x $site_width]
 }
 
-# The link RAM and the free list sit side by side in the south strip under
-# the west half of the field, in R0 so that dout1 faces the read channel.
+# The link RAM and the free list sit side by side in the north strip over
+# the west half of the field, in MX so that dout1 faces the read channel.
 # Each keeps a strip of rows to the core edge for the write pins on its
-# outer edge. The north strip is then free for the tracker and for the
-# output ports' cell registers, which take the north banks' read data.
+# outer edge. The south strip is then free for the tracker and the register
+# file by the AXI pins, and for the input ports' messages to the tracker.
 set edge_strip 40.0
-set link_y [gcell_aligned [expr {$core_y + $edge_strip}] $core_y $row_height $sram_height 1.0 0]
+set link_y [gcell_aligned [expr {$core_top - $edge_strip - $sram_height}] $core_y $row_height $sram_height 1.0 -8 0]
 set free_y $link_y
 set link_x [lindex $column_x 1]
 set free_x [lindex $column_x 0]
@@ -109,9 +109,9 @@ foreach macro $macros {
             set location [list $x $south_y MX]
         }
     } elseif {$name eq "u_link_ram.u_macro"} {
-        set location [list $link_x $link_y R0]
+        set location [list $link_x $link_y MX]
     } elseif {$name eq "u_free_ram.u_macro"} {
-        set location [list $free_x $free_y R0]
+        set location [list $free_x $free_y MX]
     } else {
         error "unexpected SRAM $name"
     }

@@ -146,3 +146,30 @@ is an estimate.
      -
      -
      - clk_core spread 1.14 ns (stock 2.56 ns)
+   * - r15 outline of RTL freeze, regions for the input ports and register file
+     - ``9c8556f``
+     - tree and hold; global route stopped
+     - -1.26 after the tree
+     - -311
+     - positive after 9,167 + 1,016 hold buffers
+     - 8,763 (flat 0.2, three iterations)
+     -
+     -
+   * - r16 tracker in the south strip
+     - after ``9c8556f``
+     - tree and hold; global route stopped
+     - -0.56 after the tree
+     - -128
+     - positive after 9,003 + 436 hold buffers
+     - 80,103 (flat 0.2, three iterations)
+     -
+     -
+   * - r17 memories in the north strip
+     - see the commit that adds this row
+     - global route and antenna repair; detailed route running
+     - -1.31 after the tree
+     - -423
+     - func -0.071, shift -0.808 after 12,948 + 139 hold buffers
+     - 453 (ten rounds)
+     -
+     - placed at 45.2%

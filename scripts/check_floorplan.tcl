@@ -18,13 +18,15 @@ proc figure {name value target pass} {
 }
 proc um {value} { return [expr {double($value) / $::dbu}] }
 
-# Outline
+# Outline of the die, and the core inside it
 set die [$block getDieArea]
 set core [$block getCoreArea]
-set width [um [$core dx]]
-set height [um [$core dy]]
+set width [um [$die dx]]
+set height [um [$die dy]]
 set ratio [expr {$width / $height}]
-figure outline_ratio [format %.3f $ratio] "1.60 +- 0.03, E-W long" [expr {abs($ratio - 1.6) <= 0.03}]
+figure outline_ratio [format %.4f $ratio] "1.60 +- 0.03, E-W long" [expr {abs($ratio - 1.6) <= 0.03}]
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+puts [format "die %.2f x %.2f um, core %.2f x %.2f um" $width $height [um [$core dx]] [um [$core dy]]]
 
 # Utilization of the core by cells, taps and macros
 # Fill cells (CORE SPACER in the LEF, decap included) take no part in
@@ -44,15 +46,15 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
     if {[$master getName] eq $sram_master} { lappend macros $inst } else { lappend cells $inst }
 }
-set utilization [expr {100.0 * $cell_area / ($width * $height)}]
+set utilization [expr {100.0 * $cell_area / $core_area}]
 figure utilization_pct [format %.1f $utilization] "45 +- 3" [expr {abs($utilization - 45.0) <= 3.0}]
-puts [format "  fill left out: %.0f um2, %.1f%% of the core" $fill_area [expr {100.0 * $fill_area / ($width * $height)}]]
+puts [format "  fill left out: %.0f um2, %.1f%% of the core" $fill_area [expr {100.0 * $fill_area / $core_area}]]
 
 # Macros
 set expected {
     u_bank0.u_macro {north 0 R0} u_bank1.u_macro {north 1 R0} u_bank2.u_macro {north 2 R0} u_bank3.u_macro {north 3 R0}
     u_bank4.u_macro {south 0 MX} u_bank5.u_macro {south 1 MX} u_bank6.u_macro {south 2 MX} u_bank7.u_macro {south 3 MX}
-    u_link_ram.u_macro {link 1 R0} u_free_ram.u_macro {free 0 R0}
+    u_link_ram.u_macro {link 1 MX} u_free_ram.u_macro {free 0 MX}
 }
 figure macro_count [llength $macros] 10 [expr {[llength $macros] == 10}]
 set boxes {}
@@ -91,10 +93,10 @@ if {[dict size $boxes] == 10} {
     set middle [expr {([um [$core xMin]] + [um [$core xMax]]) / 2}]
     set link [box u_link_ram.u_macro]
     set free [box u_free_ram.u_macro]
-    figure link_ram_place [format "%.0f,%.0f" [lindex $link 0] [lindex $link 1]] "south strip, west" \
-        [expr {[lindex $link 3] <= [lindex [box u_bank4.u_macro] 1] && [lindex $link 2] <= $middle}]
-    figure free_list_place [format "%.0f,%.0f" [lindex $free 0] [lindex $free 1]] "south strip, west" \
-        [expr {[lindex $free 3] <= [lindex [box u_bank4.u_macro] 1] && [lindex $free 2] <= $middle}]
+    figure link_ram_place [format "%.0f,%.0f" [lindex $link 0] [lindex $link 1]] "north strip, west" \
+        [expr {[lindex $link 1] >= [lindex [box u_bank0.u_macro] 3] && [lindex $link 2] <= $middle}]
+    figure free_list_place [format "%.0f,%.0f" [lindex $free 0] [lindex $free 1]] "north strip, west" \
+        [expr {[lindex $free 1] >= [lindex [box u_bank0.u_macro] 3] && [lindex $free 2] <= $middle}]
     set overlaps 0
     set names [dict keys $boxes]
     foreach a $names {
