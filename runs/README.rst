@@ -165,7 +165,7 @@ is an estimate.
      -
      -
    * - r17 memories in the north strip
-     - see the commit that adds this row
+     - ``773e6df``
      - global route and antenna repair; detailed route running
      - -1.31 after the tree
      - -423
