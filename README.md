@@ -8,49 +8,58 @@ event, packed into 64-bit words with a header and a CRC trailer, on one of two
 farm links. It has five clock domains (core, register, two input PHYs, one
 output PHY) that stop and restart on their own, and a scan mode.
 
-![Placed layout, one colour per unit](runs/place.png)
+![Placed layout of run r17, one colour per unit](runs/place.png)
 
-The picture is the placed block of run r08 (grey: SRAMs; blue and green:
-input ports at the west edge; purple: output ports at the east edge; orange:
-write crossbar; red: event tracker; brown: buffer manager; yellow: register
+The picture is the placed block of run r17 (grey: SRAMs, with the free list
+and the link RAM at the top left; blue and green: input ports in the west
+strip; orange: write crossbar in the channel between the bank rows; red:
+event tracker in the south strip; purple: output ports; yellow: register
 file by the south pins).
 
-**The block is not signed off.** The RTL, its bench with mutants, the
-constraints and the flow to a placed database are in place. A first clock
-tree misses its insertion and skew targets, global routing does not converge
-yet, and no GDS or whole sign-off run exists.
+**The block is not signed off.** The RTL, its bench with coverage and
+mutants, the constraints and the flow to a globally routed database are in
+place. The clock trees miss their insertion and skew targets by far, setup
+misses by 1.3 ns after the tree, hold in shift misses by 0.8 ns, global
+routing still leaves an overflow of 453, and no GDS or whole sign-off run
+exists yet. The open items and their figures are in `signoff/pending`.
+
+RTL freeze is declared at commit `ebf5a93`, the last commit that changed
+`rtl/`. From then on an RTL change needs a reason from a report, a review or
+a failing test. The outline was derived at freeze from the placed and tapped
+netlist (the design plan, section "Area and outline"): a die of 3,661.57 um
+by 2,288.48 um (1.6:1) around a core of 3,628.94 um by 2,265.76 um.
 
 ## Targets and results
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| input rate | at least 7.92 Gb/s | 8.000 Gb/s | bench `test=workload`, commit `e6ef2bb` |
-| output rate | at least 7.92 Gb/s | 8.000 Gb/s | bench `test=workload`, commit `e6ef2bb` |
-| latency, edge to edge, output idle | at most 320 ns | 279.1 ns | bench `test=latency`, commit `e6ef2bb` |
+| input rate | at least 7.92 Gb/s | 8.000 Gb/s | bench `test=workload`, 2026-12-24 |
+| output rate | at least 7.92 Gb/s | 8.000 Gb/s | bench `test=workload`, 2026-12-24 |
+| latency, edge to edge, output idle | at most 320 ns | 279.1 ns | bench `test=latency`, 2026-12-24 |
 | latency, FIFO to FIFO, output idle | at most 12 core cycles | 11 | `make fifo-latency`, commit `38a4ce0` |
 | restart after a link stop | within 64 own cycles | 20 (rx), 46 (tx) | bench `test=stop_restart`, commit `e6ef2bb` |
 | control outputs after reset | never unknown | 15 of 15 known | `make four-state`, commit `38a4ce0` |
-| mutants | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | `signoff --only mutants`, commit `e6ef2bb` |
+| mutants | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | `signoff --only mutants`, 2026-12-24 |
 | coverage | 90% of lines and branches | 99.5% of lines, 99.1% of branches | `signoff --only coverage`, 2026-12-24 |
-| cells | about 37,000 (ceiling 74,000) | 50,093 at `EVENTS` 8 (48,885 before one tie cell per constant) | synthesis r08, commit `d52e59b` |
-| setup, clk_core 12.8 ns at ss_100C_1v60 | slack not negative | -0.444 ns placed, ideal clocks; -1.20 ns after the first tree (r09) | r08, commit `d52e59b` |
-| setup, clk_cfg 25.6 ns | slack not negative | +5.954 ns placed; -1.03 ns after the first tree (r09) | r08 |
-| setup, clk_rxa, clk_rxb, clk_tx 16 ns | slack not negative | +3.038, +3.504, +5.229 ns placed | r08 |
-| hold at ff_n40C_1v95 | slack not negative | +0.013 ns placed, ideal clocks | r08 |
-| outline | 1.6:1, long side east-west | 1.599 | `make check-floorplan`, r08 |
-| utilization | 45% | 46.1% placed, before the tree | `make check-floorplan`, r08 |
-| scan chains | eight, within 5% of each other | 2,042 to 2,043 flops (0.05%) | `make check-floorplan`, r08 |
-| slew, capacitance, fanout | within limits | none over the limits placed | r08 |
-| skew and insertion per clock and mode | 0.6 / 3.5 ns core, 0.5 / 3.5 cfg, 0.5 / 3.0 others | first tree: core 2.41 / 7.18, cfg 2.55 / 7.12, rxa 0.28 / 3.18, rxb 0.30 / 2.97, tx 0.81 / 4.15 (own script not written yet) | r09 |
-| global route | no overflow | 20,981 overflow, not converging | r09 |
+| bench on the netlists | every run from random starts | 18 of 18 (synthesized netlist and a post-hold database) | `signoff --only gatesim`, commit `50f8609` |
+| cells | about 37,000 (ceiling 74,000) | 50,093 at `EVENTS` 8 | synthesis r08, commit `d52e59b` |
+| setup, clk_core 12.8 ns at ss_100C_1v60 | slack not negative | -0.28 ns placed (r12); -1.31 ns after the tree (r17) | r17, commit `773e6df` |
+| setup, clk_cfg 25.6 ns, links 16 ns | slack not negative | +5.77 ns (cfg), +2.53, +3.45, +4.50 ns (rxa, rxb, tx) after the tree | r17 |
+| hold at ff_n40C_1v95 | slack not negative | func -0.071 ns, shift -0.808 ns after repair | r17 |
+| outline | 1.6:1, long side east-west | die 1.6000 | `make check-floorplan`, r17 |
+| utilization | 45% | 45.2% placed and tapped | `make check-floorplan`, r17 |
+| scan chains | eight, within 5% of each other | 2,042 to 2,043 flops (0.05%) | chain report, r17 |
+| scan shift of the netlist | every chain flushes | 8 of 8 chains (r08 netlist) | `make scan-shift` |
+| skew and insertion per clock and mode | 0.6 / 3.5 ns core, 0.5 / 3.5 cfg, 0.5 / 3.0 others | core 3.08 / 8.05, cfg 3.10 / 8.03, rxa 0.28 / 3.11, rxb 0.20 / 3.56, tx 0.21 / 2.37 (tree report after repair, placement parasitics) | r17 |
+| global route | no overflow | 453 after ten rounds | r17 |
 | static IR drop | 3% per rail | not run | |
-| DRC, LVS, antennas | clean | not run | |
-| recovery and removal at ss and ff | met | not run | |
+| DRC, LVS, antennas | clean | not run; 1,555 antenna violations left after the first repair round at global route | r17 |
+| recovery and removal at ss and ff | met | not run on a routed block | |
 
 The SRAMs have only a typical timing view, so every timing figure through
-them is an estimate. Placed timing uses ideal clocks and estimated wires.
-`runs/` holds the table of runs and a record of each run that decided
-something.
+them is an estimate. Figures before routing use placement or global-route
+parasitics. `runs/` holds the table of runs and a record of each run that
+decided something.
 
 ## Building and testing
 
@@ -69,12 +78,15 @@ Other targets:
 | --- | --- |
 | `bash .ci/run` | the landing checks: lock, bench with coverage and mutants, own checks, flow to global placement, early sign-off, floorplan check |
 | `make place` | synthesis, floorplan, scan, power grid, timing-driven placement and repair, placed timing reports |
+| `make final` | the clock trees, hold repair in both modes, routing, fill, the final database, netlist and GDS |
+| `make views` | the hand-off views: LEF, Liberty and SPEF per corner, netlists, SDC of both modes, GDS |
+| `make clock-skew`, `make scan-shift` | own checks on the final database and netlist |
 | `make picture` | the layout picture of the placed block |
 | `make four-state`, `make fifo-latency` | own checks on the RTL |
 | `make check-floorplan` | outline, utilization, pins, macros, layers and chains of the placed database |
 | `make check-scripts-fail` | each own check on its bad input under `tests/cases`, where it must fail |
 | `make model` | the Murphi models of cell ownership and FIFO restart (outside CI) |
-| `make signoff` | a whole sign-off run (the flow stops at placement for now, so it cannot pass yet) |
+| `make signoff` | the whole flow from a clean build folder to GDS, the sign-off command and every own check; it fails until every item passes |
 
 Flat timing across a hierarchy does not apply: the block is one flat level
 with no hardened partition.
