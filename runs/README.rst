@@ -166,7 +166,7 @@ is an estimate.
      -
    * - r17 memories in the north strip
      - ``773e6df``
-     - global route and antenna repair; detailed route running
+     - global route; antenna repair stopped by the stage time-out
      - -1.31 after the tree
      - -423
      - func -0.071, shift -0.808 after 12,948 + 139 hold buffers

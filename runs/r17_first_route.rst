@@ -55,4 +55,14 @@ with buffers on the chains' hops.
 The antenna repair first stopped in its own legalization inside the regions
 (``DPL-0036``), so the regions are removed at the start of the route stage,
 once placement is over. It then found 3,034 antenna violations, and 1,555
-after the first round.
+after the first round, and the stage hit its one-hour time-out (exit 124)
+in the rerouting that follows each round, about 45 minutes after the global
+route ended. No groute database was written, so detailed routing, fill, the
+GDS and the whole sign-off run were not reached.
+
+Next steps: bound the antenna repair to one round at global route and leave
+the rest to a repair after detailed routing, or to the detailed router's own
+diodes; give the route stage a longer time-out; and bring the overflow to
+zero before detailed routing, starting from the hold buffers (12,948 in
+func), which follow from the tree's 3 ns spread, and from the tree study of
+r14.

@@ -20,8 +20,8 @@ file by the south pins).
 mutants, the constraints and the flow to a globally routed database are in
 place. The clock trees miss their insertion and skew targets by far, setup
 misses by 1.3 ns after the tree, hold in shift misses by 0.8 ns, global
-routing still leaves an overflow of 453, and no GDS or whole sign-off run
-exists yet. The open items and their figures are in `signoff/pending`.
+routing still leaves an overflow of 453, the antenna repair after it ran
+past the stage's time-out, and no GDS or whole sign-off run exists yet. The open items and their figures are in `signoff/pending`.
 
 RTL freeze is declared at commit `ebf5a93`, the last commit that changed
 `rtl/`. From then on an RTL change needs a reason from a report, a review or
@@ -53,7 +53,7 @@ by 2,288.48 um (1.6:1) around a core of 3,628.94 um by 2,265.76 um.
 | skew and insertion per clock and mode | 0.6 / 3.5 ns core, 0.5 / 3.5 cfg, 0.5 / 3.0 others | core 3.08 / 8.05, cfg 3.10 / 8.03, rxa 0.28 / 3.11, rxb 0.20 / 3.56, tx 0.21 / 2.37 (tree report after repair, placement parasitics) | r17 |
 | global route | no overflow | 453 after ten rounds | r17 |
 | static IR drop | 3% per rail | not run | |
-| DRC, LVS, antennas | clean | not run; 1,555 antenna violations left after the first repair round at global route | r17 |
+| DRC, LVS, antennas | clean | not run; 1,555 antenna violations left after the first repair round at global route, where the stage timed out | r17 |
 | recovery and removal at ss and ff | met | not run on a routed block | |
 
 The SRAMs have only a typical timing view, so every timing figure through
