@@ -23,11 +23,11 @@ $(EVB_BUILD)/hold.odb: $(EVB_BUILD)/hold_func.odb flow/hold.tcl flow/hold_shift.
 	$(call OPENROAD_STAGE,hold_shift)
 
 $(EVB_BUILD)/groute.odb: $(EVB_BUILD)/hold.odb flow/route.tcl flow/report.tcl $(FLOW_SETUP)
-	$(call OPENROAD_STAGE,route)
+	$(call OPENROAD_STAGE,route,5400)
 
-# Detailed routing of the whole block takes most of an hour
+# Detailed routing of the whole block and its antenna rounds
 $(EVB_BUILD)/route.odb: $(EVB_BUILD)/groute.odb flow/droute.tcl $(FLOW_SETUP)
-	$(call OPENROAD_STAGE,droute,7200)
+	$(call OPENROAD_STAGE,droute,10800)
 
 $(EVB_BUILD)/final.odb $(EVB_BUILD)/final.def $(EVB_BUILD)/final.v &: $(EVB_BUILD)/route.odb flow/finish.tcl $(FLOW_SETUP)
 	$(call OPENROAD_STAGE,finish)

@@ -18,6 +18,19 @@ foreach region [$block getRegions] {
     odb::dbRegion_destroy $region
 }
 
+# Non-default rules end here. With overflow left, the router drops one
+# clock net's rule after each set of rounds and starts again; in the
+# reroute after antenna repair it did so until the stage's time-out (r17).
+# The tree's root nets then keep the default width and spacing.
+set ndr_nets 0
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+        incr ndr_nets
+    }
+}
+puts "non-default rules removed from $ndr_nets nets"
+
 # Layer adjustments
 # Every signal layer gives up 20% of its tracks to the detailed router. In
 # r11, 0.5 on met1 and 0.3 on met2 doubled the overflow of the crossings
@@ -26,13 +39,11 @@ foreach region [$block getRegions] {
 set_global_routing_layer_adjustment met1-met4 0.2
 
 # The router's summary per layer is kept with the congestion map. Overflow
-# left after ten rounds is written down and the stage goes on, so that the
-# detailed router and sign-off can report on the whole block. The router
-# otherwise drops one clock net's spacing rule after each thirty rounds and
-# starts again, for as long as overflow remains (r11, r17).
+# left after fifty rounds is written down and the stage goes on, so that the
+# detailed router and sign-off can report on the whole block.
 utl::teeStringBegin
 try {
-    global_route -congestion_iterations 10 -allow_congestion -verbose \
+    global_route -congestion_iterations 50 -allow_congestion -verbose \
         -congestion_report_file $reports/route_congestion.rpt
 } finally {
     set text [utl::teeStringEnd]
@@ -45,9 +56,10 @@ if {[regexp {GRT-0115} $text]} {
 }
 
 # Antennas
-# The margin keeps repaired nets 30% under the ratio limit, since detailed
-# routing lengthens some of them again.
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+# Repair is left to the detailed route stage. At global route each round
+# reroutes every net that it touched (23,827 nets after one round, r18), and
+# with overflow left that reroute ran past an hour in r17 and r18.
+
 check_placement -verbose
 
 estimate_parasitics -global_routing
