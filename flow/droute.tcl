@@ -14,30 +14,16 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 detailed_route -output_drc $reports/route_drc.rpt \
     -droute_end_iter 10 -verbose 1
 
-write_db $out/route_raw.odb
-
 # Antennas
-# One round of diodes on the routed nets, then the router again, as often as
-# violations are left, up to three rounds. The margin keeps repaired nets 10%
-# under the ratio limit. The count before and after each round is kept.
-proc count_antennas {report} {
-    utl::teeStringBegin
-    try { set nets [check_antennas -report_file $report] } finally { set text [utl::teeStringEnd] }
-    if {![string is integer -strict $nets]} {
-        error "the antenna check returned no count: '$nets'"
-    }
-    return [list $nets $text]
+# Counted only. One round of repair here (r18: 10,258 diodes for 2,245
+# nets) left the router at 7,961 markers after seven passes, against 39
+# without it, so the violations stay open until diodes go in before routing.
+utl::teeStringBegin
+try { set violations [check_antennas -report_file $reports/route_antennas.txt] } finally { set text [utl::teeStringEnd] }
+if {![string is integer -strict $violations]} {
+    error "the antenna check returned no count: '$violations'"
 }
-set summary {}
-lassign [count_antennas $reports/route_antennas_0.txt] violations text
-lappend summary "before repair: $violations nets"
-for {set round 1} {$violations > 0 && $round <= 3} {incr round} {
-    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10
-    detailed_route -output_drc $reports/route_drc.rpt \
-        -droute_end_iter 10 -verbose 1
-    lassign [count_antennas $reports/route_antennas_$round.txt] violations text
-    lappend summary "after round $round: $violations nets"
-}
+set summary [list "antenna violations after detailed routing: $violations nets"]
 set file [open $reports/route_antenna_summary.txt w]
 puts $file [join $summary \n]
 puts $file $text

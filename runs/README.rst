@@ -173,3 +173,12 @@ is an estimate.
      - 453 (ten rounds)
      -
      - placed at 45.2%
+   * - r18 first GDS and whole sign-off run
+     - ``2f17043``, the database before the antenna round
+     - GDS; ``SIGNOFF FAIL`` with 11 open checks
+     - -14.84 extracted (routed detours); -2.65 at global route
+     - -8,201
+     - -2.23 at ss (SRAM data inputs), -0.74 at ff
+     - 137 (fifty rounds)
+     - 33 router markers; 8 metal1 and 6 npc.2 in DRC; 7 LVS shorts; 2,245 antenna nets
+     - 898,480 um2 of cells, 47.5%

@@ -16,12 +16,16 @@ strip; orange: write crossbar in the channel between the bank rows; red:
 event tracker in the south strip; purple: output ports; yellow: register
 file by the south pins).
 
-**The block is not signed off.** The RTL, its bench with coverage and
-mutants, the constraints and the flow to a globally routed database are in
-place. The clock trees miss their insertion and skew targets by far, setup
-misses by 1.3 ns after the tree, hold in shift misses by 0.8 ns, global
-routing still leaves an overflow of 453, the antenna repair after it ran
-past the stage's time-out, and no GDS or whole sign-off run exists yet. The open items and their figures are in `signoff/pending`.
+**The block is not signed off.** Run r18 is the first routed block with a
+GDS and a whole sign-off run in both modes at every corner (`SIGNOFF FAIL`,
+eleven checks open, each with its figure in `signoff/pending`). Routed
+detours in the input port strip cost 14.8 ns of setup at the slow corner,
+hold fails at the SRAM data inputs at ss and tt, the clock trees miss their
+insertion and skew targets, 2,245 nets break the antenna rule, and the
+gate-level runs stop at the bench's check that `scan_out` stays low in
+functional mode. The record is `runs/r18_first_gds.rst`.
+
+![Routed layout of run r18, met2 to met5](runs/route.png)
 
 RTL freeze is declared at commit `ebf5a93`, the last commit that changed
 `rtl/`. From then on an RTL change needs a reason from a report, a review or
@@ -39,27 +43,27 @@ by 2,288.48 um (1.6:1) around a core of 3,628.94 um by 2,265.76 um.
 | latency, FIFO to FIFO, output idle | at most 12 core cycles | 11 | `make fifo-latency`, commit `38a4ce0` |
 | restart after a link stop | within 64 own cycles | 20 (rx), 46 (tx) | bench `test=stop_restart`, commit `e6ef2bb` |
 | control outputs after reset | never unknown | 15 of 15 known | `make four-state`, commit `38a4ce0` |
-| mutants | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | `signoff --only mutants`, 2026-12-24 |
-| coverage | 90% of lines and branches | 99.5% of lines, 99.1% of branches | `signoff --only coverage`, 2026-12-24 |
-| bench on the netlists | every run from random starts | 18 of 18 (synthesized netlist and a post-hold database) | `signoff --only gatesim`, commit `50f8609` |
-| cells | about 37,000 (ceiling 74,000) | 50,093 at `EVENTS` 8 | synthesis r08, commit `d52e59b` |
-| setup, clk_core 12.8 ns at ss_100C_1v60 | slack not negative | -0.28 ns placed (r12); -1.31 ns after the tree (r17) | r17, commit `773e6df` |
-| setup, clk_cfg 25.6 ns, links 16 ns | slack not negative | +5.77 ns (cfg), +2.53, +3.45, +4.50 ns (rxa, rxb, tx) after the tree | r17 |
-| hold at ff_n40C_1v95 | slack not negative | func -0.071 ns, shift -0.808 ns after repair | r17 |
-| outline | 1.6:1, long side east-west | die 1.6000 | `make check-floorplan`, r17 |
-| utilization | 45% | 45.2% placed and tapped | `make check-floorplan`, r17 |
-| scan chains | eight, within 5% of each other | 2,042 to 2,043 flops (0.05%) | chain report, r17 |
-| scan shift of the netlist | every chain flushes | 8 of 8 chains (r08 netlist) | `make scan-shift` |
-| skew and insertion per clock and mode | 0.6 / 3.5 ns core, 0.5 / 3.5 cfg, 0.5 / 3.0 others | core 3.08 / 8.05, cfg 3.10 / 8.03, rxa 0.28 / 3.11, rxb 0.20 / 3.56, tx 0.21 / 2.37 (tree report after repair, placement parasitics) | r17 |
-| global route | no overflow | 453 after ten rounds | r17 |
-| static IR drop | 3% per rail | not run | |
-| DRC, LVS, antennas | clean | not run; 1,555 antenna violations left after the first repair round at global route, where the stage timed out | r17 |
-| recovery and removal at ss and ff | met | not run on a routed block | |
+| mutants | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | `signoff run`, r18 |
+| coverage | 90% of lines and branches | 99.5% of lines, 99.1% of branches | `signoff run`, r18 |
+| bench on the netlists | every run from random starts | 9 of 9 on the synthesized netlist, 0 of 9 on the final netlist (`scan_out` toggles in functional mode) | `signoff run`, r18 |
+| cells | about 37,000 (ceiling 74,000) | 50,083 synthesized at `EVENTS` 8, 77,525 placed with taps, trees and repair | `signoff run`, r18 |
+| setup, clk_core 12.8 ns at ss_100C_1v60 | slack not negative | -14.84 ns extracted (routed detours; -2.65 ns at global route, -1.31 ns after the tree); -1.89 ns at tt, met at ff | `signoff run`, r18 |
+| setup, clk_cfg 25.6 ns, links 16 ns | slack not negative | +5.24 ns (cfg), +2.89, +4.40, +4.91 ns (rxa, rxb, tx) at global route | r18 |
+| hold at every corner | slack not negative | func -2.23 ns (ss), -1.26 ns (tt), -0.74 ns (ff); shift the same at each corner | `signoff run`, r18 |
+| outline | 1.6:1, long side east-west | die 1.599 | `make own-checks`, r18 |
+| utilization | 45% | 47.5% routed without fill (own check), 46.6% (sign-off's count) | `make own-checks` and `signoff run`, r18 |
+| scan chains | eight, within 5% of each other | 2,042 to 2,043 flops (0.05%) | `make own-checks`, r18 |
+| scan shift of the netlist | every chain flushes | 8 of 8 chains on the final netlist | `make own-checks`, r18 |
+| skew and insertion per clock and mode | 0.6 / 3.5 ns core, 0.5 / 3.5 cfg, 0.5 / 3.0 others | func at ss: core 4.55 / 9.95, cfg 3.10 / 7.51, rxa 0.32 / 3.20, rxb 0.44 / 4.56, tx 0.16 / 2.14; shift scan_clk 6.80 / 10.18 (extracted) | `make own-checks`, r18 |
+| global route | no overflow | 137 after fifty rounds | r18 |
+| static IR drop | 3% per rail | not run: the workload stops on the final netlist at the `scan_out` check | `signoff run`, r18 |
+| DRC, LVS, antennas | clean | DRC 14 (8 metal1, 6 npc.2), LVS 7 shorts, 2,245 antenna nets, 33 router markers | `signoff run`, r18 |
+| recovery and removal at ss and ff | met | func recovery +2.90 ns and removal +0.42 ns at ss; shift recovery -24.2 ns from `rst_n`, removal -0.40 ns | `signoff run`, r18 |
 
 The SRAMs have only a typical timing view, so every timing figure through
-them is an estimate. Figures before routing use placement or global-route
-parasitics. `runs/` holds the table of runs and a record of each run that
-decided something.
+them is an estimate. Figures marked r18 without a stage come from the routed
+and extracted block; figures at global route use its parasitics. `runs/`
+holds the table of runs and a record of each run that decided something.
 
 ## Building and testing
 
