@@ -1,41 +1,318 @@
-# Clock trees and post-tree repair
+# Clock trees with a hand-built core trunk, and post-tree repair
 
 set stage_corners ss_100C_1v60
 source [file join [file dirname [info script]] setup.tcl]
-set_thread_count 8
+set_thread_count 4
 
 read_db $out/place.odb
 read_constraints $sdc_func
 set_corner_rc
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
-# Trees
-# The SRAM clock pins stay on the core clock net, so the builder balances
-# them against the flops. Clock buffers come from the kit's clkbuf cells only,
-# and the tree is built before the repair cell list is restricted, so that
-# the root may take clkbuf_16.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set block [ord::get_db_block]
+
+proc clock_buffer_count {} {
+    set count 0
+    foreach inst [$::block getInsts] {
+        if {[regexp {__clk(buf|dlybuf)} [[$inst getMaster] getName]]} { incr count }
+    }
+    return $count
+}
+set placed_buffers [clock_buffer_count]
+set dbu [$block getDbUnitsPerMicron]
 set muxes {}
 foreach name {core cfg rxa rxb tx} { lappend muxes [$block findInst u_clock_reset.u_${name}_mux.u_mux] }
-
-# The builder moves the test muxes to the middle of their sinks, which
-# leaves the port driving a millimetre of wire. They are held beside their
-# clock pins.
 foreach mux $muxes { $mux setPlacementStatus FIRM }
 
-clock_tree_synthesis -buf_list {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
-    -root_buf sky130_fd_sc_hd__clkbuf_16 -sink_clustering_enable \
-    -sink_clustering_size 60 -sink_clustering_max_diameter 150 -distance_between_buffers 600 \
-    -obstruction_aware -repair_clock_nets
+# Clock nets of a root, with every gated net below it
+proc gated_nets_below {root} {
+    set pending [list $root]
+    set nets {}
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        lappend nets $net
+        foreach pin [$net getITerms] {
+            if {![$pin isInputSignal]} continue
+            set inst [$pin getInst]
+            if {![string match *dlclkp* [[$inst getMaster] getName]]} continue
+            set out [[$inst findITerm GCLK] getNet]
+            if {$out ne "NULL"} { lappend pending $out }
+        }
+    }
+    return $nets
+}
 
-# Root drivers
+proc net_names {nets} {
+    set names {}
+    foreach net $nets { lappend names [$net getName] }
+    return $names
+}
+
+set tree_buffers {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+
+# Core sinks
+# Every pin on the core mux output is taken off the net. The divider flops
+# go back on the root net, the SRAM clock pins onto the nearest leaf net
+# after the tree, and the flops and gates onto the trunk.
+set core_mux [$block findInst u_clock_reset.u_core_mux.u_mux]
+set core_net [[$core_mux findITerm X] getNet]
+set divider_pins {}
+set sram_pins {}
+set tap_sinks {}
+foreach pin [$core_net getITerms] {
+    if {![$pin isInputSignal]} continue
+    set inst [$pin getInst]
+    if {[string match u_clock_reset.u_divider.* [$inst getName]]} {
+        lappend divider_pins $pin
+    } elseif {[[$inst getMaster] isBlock]} {
+        lappend sram_pins $pin
+    } else {
+        lappend tap_sinks $pin
+    }
+}
+foreach pin [concat $divider_pins $sram_pins $tap_sinks] { $pin disconnect }
+puts "core sinks: [llength $tap_sinks] on taps, [llength $sram_pins] SRAM pins, [llength $divider_pins] divider flops"
+
+# Link and register trees
+# These keep the stock builder settings. Without -clk_nets the builder takes
+# the clocks from the constraints, and only then does it balance the gated
+# branches of each clock. The core sinks are off their net by now, so it
+# skips clk_core. Clock net repair acts on every clock net, the core gated
+# nets included, so it waits for the second call.
+clock_tree_synthesis -buf_list $tree_buffers -root_buf sky130_fd_sc_hd__clkbuf_16 -sink_clustering_enable \
+    -sink_clustering_size 60 -sink_clustering_max_diameter 150 -distance_between_buffers 600 \
+    -obstruction_aware
+
+# Gates to the middle of their flops
+# A gate that drives a millimetre-wide group is moved to the centre of its
+# flops, so that the tree below it starts in the middle of the group.
+foreach pin $tap_sinks {
+    set gate [$pin getInst]
+    if {![string match *dlclkp* [[$gate getMaster] getName]]} continue
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {![$load isInputSignal]} continue
+        lassign [[$load getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+        incr count
+    }
+    if {$count} { $gate setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}] }
+}
+
+# Trunk buffer placement
+# A trunk buffer that would land on a macro or its keep-out goes to the
+# nearest edge outside it.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend macro_boxes [$inst getBBox] }
+}
+set core_box [$block getCoreArea]
+
+proc clear_spot {x y} {
+    set halo [expr {12 * $::dbu}]
+    foreach box $::macro_boxes {
+        set x0 [expr {[$box xMin] - $halo}]
+        set x1 [expr {[$box xMax] + $halo}]
+        set y0 [expr {[$box yMin] - $halo}]
+        set y1 [expr {[$box yMax] + $halo}]
+        if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} continue
+        set moves [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
+            [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]
+        lassign [lindex [lsort -integer -index 0 $moves] 0] distance x y
+    }
+    set x [expr {max([$::core_box xMin], min([$::core_box xMax] - 20 * $::dbu, $x))}]
+    set y [expr {max([$::core_box yMin], min([$::core_box yMax] - 10 * $::dbu, $y))}]
+    return [list [expr {int($x)}] [expr {int($y)}]]
+}
+
+set trunk_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+set trunk_count 0
+proc trunk_buffer {name x y input} {
+    lassign [clear_spot $x $y] x y
+    set inst [odb::dbInst_create $::block $::trunk_master $name]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    set net [odb::dbNet_create $::block ${name}_net]
+    $net setSigType CLOCK
+    [$inst findITerm A] connect $input
+    [$inst findITerm X] connect $net
+    incr ::trunk_count
+    return $net
+}
+
+# Core root buffer
+lassign [$core_mux getLocation] mux_x mux_y
+set root_net [trunk_buffer core_clock_root $mux_x [expr {$mux_y + 2720}] $core_net]
+
+# Groups of at most limit points, split at the median of the longer side
+proc bisect {points limit} {
+    if {[llength $points] <= $limit} { return [list $points] }
+    set xs [lsort -integer [lmap point $points {lindex $point 0}]]
+    set ys [lsort -integer [lmap point $points {lindex $point 1}]]
+    set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+    set sorted [lsort -integer -index $axis $points]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [bisect [lrange $sorted 0 [expr {$half - 1}]] $limit] [bisect [lrange $sorted $half end] $limit]]
+}
+
+proc centroid {points} {
+    set sum_x 0
+    set sum_y 0
+    foreach point $points {
+        incr sum_x [lindex $point 0]
+        incr sum_y [lindex $point 1]
+    }
+    return [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
+}
+
+set gate_pins {}
+set flop_points {}
+foreach pin $tap_sinks {
+    set inst [$pin getInst]
+    lassign [$inst getLocation] x y
+    if {[string match *dlclkp* [[$inst getMaster] getName]]} {
+        lappend gate_pins $pin
+    } else {
+        lappend flop_points [list $x $y $pin]
+    }
+}
+
+# Leaf buffers
+# One clkbuf_16 drives each group of flops directly.
+set leaf_points {}
+set index 0
+foreach group [bisect $flop_points 40] {
+    lassign [centroid $group] x y
+    set name core_leaf_$index
+    lassign [clear_spot $x $y] x y
+    set inst [odb::dbInst_create $block $trunk_master $name]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$inst findITerm X] connect $net
+    foreach point $group { [lindex $point 2] connect $net }
+    incr trunk_count
+    lappend leaf_points [list $x $y [$inst findITerm A]]
+    incr index
+}
+
+# Region chains
+# Chains run east or west along the south edge and then north. The runs
+# along the edge share their repeaters, which leaves the root buffer a few
+# loads. A chain leaves the edge beside the last shared repeater that it
+# passes, driven by the same net as that repeater.
+set root_inst [[$root_net getFirstOutput] getInst]
+lassign [$root_inst getLocation] root_x root_y
+set edge_y [expr {$root_y + 5440}]
+set near_net [trunk_buffer core_clock_near $root_x [expr {$root_y + 2720}] $root_net]
+set segment [expr {1000 * $dbu}]
+set far_length [expr {1500 * $dbu}]
+array unset edge_net
+set edge_net(0) $root_net
+
+# Net that arrives at edge repeater k on the side of sign
+proc edge_feed {sign k} {
+    global edge_net root_x edge_y segment
+    if {$k == 0} { return $edge_net(0) }
+    set key [expr {$sign * $k}]
+    if {![info exists edge_net($key)]} {
+        set feed [edge_feed $sign [expr {$k - 1}]]
+        set side [expr {$sign < 0 ? "west" : "east"}]
+        set edge_net($key) [trunk_buffer core_edge_${side}_[expr {$k - 1}] \
+            [expr {$root_x + $sign * ($k - 1) * $segment}] $edge_y $feed]
+    }
+    return $edge_net($key)
+}
+
+# Chain to one region, returning the nets from the root to its end
+proc region_chain {name x y} {
+    global root_x root_y edge_y segment far_length near_net root_net
+    set run_x [expr {$x - $root_x}]
+    set sign [expr {$run_x < 0 ? -1 : 1}]
+    set length [expr {abs($run_x) + abs($y - $root_y)}]
+    if {$length <= $far_length} {
+        set shared 0
+        set net $near_net
+    } else {
+        set shared [expr {int(abs($run_x) / $segment)}]
+        set net [edge_feed $sign $shared]
+    }
+    set start_x [expr {$root_x + $sign * $shared * $segment}]
+    set rest_x [expr {abs($x - $start_x)}]
+    set rest [expr {$rest_x + abs($y - $edge_y)}]
+    set count [expr {max(1, int(ceil(double($rest) / $segment)))}]
+    set chain [list $net]
+    for {set step 0} {$step < $count} {incr step} {
+        set along [expr {double($rest) * $step / $count}]
+        if {$along <= $rest_x} {
+            set px [expr {$start_x + ($x < $start_x ? -$along : $along)}]
+            set py $edge_y
+        } else {
+            set px $x
+            set py [expr {$edge_y + ($y < $edge_y ? -1 : 1) * ($along - $rest_x)}]
+        }
+        set net [trunk_buffer ${name}_$step $px $py $net]
+        lappend chain $net
+    }
+    puts [format "%s at (%.0f %.0f): %d shared, %d own repeaters over %.0f um" $name \
+        [expr {$x / 1000.0}] [expr {$y / 1000.0}] $shared $count [expr {$length / 1000.0}]]
+    return $chain
+}
+
+set regions {}
+set index 0
+foreach group [bisect $leaf_points 4] {
+    lassign [centroid $group] x y
+    lassign [clear_spot $x $y] x y
+    set chain [region_chain core_chain_$index $x $y]
+    foreach point $group { [lindex $point 2] connect [lindex $chain end] }
+    lappend regions [list $x $y $chain]
+    incr index
+}
+
+# Gates
+# Groups of gates get chains of their own, so that tens of gate pins do
+# not load a leaf chain. The groups below a gate get their trees from the
+# builder.
+set gate_points {}
+foreach pin $gate_pins {
+    lassign [[$pin getInst] getLocation] x y
+    lappend gate_points [list $x $y $pin]
+}
+set core_nets {}
+set index 0
+foreach group [bisect $gate_points 16] {
+    lassign [centroid $group] x y
+    lassign [clear_spot $x $y] x y
+    set chain [region_chain core_gates_$index $x $y]
+    set net [lindex $chain end]
+    foreach point $group {
+        set pin [lindex $point 2]
+        $pin connect $net
+        lappend core_nets {*}[gated_nets_below [[[$pin getInst] findITerm GCLK] getNet]]
+    }
+    incr index
+}
+puts "core trunk: $trunk_count clkbuf_16, [llength $regions] regions, [llength $leaf_points] leaves"
+
+# Trees behind the core gates
+# A second call in one session stops on a LUT range error (CTS-0065)
+# unless it is given a wire unit, and crashes placing dummy loads.
+clock_tree_synthesis -buf_list $tree_buffers -root_buf sky130_fd_sc_hd__clkbuf_16 -sink_clustering_enable \
+    -sink_clustering_size 60 -sink_clustering_max_diameter 150 \
+    -distance_between_buffers 600 -wire_unit 13 -dont_use_dummy_load -repair_clock_nets \
+    -clk_nets [join [net_names $core_nets] " "]
+
+# Root drivers of the other clocks
 # A mux2_2 cannot drive the trunk to the root buffer in the middle of the
 # die, so a clkbuf_16 goes in beside each mux. Put in before the tree, it
 # hides the net from the builder.
-set dbu [$block getDbUnitsPerMicron]
-
-# The buffer that insert_buffer put on a net, whose name it numbers
 proc net_buffer {net} {
     foreach pin [$net getITerms] {
         if {[$pin isInputSignal]} { return [$pin getInst] }
@@ -43,7 +320,8 @@ proc net_buffer {net} {
     error "[$net getName] drives nothing"
 }
 
-foreach mux $muxes {
+set tree_root(core) $root_net
+foreach mux [lrange $muxes 1 end] {
     lassign [$mux getLocation] x y
     set net [[$mux findITerm X] getNet]
     set name [regsub {^u_clock_reset\.u_(\w+)_mux\.u_mux$} [$mux getName] {\1}]
@@ -54,7 +332,6 @@ foreach mux $muxes {
 }
 set_dont_use $dont_use
 
-# Nets of a tree, from its root net down through the clock buffers
 proc tree_nets {root} {
     set pending [list $root]
     set nets {}
@@ -74,14 +351,27 @@ proc tree_nets {root} {
 }
 
 # Divider at the core root
-# The divider flops are moved from their leaf to the net of the core mux
-# output, ahead of the balanced branches. Clocked at a leaf, they would add
-# the whole core insertion to clk_cfg.
-set core_root $tree_root(core)
-foreach name {u_clock_reset.u_divider.count_q u_clock_reset.u_divider.out_q} {
-    set pin [$block findITerm $name/CLK]
-    $pin disconnect
-    $pin connect $core_root
+foreach pin $divider_pins { $pin connect $root_net }
+
+# SRAM clock pins on the nearest leaf net of the core tree
+set leaf_nets {}
+foreach net [tree_nets $root_net] {
+    set flops 0
+    foreach pin [$net getITerms] {
+        if {[$pin isInputSignal] && [regexp {__s?df} [[[$pin getInst] getMaster] getName]]} { incr flops }
+    }
+    set driver [$net getFirstOutput]
+    if {$flops && $driver ne "NULL"} { lappend leaf_nets $net }
+}
+foreach pin $sram_pins {
+    lassign [$pin getAvgXY] ok px py
+    set best ""
+    foreach net $leaf_nets {
+        lassign [[[$net getFirstOutput] getInst] getLocation] x y
+        set distance [expr {abs($x - $px) + abs($y - $py)}]
+        if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $net] }
+    }
+    $pin connect [lindex $best 1]
 }
 
 # Forwarded register clock from a leaf of the cfg tree
@@ -106,17 +396,12 @@ if {$nearest eq ""} { error "the cfg tree has no leaf buffer" }
 set pin [$out_buffer findITerm A]
 $pin disconnect
 $pin connect [lindex $nearest 1]
-puts "clk_cfg_out tapped from [[lindex $nearest 1] getName]"
 
 # Constraints after the tree
-# The port budgets count from the mean arrival of the built tree, so the
-# SDC is read again with propagated clocks.
 set ::clock_tree_built 1
 read_constraints $sdc_func
 estimate_parasitics -placement
 
-# Latency at every flop and SRAM clock pin of one clock, in ns. Clock gates
-# and lockup latches are left out, and so is the divider at the root.
 proc sink_latencies {clock} {
     set latencies {}
     foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
@@ -135,10 +420,115 @@ proc latency_summary {clock} {
     return [list [lindex $sorted 0] [lindex $sorted end] [expr {$sum / [llength $values]}] [llength $values]]
 }
 
+proc clock_report {file {skew 1}} {
+    global slow_corner
+    set channel [open $file w]
+    puts $channel [format "%-12s %8s %8s %8s %8s %7s" clock min_ns max_ns mean_ns spread_ns sinks]
+    foreach clock {clk_core clk_cfg clk_rxa clk_rxb clk_tx} {
+        lassign [latency_summary $clock] low high mean count
+        puts $channel [format "%-12s %8.3f %8.3f %8.3f %8.3f %7d" $clock $low $high $mean [expr {$high - $low}] $count]
+    }
+    close $channel
+    # report_clock_skew crashes (signal 11) on this database after legalization
+    if {$skew} { report_clock_skew -setup -corner $slow_corner >> $file }
+    report_clock_latency >> $file
+    puts [exec cat $file]
+}
+
+# Arrival at a pin, or nothing where the pin is not timed
+proc pin_arrival {inst pin} {
+    set value [get_property [get_pins [$inst getName]/$pin] arrival_max_rise]
+    if {![string is double -strict $value] || abs($value) > 1e6} { return "" }
+    return $value
+}
+
+# Earliest and latest sink below each net of the core tree, children first
+proc branch_span {net} {
+    upvar 1 span span children children
+    set low ""
+    set high ""
+    set children($net) {}
+    foreach pin [$net getITerms] {
+        if {![$pin isInputSignal]} continue
+        set inst [$pin getInst]
+        set master [[$inst getMaster] getName]
+        set out ""
+        if {[regexp {clkbuf} $master]} {
+            set out [[$inst findITerm X] getNet]
+        } elseif {[string match *dlclkp* $master]} {
+            set out [[$inst findITerm GCLK] getNet]
+        } elseif {[regexp {__s?df} $master] || [[$inst getMaster] isBlock]} {
+            if {[string match u_clock_reset.u_divider.* [$inst getName]]} continue
+            set value [pin_arrival $inst [[$pin getMTerm] getName]]
+            if {$value eq ""} continue
+            if {$low eq "" || $value < $low} { set low $value }
+            if {$high eq "" || $value > $high} { set high $value }
+        }
+        if {$out ne "" && $out ne "NULL"} {
+            lappend children($net) $out
+            lassign [branch_span $out] child_low child_high
+            if {$child_low ne "" && ($low eq "" || $child_low < $low)} { set low $child_low }
+            if {$child_high ne "" && ($high eq "" || $child_high > $high)} { set high $child_high }
+        }
+    }
+    set span($net) [list $low $high]
+    return $span($net)
+}
+
+# Early branches
+# A branch whose earliest sink is more than the window ahead of the latest
+# sink of the core gets clock buffers ahead of it, as many as its own latest
+# sink allows. Each round works from the top down and then measures again.
+set trim_count 0
+proc trim_branch {net shift} {
+    upvar 1 span span children children
+    global trim_floor trim_ceiling trim_step trim_count dbu
+    lassign $span($net) low high
+    if {$low eq ""} return
+    set low [expr {$low + $shift}]
+    set high [expr {$high + $shift}]
+    set count 0
+    if {$low < $trim_floor - 0.05} {
+        set count [expr {min(int(ceil(($trim_floor - $low) / $trim_step)), int(($trim_ceiling - $high) / $trim_step))}]
+    }
+    if {$count > 0} {
+        lassign [[[$net getFirstOutput] getInst] getLocation] x y
+        for {set index 0} {$index < $count} {incr index} {
+            insert_buffer -net [get_nets [$net getName]] -buffer_cell sky130_fd_sc_hd__clkbuf_16 \
+                -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu + 2.72}]] \
+                -buffer_name core_trim_$trim_count -net_name core_trim_net_$trim_count
+            incr trim_count
+        }
+        set shift [expr {$shift + $count * $trim_step}]
+    }
+    foreach child $children($net) { trim_branch $child $shift }
+}
+
+clock_report $reports/cts_clocks_built.txt
+
+# Legal placement of the tree
+# Early branches are delayed only once the tree is legal, and the buffers
+# of each round are legalized before the next measures, since a stack of
+# buffers at one driver spreads out by tens of microns.
+legalize
+estimate_parasitics -placement
+set trim_window 0.55
+set trim_step 0.25
+for {set round 0} {$round < 3} {incr round} {
+    array unset span
+    array unset children
+    lassign [branch_span $root_net] core_low core_high
+    set trim_ceiling [expr {$core_high - 0.02}]
+    set trim_floor [expr {$core_high - $trim_window}]
+    set before $trim_count
+    foreach child $children($root_net) { trim_branch $child 0.0 }
+    puts [format "trim round %d: core %.3f to %.3f, %d buffers" $round $core_low $core_high [expr {$trim_count - $before}]]
+    legalize
+    estimate_parasitics -placement
+    if {$trim_count == $before} break
+}
+
 # cfg tree padding
-# The cfg tree is small, so its leaves land well before the core leaves.
-# Clock buffers go in at its root until the mean arrivals agree within
-# 0.1 ns, which keeps core-to-cfg paths at a plain cycle both ways.
 lassign [[[$cfg_root getFirstOutput] getInst] getLocation] mux_x mux_y
 for {set pad 0} {$pad < 12} {incr pad} {
     set core_mean [lindex [latency_summary clk_core] 2]
@@ -153,29 +543,14 @@ for {set pad 0} {$pad < 12} {incr pad} {
     set cfg_root [[[net_buffer $cfg_root] findITerm X] getNet]
     estimate_parasitics -placement
 }
-
-proc clock_report {file} {
-    global slow_corner
-    set channel [open $file w]
-    puts $channel [format "%-12s %8s %8s %8s %8s %7s" clock min_ns max_ns mean_ns spread_ns sinks]
-    foreach clock {clk_core clk_cfg clk_rxa clk_rxb clk_tx} {
-        lassign [latency_summary $clock] low high mean count
-        puts $channel [format "%-12s %8.3f %8.3f %8.3f %8.3f %7d" $clock $low $high $mean [expr {$high - $low}] $count]
-    }
-    close $channel
-    report_clock_skew -setup -corner $slow_corner >> $file
-    report_clock_latency >> $file
-    puts [exec cat $file]
-}
-clock_report $reports/cts_clocks_built.txt
-
-# Legal placement of the tree
+puts "core trunk $trunk_count, trim $trim_count, clock buffers added [expr {[clock_buffer_count] - $placed_buffers}]"
 legalize
 estimate_parasitics -placement
+clock_report $reports/cts_clocks_legal.txt 0
+report_check_types -max_slew -max_capacitance -violators > $reports/cts_legal_electrical.txt
+write_db $out/cts_legal.odb
 
-# Setup repair at the slow corner. Hold is repaired in a session of its own
-# with the fast corner alone, since with both corners loaded the divided
-# and forwarded clocks take slow latencies at the fast corner.
+# Setup repair at the slow corner
 repair_timing -setup -setup_margin 0.05 -max_utilization 60
 legalize
 optimize_mirroring
@@ -188,7 +563,7 @@ check_power_grid -net $ground_net
 estimate_parasitics -placement
 source [file join [file dirname [info script]] report.tcl]
 report_stage cts
-clock_report $reports/cts_clocks.txt
+clock_report $reports/cts_clocks.txt 0
 
 write_db $out/cts.odb
 stage_done cts

@@ -182,3 +182,12 @@ is an estimate.
      - 137 (fifty rounds)
      - 33 router markers; 8 metal1 and 6 npc.2 in DRC; 7 LVS shorts; 2,245 antenna nets
      - 898,480 um2 of cells, 47.5%
+   * - r19 hand-built core trunk
+     - this commit's ``flow/clock.tcl`` on the r17 placement
+     - global route (detailed routing follows)
+     - -0.40 after the tree; -1.85 at global route
+     - -34.6 after the tree; -129 at global route
+     - func +0.050, shift -0.214 after 510 + 1,611 hold buffers
+     - 185 (fifty rounds)
+     -
+     - placed at 45.2%
