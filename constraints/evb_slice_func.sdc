@@ -62,18 +62,19 @@ set_input_delay -clock clk_cfg_out -min 0.0 $axi_inputs
 set_output_delay -clock clk_cfg_out -max 14.0 $axi_outputs
 set_output_delay -clock clk_cfg_out -min 0.0 $axi_outputs
 
-# Clock ports without a data role in this mode. scan_clk stops at the test
-# muxes and takes the scan port budget, and clk_cfg_out carries the clock
-# that the AXI delays count from. The delays below mark both as
-# constrained and time no path.
-set_input_delay -clock clk_core -max 10.0 [get_ports scan_clk]
-set_input_delay -clock clk_core -min 0.0 [get_ports scan_clk]
-set_output_delay -clock clk_cfg 0.0 [get_ports clk_cfg_out]
-
 # Scan ports. Every chain starts on clk_rxa registers and ends on clk_core
 # registers, as the chain script orders them.
 set rxa_scan [at_mean_arrival clk_rxa]
 set core_scan [at_mean_arrival clk_core]
+
+# Clock ports without a data role in this mode. scan_clk stops at the test
+# muxes and takes the scan port budget, and clk_cfg_out carries the clock
+# that the AXI delays count from. The delays below mark both as
+# constrained and time no path.
+set_input_delay {*}$core_scan -max 10.0 [get_ports scan_clk]
+set_input_delay {*}$core_scan -min 0.0 [get_ports scan_clk]
+set_output_delay -clock clk_cfg 0.0 [get_ports clk_cfg_out]
+
 set_input_delay {*}$rxa_scan -max 10.0 [get_ports scan_in*]
 set_input_delay {*}$rxa_scan -min 0.0 [get_ports scan_in*]
 set_output_delay {*}$core_scan -max 10.0 [get_ports scan_out*]

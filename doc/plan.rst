@@ -786,8 +786,11 @@ reset or set pin follows ``rst_n`` alone, the lock inputs are gated off and the
 reset-tree leaves are bypassed. The clock gates (``sky130_fd_sc_hd__sdlclkp``)
 have their test enable tied to ``scan_en``, so they are open during shift. The
 scan ports stand in the RTL with the outputs tied low, and the flow rewires
-them. Our scan script shifts a pattern through every chain in simulation, with
-the lock inputs low and ``rst_n`` high.
+them. Each chain reaches its ``scan_out`` through an AND gate with
+``test_mode`` beside the pin, so the outputs stay low in functional operation
+as the RTL has them. Our scan script shifts a pattern through every chain in
+simulation, with the lock inputs low and ``rst_n`` high, and the shift
+constraints hold those inputs at the same values.
 
 Risks
 -----

@@ -7,6 +7,8 @@ set band 50.0
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set lockup_master [[ord::get_db] findMaster sky130_fd_sc_hd__dlxtn_1]
+set out_gate_master [[ord::get_db] findMaster sky130_fd_sc_hd__and2_2]
+set test_mode_net [[$block findBTerm test_mode] getNet]
 
 proc first_stage {inst} {
     return [string match {*stage1_q*} [$inst getName]]
@@ -40,9 +42,8 @@ foreach inst [$block getInsts] {
 }
 
 # Chain ends
-# In func the scan outputs keep the scan port budget, so each chain ends on
-# the clk_core flop nearest its scan_out pin. The hop to that flop is timed
-# only in shift, at the scan clock's period.
+# Each chain ends on the clk_core flop nearest its scan_out pin, so the hop
+# to the pin is short. It is timed only in shift, at the scan clock's period.
 set core_flops [dict get $domains clk_core]
 set ends {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
@@ -169,7 +170,19 @@ foreach segments $chains {
         $port disconnect
         remove_tie $tied
     }
-    $port connect $previous
+
+    # Output gate
+    # The RTL ties scan_out low, so the chain end is ANDed with test_mode
+    # beside the pin, and the output stays low in functional operation.
+    set box [[lindex [$port getBPins] 0] getBBox]
+    set gate [odb::dbInst_create $block $out_gate_master scan_out_gate_$chain]
+    $gate setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {[$box yMax] + 3 * $dbu}]
+    $gate setPlacementStatus PLACED
+    [$gate findITerm A] connect $previous
+    [$gate findITerm B] connect $test_mode_net
+    set gated [odb::dbNet_create $block scan_out_gated_$chain]
+    [$gate findITerm X] connect $gated
+    $port connect $gated
 
     puts $report [format "chain %d: %d flops, from %s to %s" $chain $length \
         [[lindex $segments 1 0] getName] [$previous_inst getName]]

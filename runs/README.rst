@@ -183,7 +183,7 @@ is an estimate.
      - 33 router markers; 8 metal1 and 6 npc.2 in DRC; 7 LVS shorts; 2,245 antenna nets
      - 898,480 um2 of cells, 47.5%
    * - r19 hand-built core trunk
-     - this commit's ``flow/clock.tcl`` on the r17 placement
+     - ``f3ef9d9`` on the r17 placement
      - global route (detailed routing follows)
      - -0.40 after the tree; -1.85 at global route
      - -34.6 after the tree; -129 at global route

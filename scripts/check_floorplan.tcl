@@ -258,11 +258,14 @@ proc scan_load {net} {
     return NULL
 }
 
+# The chain may reach its port through repair buffers and the output gate
+# on test_mode.
 proc drives_port {net port} {
     if {[$port getNet] eq $net} { return 1 }
     foreach term [$net getITerms] {
         set master [[[$term getInst] getMaster] getName]
-        if {[[$term getMTerm] getName] eq "A" && [regexp {__(buf|clkbuf|dlygate|dlymetal)} $master]} {
+        set gate [string match scan_out_gate_* [[$term getInst] getName]]
+        if {[[$term getMTerm] getName] eq "A" && ($gate || [regexp {__(buf|clkbuf|dlygate|dlymetal)} $master])} {
             if {[drives_port [[[$term getInst] findITerm X] getNet] $port]} { return 1 }
         }
     }
