@@ -184,10 +184,10 @@ is an estimate.
      - 898,480 um2 of cells, 47.5%
    * - r19 hand-built core trunk
      - ``f3ef9d9`` on the r17 placement
-     - global route (detailed routing follows)
-     - -0.40 after the tree; -1.85 at global route
-     - -34.6 after the tree; -129 at global route
-     - func +0.050, shift -0.214 after 510 + 1,611 hold buffers
+     - GDS; whole sign-off run
+     - -13.39 extracted; -0.40 after the tree, -1.85 at global route
+     - -8,420 extracted
+     - func -0.15 at ss, -0.11 at ff after 510 + 1,611 hold buffers
      - 185 (fifty rounds)
-     -
+     - 80 router markers; 7 LVS shorts; 2,240 antenna nets
      - placed at 45.2%

@@ -8,7 +8,7 @@ and gives it the first whole ``signoff run``. The verdict was
 that now pass. Those rows are gone, and the eleven checks that fail stand
 there with their figures.
 
-.. image:: route.png
+.. image:: r18_route.png
 
 The picture shows met2 (blue), met3 (green), met4 (orange) and met5 (grey)
 of the GDS. The input port strip on the west edge and the south strip are

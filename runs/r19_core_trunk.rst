@@ -5,7 +5,7 @@ The builder's clk_core tree spread its sinks over 3.08 ns (4.96 to 8.05 ns
 in r17), and hold repair paid for that with 12,948 buffers. Run r19 builds
 the core trunk by hand in ``flow/clock.tcl`` and leaves the builder only the
 other four clocks and the groups behind the core's clock gates. It starts
-from the r17 placement.
+from the r17 placement and was routed to a GDS and signed off whole.
 
 How the tree is built
 ---------------------
@@ -86,6 +86,54 @@ placement, so 3.5 ns stays out of reach. The levers left are a wider met4
 trunk, cloned slot and tracker gates, core flops away from the far west
 edge, and a clock pin nearer the middle of the die.
 
-Not run in this study: the fast corner and shift mode for the tree alone
-(the hold stage covers them), clock slew at other corners, and the enable
-nets that lengthen when the gates move.
+Routed and signed off
+---------------------
+
+.. image:: r19_route.png
+
+Detailed routing took 56 minutes and left 80 markers; 2,240 nets break
+the antenna rule. The whole ``signoff run`` (``build/signoff/r19``, figures
+in ``runs/signoff.csv``) used the constraints of commit ``947f1da``, so
+shift mode holds ``rst_n`` and the locks static, but the database predates
+the ``scan_out`` gate. Extracted, against r18:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r18
+     - r19
+   * - clk_core insertion, skew at ss (own script)
+     - 5.40 to 9.95, 4.55
+     - 3.73 to 5.08, 1.35
+   * - scan_clk insertion, skew at ss
+     - 3.38 to 10.18, 6.80
+     - 3.39 to 8.90, 5.51
+   * - setup at ss / tt (ns)
+     - -14.84 / -1.89
+     - -13.39 / -0.41
+   * - hold at ss / tt / ff, func (ns)
+     - -2.23 / -1.26 / -0.74
+     - -0.15 / -0.17 / -0.11
+   * - shift recovery at ss (ns)
+     - -24.2
+     - met (rst_n static)
+   * - hold in shift at ss (ns)
+     - -2.23
+     - -1.56 (rgray to the rptr synchronizers' first stage)
+   * - router markers, LVS shorts
+     - 33, 7
+     - 80, 7
+   * - antenna nets
+     - 2,245
+     - 2,240
+
+The insertion grew from 4.63 ns placed to 5.08 ns extracted, and the skew
+from 0.59 to 1.35 ns, since placement parasitics miss the routed clock
+detours. Setup still fails by 13.4 ns from the same detours in the input
+port strip as r18. The crossing entry for ``rst_n`` and the locks in shift
+matched nothing once those inputs became static, so it is gone; crossings
+then passed on r19's database (``--only crossings``).
+
+Not run: the tree alone at the fast corner and in shift (the hold stage
+covers both), and the enable nets that lengthen when the gates move.

@@ -113,14 +113,6 @@ from = ["rxa_lock", "rxb_lock", "tx_lock"]
 modes = ["func"]
 reason = "a low lock resets its link domain and sets the core's loss flag asynchronously, even while the PHY clock is stopped, and each is released through a reset synchronizer on its own clock"
 
-# In shift the reset synchronizers are scan flops and every reset output
-# follows rst_n through its bypass, while the lock inputs are gated off.
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "rxa_lock", "rxb_lock", "tx_lock"]
-modes = ["shift"]
-reason = "in test mode every asynchronous reset and set pin is driven by rst_n alone, which is held high while the chains shift, and the lock inputs are gated off by test_mode"
-
 # A scan chain that ends on a synchronizer's first stage gives that stage a
 # second load, which the crossing entries above must reject.
 [[fault]]

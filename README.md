@@ -16,16 +16,18 @@ strip; orange: write crossbar in the channel between the bank rows; red:
 event tracker in the south strip; purple: output ports; yellow: register
 file by the south pins).
 
-**The block is not signed off.** Run r18 is the first routed block with a
-GDS and a whole sign-off run in both modes at every corner (`SIGNOFF FAIL`,
-eleven checks open, each with its figure in `signoff/pending`). Routed
-detours in the input port strip cost 14.8 ns of setup at the slow corner,
-hold fails at the SRAM data inputs at ss and tt, the clock trees miss their
-insertion and skew targets, 2,245 nets break the antenna rule, and the
-gate-level runs stop at the bench's check that `scan_out` stays low in
-functional mode. The record is `runs/r18_first_gds.rst`.
+**The block is not signed off.** Runs r18 and r19 are routed to a GDS and
+signed off whole in both modes at every corner, and every check that fails
+stands in `signoff/pending` with its figure. In r19, the latest, the core
+clock tree is built by hand (`runs/r19_core_trunk.rst`): hold is within
+0.17 ns at every corner, but routed detours in the input port strip cost
+13.4 ns of setup at the slow corner, the clock trees still miss their
+insertion targets, 2,240 nets break the antenna rule, and the gate-level
+runs stop at the bench's check that `scan_out` stays low in functional
+mode. The flow now gates `scan_out` with `test_mode`, which no routed run
+has yet. r18's record is `runs/r18_first_gds.rst`.
 
-![Routed layout of run r18, met2 to met5](runs/route.png)
+![Routed layout of run r19, met2 to met5](runs/r19_route.png)
 
 RTL freeze is declared at commit `ebf5a93`, the last commit that changed
 `rtl/`. From then on an RTL change needs a reason from a report, a review or
@@ -45,24 +47,24 @@ by 2,288.48 um (1.6:1) around a core of 3,628.94 um by 2,265.76 um.
 | control outputs after reset | never unknown | 15 of 15 known | `make four-state`, commit `38a4ce0` |
 | mutants | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | `signoff run`, r18 |
 | coverage | 90% of lines and branches | 99.5% of lines, 99.1% of branches | `signoff run`, r18 |
-| bench on the netlists | every run from random starts | 9 of 9 on the synthesized netlist, 0 of 9 on the final netlist (`scan_out` toggles in functional mode) | `signoff run`, r18 |
+| bench on the netlists | every run from random starts | 9 of 9 on the synthesized netlist, 0 of 9 on the final netlist (`scan_out` toggles in functional mode; the gate is in the flow since `947f1da`) | `signoff run`, r19 |
 | cells | about 37,000 (ceiling 74,000) | 50,083 synthesized at `EVENTS` 8, 77,525 placed with taps, trees and repair | `signoff run`, r18 |
-| setup, clk_core 12.8 ns at ss_100C_1v60 | slack not negative | -14.84 ns extracted (routed detours; -2.65 ns at global route, -1.31 ns after the tree); -1.89 ns at tt, met at ff | `signoff run`, r18 |
-| setup, clk_cfg 25.6 ns, links 16 ns | slack not negative | +5.24 ns (cfg), +2.89, +4.40, +4.91 ns (rxa, rxb, tx) at global route | r18 |
-| hold at every corner | slack not negative | func -2.23 ns (ss), -1.26 ns (tt), -0.74 ns (ff); shift the same at each corner | `signoff run`, r18 |
+| setup, clk_core 12.8 ns at ss_100C_1v60 | slack not negative | -13.39 ns extracted (routed detours; -1.85 ns at global route, -0.40 ns after the tree); -0.41 ns at tt, met at ff | `signoff run`, r19 |
+| setup, clk_cfg 25.6 ns, links 16 ns | slack not negative | +5.73 ns (cfg), +2.02, +3.11, +4.90 ns (rxa, rxb, tx) at global route | r19 |
+| hold at every corner | slack not negative | func -0.15 ns (ss), -0.17 ns (tt), -0.11 ns (ff); shift -1.56 ns (ss) on the rx FIFO pointer synchronizers | `signoff run`, r19 |
 | outline | 1.6:1, long side east-west | die 1.599 | `make own-checks`, r18 |
 | utilization | 45% | 47.5% routed without fill (own check), 46.6% (sign-off's count) | `make own-checks` and `signoff run`, r18 |
 | scan chains | eight, within 5% of each other | 2,042 to 2,043 flops (0.05%) | `make own-checks`, r18 |
-| scan shift of the netlist | every chain flushes | 8 of 8 chains on the final netlist | `make own-checks`, r18 |
-| skew and insertion per clock and mode | 0.6 / 3.5 ns core, 0.5 / 3.5 cfg, 0.5 / 3.0 others | func at ss: core 4.55 / 9.95, cfg 3.10 / 7.51, rxa 0.32 / 3.20, rxb 0.44 / 4.56, tx 0.16 / 2.14; shift scan_clk 6.80 / 10.18 (extracted) | `make own-checks`, r18 |
-| global route | no overflow | 137 after fifty rounds | r18 |
-| static IR drop | 3% per rail | not run: the workload stops on the final netlist at the `scan_out` check | `signoff run`, r18 |
-| DRC, LVS, antennas | clean | DRC 14 (8 metal1, 6 npc.2), LVS 7 shorts, 2,245 antenna nets, 33 router markers | `signoff run`, r18 |
-| recovery and removal at ss and ff | met | func recovery +2.90 ns and removal +0.42 ns at ss; shift recovery -24.2 ns from `rst_n`, removal -0.40 ns | `signoff run`, r18 |
+| scan shift of the netlist | every chain flushes | 8 of 8 chains on the final netlist | `make own-checks`, r19 |
+| skew and insertion per clock and mode | 0.6 / 3.5 ns core, 0.5 / 3.5 cfg, 0.5 / 3.0 others | func at ss: core 1.35 / 5.08, cfg 0.14 / 4.11, rxa 0.32 / 3.16, rxb 0.44 / 4.69, tx 0.15 / 2.14; shift scan_clk 5.51 / 8.90 (extracted) | `make own-checks`, r19 |
+| global route | no overflow | 185 after fifty rounds (137 in r18) | r19 |
+| static IR drop | 3% per rail | not run: the workload stops on the final netlist at the `scan_out` check | `signoff run`, r19 |
+| DRC, LVS, antennas | clean | LVS 7 shorts, 2,240 antenna nets, 80 router markers (r19); DRC 14 (8 metal1, 6 npc.2) in r18 | `signoff run`, r18 and r19 |
+| recovery and removal at ss and ff | met | met in func; in shift `rst_n` and the locks are static | `signoff run`, r19 |
 
 The SRAMs have only a typical timing view, so every timing figure through
-them is an estimate. Figures marked r18 without a stage come from the routed
-and extracted block; figures at global route use its parasitics. `runs/`
+them is an estimate. Figures marked r18 or r19 without a stage come from the
+routed and extracted block; figures at global route use its parasitics. `runs/`
 holds the table of runs and a record of each run that decided something.
 
 ## Building and testing
