@@ -189,5 +189,5 @@ is an estimate.
      - -8,420 extracted
      - func -0.15 at ss, -0.11 at ff after 510 + 1,611 hold buffers
      - 185 (fifty rounds)
-     - 80 router markers; 7 LVS shorts; 2,240 antenna nets
+     - 77 router markers; DRC 39 (32 metal1 and mcon, 7 npc.2); 7 LVS shorts; 2,240 antenna nets
      - placed at 45.2%

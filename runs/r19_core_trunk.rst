@@ -91,7 +91,7 @@ Routed and signed off
 
 .. image:: r19_route.png
 
-Detailed routing took 56 minutes and left 80 markers; 2,240 nets break
+Detailed routing took 56 minutes and left 80 markers (sign-off counts 77); 2,240 nets break
 the antenna rule. The whole ``signoff run`` (``build/signoff/r19``, figures
 in ``runs/signoff.csv``) used the constraints of commit ``947f1da``, so
 shift mode holds ``rst_n`` and the locks static, but the database predates
@@ -121,12 +121,16 @@ the ``scan_out`` gate. Extracted, against r18:
    * - hold in shift at ss (ns)
      - -2.23
      - -1.56 (rgray to the rptr synchronizers' first stage)
-   * - router markers, LVS shorts
-     - 33, 7
-     - 80, 7
+   * - router markers, DRC, LVS shorts
+     - 33, 14, 7
+     - 77, 39, 7
    * - antenna nets
      - 2,245
      - 2,240
+
+The verdict was ``SIGNOFF FAIL``: crossings failed on the shift entry
+described below, and sdc passed under a pending row that is now gone. The
+other ten failing checks are open items in ``signoff/pending``.
 
 The insertion grew from 4.63 ns placed to 5.08 ns extracted, and the skew
 from 0.59 to 1.35 ns, since placement parasitics miss the routed clock

@@ -59,7 +59,7 @@ by 2,288.48 um (1.6:1) around a core of 3,628.94 um by 2,265.76 um.
 | skew and insertion per clock and mode | 0.6 / 3.5 ns core, 0.5 / 3.5 cfg, 0.5 / 3.0 others | func at ss: core 1.35 / 5.08, cfg 0.14 / 4.11, rxa 0.32 / 3.16, rxb 0.44 / 4.69, tx 0.15 / 2.14; shift scan_clk 5.51 / 8.90 (extracted) | `make own-checks`, r19 |
 | global route | no overflow | 185 after fifty rounds (137 in r18) | r19 |
 | static IR drop | 3% per rail | not run: the workload stops on the final netlist at the `scan_out` check | `signoff run`, r19 |
-| DRC, LVS, antennas | clean | LVS 7 shorts, 2,240 antenna nets, 80 router markers (r19); DRC 14 (8 metal1, 6 npc.2) in r18 | `signoff run`, r18 and r19 |
+| DRC, LVS, antennas | clean | DRC 39 (32 metal1 and mcon at the router's shorts, 7 npc.2), LVS 7 shorts, 2,240 antenna nets, 77 router markers | `signoff run`, r19 |
 | recovery and removal at ss and ff | met | met in func; in shift `rst_n` and the locks are static | `signoff run`, r19 |
 
 The SRAMs have only a typical timing view, so every timing figure through
