@@ -13,8 +13,12 @@ ends with ``BENCH PASS`` or prints ``BENCH FAIL`` with the reason.
 Every variable of the bench and the model that is read before it is written
 starts from an explicit value, because the gate-level simulation fills
 uninitialised variables at random. On 2026-12-24 sign-off's gate-level check
-passed all 18 items, the nine runs on the synthesized and the final netlist,
-each from three random starts and from all ones.
+passed all 18 items, the nine runs on the synthesized netlist and on a
+post-hold database, each from three random starts and from all ones. On the
+routed netlists of r18 and r19 the nine final-netlist runs fail at the
+bench's check that ``scan_out`` stays low in functional mode, because those
+chains end on flops that toggle in functional mode. The flow now gates each
+``scan_out`` with ``test_mode``, which no routed run has yet.
 
 Runs
 ----
@@ -181,14 +185,15 @@ under ``tests/cases`` by ``make check-scripts-fail`` and must fail there.
      - pass: 11 core cycles worst over 80 events (limit 12)
    * - scan shift through every chain
      - ``make scan-shift``
-     - pass on the netlist of the r08 placement: 8 chains of 2,042 and 2,043
-       flops flushed in 4,102 cycles (build 77 s, shift 1 s)
+     - pass on the final netlists of r18 and r19: 8 chains of 2,042 and
+       2,043 flops
    * - floorplan, pins, macros, layers and chains
      - ``make check-floorplan``
-     - pass on the placed database
+     - pass on the placed database and on the routed r18 and r19 databases
    * - skew and insertion delay per clock and mode
      - ``make clock-skew``
-     - fail on the r09 tree: clk_core skew 2.41 ns and insertion 7.18 ns
+     - fail on r19, extracted: clk_core skew 1.35 ns and insertion 5.08 ns
+       at ss (r18: 4.55 ns and 9.95 ns)
 
 ``make signoff`` builds the flow to GDS from a clean build folder, runs the
 sign-off command and then every script above on the final database, and
