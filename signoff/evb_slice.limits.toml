@@ -3,7 +3,8 @@
 kind = "block"
 kit = "sky130hd"
 
-# planned size is about 37,000 cells; the ceiling is twice that
+# planned at about 37,000 cells, measured at 48,885 in the first synthesis at
+# the smallest EVENTS; the ceiling stays at twice the plan
 cells = 74000
 
 [limits]
@@ -90,3 +91,10 @@ min = 7.92
 [[goal]]
 figure = "bench_latency_ns"
 max = 320.0
+
+# outline at 45% utilization, fixed at RTL freeze: die 3,661.57 um by
+# 2,288.48 um (8,379,430 um2); the bounds allow 1% either way
+[[goal]]
+figure = "die_area_um2"
+min = 8296000
+max = 8463000
