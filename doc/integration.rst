@@ -7,13 +7,16 @@ two of them. Ports and registers are specified in the interface
 specification, and the floorplan and clocking in the design plan. These notes
 cover what the chip needs to place, connect and time the block.
 
-None of the views below has been built yet, and no figure here comes from a
-run. Sizes and budgets are those of the design plan, and every timing figure
-that rests on the SRAM model is an estimate, since the macro has a typical
-Liberty view only.
+Sizes and budgets are those of the design plan, and every timing figure that
+rests on the SRAM model is an estimate, since the macro has a typical Liberty
+view only.
 
 Views
 -----
+
+``make views`` writes the views below from the final database into the
+build folder's ``views`` directory. None of them is committed. The first
+build was made from run r19 and is described in that run's views record.
 
 .. list-table::
    :header-rows: 1
@@ -26,25 +29,39 @@ Views
      - routed block with the SRAMs
    * - abstract
      - ``evb_slice.lef``
-     - outline, pins in the order of the pin table below, met1 to met4
-       obstructions, supply pins on met5
+     - outline, signal pins in the order of the pin table below, obstructions
+       over the whole block on li1 to met5, ``VPWR`` and ``VGND`` pins at the
+       met5 strap ends on the east and west edges
    * - timing model
-     - ``evb_slice.lib``
-     - at ss, 1.60 V, 100 C and at ff, from the routed block, clock insertion
-       included
+     - ``evb_slice_MODE_CORNER.lib``
+     - one for each mode (``func``, ``shift``) and corner (``ss_100C_1v60``,
+       ``tt_025C_1v80``, ``ff_n40C_1v95``), from the routed and extracted
+       block, clock insertion included and no derate
    * - netlist
-     - ``evb_slice.v``
-     - the routed netlist with scan chains and the SRAMs as instances
+     - ``evb_slice.v``, ``evb_slice.pg.v``
+     - the routed netlist with scan chains and the SRAMs as instances, without
+       and with supply pins. The second keeps taps and decaps for layout checks
    * - parasitics
-     - ``evb_slice.spef``
-     - extracted from the routed block
+     - ``evb_slice_CORNER.spef``
+     - extracted from the routed block with the kit's maximum, nominal and
+       minimum rules
    * - constraints
-     - ``evb_slice.func.sdc``, ``evb_slice.shift.sdc``
-     - one file per mode, with the port budgets below
+     - ``evb_slice_func.sdc``, ``evb_slice_shift.sdc``
+     - one file per mode, as read on the routed block, with the port budgets
+       below
 
-The block's Makefile builds all of them from a clean checkout with the
-installed tools. The stop-restart and reset-timing reports are handed over
-with them.
+Each timing model is written in an OpenROAD session that holds only its own
+corner and mode, because a second corner in the same session gives the fast
+model the slow clock latency. The models leave out the block's driving cells
+and its on-chip variation derates, which the chip applies with its own.
+
+The register port has no arcs in the timing models. OpenROAD drops every
+path of a generated clock from the model, and ``clk_cfg_out`` is one, so the
+chip must time ``s_axi_*`` and ``clk_cfg_out`` from the netlist, SPEF and
+SDC. ``make views-check`` reads the abstract and the models as the chip does,
+abuts two slices and compares a few arcs with the block's own timing.
+
+The stop-restart and reset-timing reports are handed over with the views.
 
 Placement and abutment
 ----------------------

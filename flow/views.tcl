@@ -2,7 +2,7 @@
 
 set stage_corners ss_100C_1v60
 source [file join [file dirname [info script]] setup.tcl]
-set_thread_count 4
+set_thread_count $::env(VIEW_THREADS)
 
 read_db $out/final.odb
 file mkdir $out/views

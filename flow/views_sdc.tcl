@@ -2,7 +2,7 @@
 
 set mode $::env(VIEW_MODE)
 source [file join [file dirname [info script]] setup.tcl]
-set_thread_count 4
+set_thread_count $::env(VIEW_THREADS)
 
 read_db $out/final.odb
 foreach corner $corners {

@@ -3,7 +3,7 @@
 set corner $::env(VIEW_CORNER)
 set stage_corners [list $corner]
 source [file join [file dirname [info script]] setup.tcl]
-set_thread_count 4
+set_thread_count $::env(VIEW_THREADS)
 
 read_db $out/final.odb
 file mkdir $out/views
