@@ -89,6 +89,7 @@
       "+test=fixed",
       "+test=latency",
       "+test=stop_restart",
+      "+test=stop_both",
       "+test=resets",
       "+test=crc_errors",
       "+test=timeout",

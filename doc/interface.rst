@@ -378,7 +378,8 @@ Loss of ``rxa_lock`` (inputs 0 and 1) or ``rxb_lock`` (inputs 2 and 3):
   ``TRUNCS`` and ``DROPSs``;
 - the source's down bit is then set; open events close, flagged incomplete,
   as soon as every other enabled source has delivered;
-- the down bit is cleared by the next good fragment of that source.
+- the down bit is cleared by the next good fragment of that source that
+  reaches the event table, whether it joins an event or is late.
 
 Loss of ``tx_lock`` (both outputs):
 
@@ -392,6 +393,28 @@ Loss of ``tx_lock`` (both outputs):
 Every other domain loses and duplicates no word. After the lock input and the
 clock return, the port takes or sends its first word within 64 cycles of its
 own clock. The first word sent after a restart is always a header.
+
+Front ends may restart in any order, together or apart, without any
+coordination with each other or with the slice. Until the first good fragment
+of a restarted source reaches the event table, the slice cannot tell that
+source from one that stays down, so events keep closing without it. Once that
+fragment has cleared the down bit, every later event waits for the source
+again.
+
+A restarted source therefore loses its fragments numbered at or below the
+newest event that closed without it before its first fragment arrived. They
+are late, counted in ``LATE_DROPS`` and ``DROPSn``, and the events go out
+incomplete with the source in the trailer's missing mask. When the restarted
+front ends resume with the same event, each loses at most its fragment of
+that event. For example, ``rxa_lock`` and ``rxb_lock`` drop together during
+event 0x120, both links come back at the same moment, and all four sources
+send 0x121 first. The fragment that reaches the event table first closes
+0x121 with its own source alone, the other three fragments of 0x121 are late,
+and 0x122 is complete. If ``rxb`` comes back two microseconds after ``rxa``
+instead, the events in between close with sources 0 and 1 only, and sources 2
+and 3, which resume with the next new event, lose at most that fragment. A
+front end that resumes with an event older than one that another source has
+already closed without it loses every fragment up to that event.
 
 Resets
 ------
@@ -443,6 +466,10 @@ Order where requests meet
   later is late.
 - A discard and a close on one event: each discarded fragment's cells return
   to the free list; no cell is ever sent after it was freed.
+- Restarted sources and one event: the first fragment to reach the event
+  table closes the event when every other enabled source has delivered or is
+  still down. Fragments of that event from sources that restarted with it but
+  arrive later are late.
 - A read and a write of one register in one cycle: the read returns the old
   value.
 - A counter read while it counts: the value of one core cycle, never a mix.

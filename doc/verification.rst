@@ -23,9 +23,11 @@ chains end on flops that toggle in functional mode. The flow now gates each
 Runs
 ----
 
-All nine runs together take about 6 s of simulation on the RTL (Verilator).
-The figures are from ``signoff run signoff/evb_slice.toml --only
-lock,design,bench`` on commit ``e6ef2bb``.
+The first nine runs together take about 6 s of simulation on the RTL
+(Verilator), and ``test=stop_both`` under 1 s more. The figures are from
+``signoff run signoff/evb_slice.toml --only lock,design,bench`` on commit
+``e6ef2bb``, except for the two stop runs, whose figures are from the
+stop-restart report below.
 
 .. list-table::
    :header-rows: 1
@@ -48,9 +50,17 @@ lock,design,bench`` on commit ``e6ef2bb``.
        while the input still writes it
      - pass, ``latency_ns`` 279.1 (target 320)
    * - ``test=stop_restart``
-     - each link clock stopped twenty times under full load, mid-event and
-       idle, ``clk_tx`` also during 64-word events (R4, R5, R6)
-     - pass, worst restart 20 rx and 46 tx cycles (limit 64)
+     - each link clock stopped twenty times under full load, fifteen times
+       inside a fragment or event and five times idle, ``clk_tx`` also during
+       64-word events (R4, R5, R6); restarted sources rejoin one at a time
+     - pass, first word 21 rx and 40 tx cycles after the restart at worst
+       (limit 64)
+   * - ``test=stop_both``
+     - ``clk_rxa`` and ``clk_rxb`` stopped together twelve times with every
+       source inside a fragment, restarted in both orders, four times at once
+       and eight times up to 3 us apart; each restarted source starts its
+       next event as soon as its port is ready, with no coordination
+     - fail: sources that restart behind another stay down (see below)
    * - ``test=resets``
      - each reset alone and together at its minimum length, from a random
        traffic state and at many phases, lock glitches under one cycle, an
@@ -87,23 +97,145 @@ interface document gives 90% as the bound, the bench requires 0.90 and
 prints the figure. The check was seen to fail with a bar of 0.92. The one-word
 figure is from the bench run of 2026-12-24.
 
+Stop and restart
+----------------
+
+``make stop-restart-report`` runs ``scripts/stop_restart_report.sh``, which
+builds the bench on the RTL and on the final netlist, runs
+``test=stop_restart`` and ``test=stop_both`` on each, and writes a table per
+run to ``build/checks/stop_restart.txt``. It fails when a run does not pass,
+when a link has other than twenty stops or lacks mid-event or idle stops, when
+a word of a fragment that the model requires is lost or duplicated, or when
+the first word after a restart comes more than 64 cycles of the link's clock
+after its lock rises. Kit cells are modelled from their Liberty functions, as
+for the scan shift.
+
+On 2026-12-24 the report on the RTL gave these figures. Words in flight are
+those of the fragments (32 bits) or events (64 bits) that a stop cut off. An
+incomplete event counts against the link whose sources it lacks. A ``clk_tx``
+restart is measured only when an event waits for the outputs, which the idle
+stops leave none of. The last row is from a copy of the RTL with the event
+tracker change described below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - link
+     - stops (mid-event, idle)
+     - words in flight, total / largest
+     - words lost or duplicated elsewhere
+     - cycles to the first word, worst / mean (restarts)
+     - events closed incomplete
+     - events abandoned
+   * - ``clk_rxa``
+     - 20 (15, 5)
+     - 392 / 124
+     - 0
+     - 21 / 21.0 (20)
+     - 147
+     - 0
+   * - ``clk_rxb``
+     - 20 (15, 5)
+     - 400 / 124
+     - 0
+     - 21 / 21.0 (20)
+     - 135
+     - 0
+   * - ``clk_tx``
+     - 20 (15, 5)
+     - 133 / 37
+     - 0
+     - 40 / 28.6 (15)
+     - 0
+     - 18
+   * - both rx clocks, changed tracker
+     - 12 (12, 0)
+     - 364 / 62
+     - 0
+     - 22 / 22.0 (24)
+     - 68
+     - 0
+
+``test=stop_both`` fails on the RTL of this checkout. The event tracker
+clears a source's down bit only when a fragment of that source joins an
+event. When the first restarted source closes an event alone, the fragments
+of that event from the sources that restarted with it are late, so their down
+bits stay set, and every later event closes as soon as the leading source
+delivers. In the first round of the run, events 0x4a690acb to 0x4a690ad2 went
+out with source 0 alone (``out1: event 0x4a690acb mask 0001 lacks required
+sources 1111``), and the run stopped after 21 failures. The specification
+clears the bit on the next good fragment, late or not. With the tracker
+clearing it for every good fragment of an enabled source that the event table
+takes, and the model following the same rule, ``test=stop_both`` passed on
+seeds 1 to 10, ``test=stop_restart``, ``test=resets`` and ``test=timeout`` on
+seeds 1 to 8, and the other six runs on their default seeds. That change is
+not yet in the RTL.
+
+What a restart without coordination still loses is part of the design: until
+a restarted source's first fragment reaches the event table, the slice treats
+it as down, and its fragments at or below the newest event that closed without
+it are late. Over the ten seeds with the changed tracker, a source lost at most
+two fragments in one restart. That was seed 2, where sources 2 and 3 resumed
+with event 0x7d932914, one ahead of sources 0 and 1, and closed it alone, so
+sources 0 and 1 lost 0x7d932913 and 0x7d932914. ``test=stop_restart`` keeps its sources rejoining one at a
+time, so that its figures do not depend on this race.
+
+On the synthesized netlist of the flow (``synth.v``, from the RTL of this
+checkout), the report gave the same ``test=stop_restart`` figures as on the
+RTL and the same ``test=stop_both`` failure. The routed r19 netlist was not
+run, because it stops at the bench's ``scan_out`` check, as under the
+gate-level results above. The report is to be made on the next routed netlist
+(``make stop-restart-report STOP_NETLIST=...``, by default the flow's
+``final.v``).
+
 Mutants
 -------
 
 ``signoff run ... --only mutants`` caught 30 of 30 mutants over all modules
 and 18 of 20 in control logic (bars 26 of 30 and 14 of 20), on the bench of
-commit ``e6ef2bb``. Two control mutants survive, and no port-level test is
-known that shows them:
+commit ``e6ef2bb``. Two control mutants survive (92 and 96 in
+``mutants/mutants.csv``), and no port shows either change, so no bench run
+can catch them:
 
-- ``in_port`` ``slot_linked`` of one slot inverted. A cell can then leave the
-  pending list before its link entry is written, never before its data. The
-  link write port serves every input within about eight cycles, and every
-  reader of a link entry comes later than that, so no port shows the change.
-- ``cdc_fifo`` ``wwait_done`` of the tx FIFO stuck at 1. The core side then
-  comes up without waiting to see the tx side not running. Both sides are
-  always reset by the same ``tx_lock`` or ``rst_n``, and the output holds
-  its side for three more cycles, so only a synchronizer race that a
-  zero-delay simulation does not produce would show it.
+- ``in_port`` ``slot_linked`` of slot 2 of input 2 inverted. The flag then
+  toggles every cycle, so a cell leaves the pending list about two cycles
+  after its last word is written, even while its link entry still waits for
+  the link write port. Only the outputs and the reclaim walker read link
+  entries, and both reach a cell later than the port can hold an entry back.
+  An output needs an entry only for its next pointer, which the input hands
+  over at least two link cycles before the fragment's message, and the walker
+  starts on a discarded list several cycles after its message.
+- ``cdc_fifo`` ``wwait_done`` of the tx FIFO of output 1 stuck at 1. The core
+  side then raises its flag as soon as the output releases its hold, a few
+  cycles after its reset, instead of after 15 cycles. Both sides are reset by
+  the same ``tx_lock`` or ``rst_n``, and the tx side waits 15 cycles of the
+  slower ``clk_tx``, so at the specified clocks the FIFO starts at the same
+  edge either way. Only a ``clk_tx`` faster than ``clk_core``, or a
+  ``clk_core`` parked through a tx reset, would let the core side come up
+  first, and then the first header would only leave sooner, which
+  "Link loss and restart" in *evb_slice interface* allows. We derived this
+  from the RTL and did not simulate it.
+
+We rebuilt both mutants by hand, each in a patched copy of the RTL, and ran
+the nine runs of the bench of commit ``a2f913b`` on each with sign-off's
+bench flags. Every run passed on both. To look for a reader that beats the
+link write, a scratch run (not kept) loaded the link write port with
+one-word fragments on three inputs while the fourth sent fragments of a
+disabled source, whose lists go straight to the walker. It took each input in
+turn, at 1, 4, 8, 9, 12 and 16 payload words. On the true RTL an output read
+a cell's link entry no earlier than 6 core cycles after the entry was written
+in the nine runs, and no read of a cell in use came earlier than 4 cycles
+after it in the nine runs and the scratch run. On the mutant no entry was
+read before it was written, and the scratch run passed.
+
+A check inside the design cannot stand in for a port test. Sign-off's design
+check fails a bench that reaches inside the design (``bench/inside``), for a
+hierarchical reference and for a ``bind`` alike, as we saw on a scratch copy
+of the bench. The mutants check also simulates the bench on a flattened
+netlist from which the RTL's assertions are removed. On 2026-12-24 ``signoff
+run ... --only mutants`` on the RTL and bench of commit ``a2f913b`` again
+caught 30 of 30 and 18 of 20, with the same two survivors, which stay within
+the bars.
 
 Two earlier survivors were caught by added tests: an output reading a cell of
 input 1 that was still pending (the latency run), and an inverted scan clock
@@ -227,6 +359,127 @@ sign-off's clocks check holds the clock-pin slew at the typical corner.
 The four-state check found ``out0_last`` and ``out1_last`` unknown after reset,
 because the tx output register loaded a FIFO row that had never been written;
 the flag is now qualified with the FIFO's valid.
+
+Reset timing
+------------
+
+``make reset-timing`` times the recovery and removal of every reset on the
+final database with the extracted SPEF of each corner, in both modes, and
+writes ``build/checks/reset_timing.txt``. It fails on a negative slack, on a
+start that reaches no asynchronous pin, and on any asynchronous pin that no
+listed reset reaches. The reset inputs have a length bound and no hold
+relation in the SDC, so they show recovery only. In ``shift`` the case
+analysis holds ``rst_n`` high and the lock inputs low, so no recovery or
+removal check applies. There the script checks that every asynchronous pin
+is constant and that no start reaches one by a timed path, and prints a pass
+line for each start. The figures below are from the r19 routed database and
+the r19 sign-off parasitics, and every one of the four sessions (``func`` and
+``shift`` at ss_100C_1v60 and ff_n40C_1v95) passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - start
+     - minimum pulse
+     - pins
+     - recovery ss / ff (ns)
+     - removal ss / ff (ns)
+   * - ``rst_n``
+     - 32 ns
+     - 27
+     - 6.897 / 10.865
+     - none
+   * - ``rxa_lock``, ``rxb_lock``, ``tx_lock``
+     - 2 ns
+     - 4 each
+     - 7.838 / 11.244
+     - none
+   * - ``u_core_rst_sync``
+     - 32 ns
+     - 5
+     - 7.466 / 10.611
+     - 0.470 / 0.137
+   * - ``u_cfg_rst_sync``
+     - 32 ns
+     - 27
+     - 19.353 / 22.947
+     - 2.487 / 0.765
+   * - rx and tx synchronizers
+     - 2 ns
+     - 76 to 82 each
+     - 8.926 / 13.413
+     - 0.664 / 0.222
+   * - core-side flush synchronizers
+     - 2 ns
+     - 72 to 82 each
+     - 4.052 / 9.728
+     - 0.823 / 0.317
+   * - ``core_leaf_q[0]`` to ``[10]``
+     - 32 ns
+     - 8 to 594 each
+     - 3.037 / 9.370
+     - 0.390 / 0.108
+   * - ``core_trunk_q`` to the leaf data inputs
+     - 32 ns
+     - 11
+     - 7.245 / 10.810 (setup)
+     - 1.354 / 0.346 (hold)
+
+Each leaf drives one unit: leaves 0 to 3 the core sides of the four inputs,
+4 the write crossbar, 5 the buffer manager, 6 the event tracker, 7 the read
+crossbar, 8 and 9 the outputs, and 10 the counters of the register file. The
+worst recovery is leaf 5 into ``u_buffer_manager.ram_wr_ptr_q[8]``, and the
+worst removal is leaf 6 into ``u_event_tracker.rcl_used[0]``.
+
+The bench covers the resets as follows. Every case runs in ``test=resets``.
+Its last phase steps each reset at its minimum length through a transfer
+between clocks, starting 0 to 57.6 ns after a word crosses in steps of
+6.4 ns, which puts at least two pulses in every link and core cycle of the
+pointer synchronizers. The run prints how often a port offered a transfer at
+the first edge after each reset ended, and fails if one never did.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - ``rst_n`` (core, cfg, leaves)
+     - ``rxa_lock``, ``rxb_lock``
+     - ``tx_lock``
+   * - alone in mid-traffic
+     - ``test=resets``, ``test=registers``
+     - ``test=resets``, ``test=stop_restart``
+     - ``test=resets``, ``test=stop_restart``
+   * - access in the first cycle after
+     - AXI write and read as ``rst_n`` rises, input words at the first
+       ``clk_rxa`` edge
+     - input words at the first edge of the link clock
+     - ``outN_ready`` at the first ``clk_tx`` edge
+   * - minimum length, alone and together
+     - ``test=resets`` (32 ns)
+     - ``test=resets`` (2 ns)
+     - ``test=resets`` (2 ns)
+   * - random start state
+     - ``test=resets``, power-on reset before the first clock edge
+     - ``test=resets``, random traffic state
+     - ``test=resets``, random traffic state
+   * - each cycle of a transfer between clocks
+     - ``test=resets``, phase steps
+     - ``test=resets``, phase steps
+     - ``test=resets``, phase steps
+
+The power-on reset from a random start is 100 to 120 ns long, not the 32 ns
+minimum. The phase steps run on the RTL with four seeds of our own, and in
+``signoff run --only lock,design,bench``, which passed all 17 bench items.
+There ``test=resets`` printed 10 of 10 pulses with a transfer offered in the
+first cycle after, for each of the six reset kinds. They have not yet been
+run on a netlist.
+
+``make reset-timing-case`` runs the script on two bad inputs, and both fail
+as they must. With ``rxa_lock`` under a false path
+(``tests/cases/reset_timing_lock_false_path.tcl``) the ``func`` sessions at
+both corners report ``rxa_lock ... FAIL: no recovery path``. With a
+parasitics folder that lacks the ff SPEF, the script stops before any session
+with ``FAIL: missing .../ff_n40C_1v95.spef``.
 
 Protocol models
 ---------------

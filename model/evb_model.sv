@@ -404,6 +404,10 @@ package evb_model;
         return;
       end
 
+      // Every good fragment from an enabled source clears its down bit, also
+      // one that is discarded below.
+      down[source] = 0;
+
       // An open event at or above this number that lacks the source may have
       // timed out already and made this fragment late.
       if (timeout != 0 && !uncertain)

@@ -306,7 +306,7 @@ module event_tracker
   logic [31:0] scan_event;
   logic [SOURCES-1:0] scan_mask;
   logic [STAMP_BITS-1:0] scan_age;
-  logic [SOURCES-1:0] down_after_join;
+  logic [SOURCES-1:0] down_after_message;
   logic scan_complete;
   logic scan_expired;
   logic scan_want;
@@ -316,9 +316,11 @@ module event_tracker
   assign scan_event = slot_event[scan_slot];
   assign scan_mask = slot_mask[scan_slot];
   // The scanner acts after the message of its cycle, so it already sees the
-  // down bit that a joining fragment clears.
-  assign down_after_join = down_mask & ~(served & {SOURCES{join_write}});
-  assign scan_complete = &(scan_mask | down_after_join | ~cfg_src_en);
+  // down bit that a good fragment clears. A late fragment clears it too,
+  // because a source that restarts behind another would otherwise stay down
+  // and miss every event for as long as it trails.
+  assign down_after_message = down_mask & ~(served & {SOURCES{taken && pick_enabled}});
+  assign scan_complete = &(scan_mask | down_after_message | ~cfg_src_en);
   assign scan_expired = cfg_timeout != '0 && scan_age > STAMP_BITS'(cfg_timeout);
   assign scan_want = slot_valid[scan_slot] && !slot_closed[scan_slot] && (scan_complete || scan_expired);
 
@@ -748,7 +750,7 @@ module event_tracker
       down_mask <= '0;
       open_count <= '0;
     end else begin
-      down_mask <= down_set | down_after_join;
+      down_mask <= down_set | down_after_message;
       if (allocate) begin
         open_count <= open_after_pops + 5'd1;
       end else begin

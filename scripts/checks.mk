@@ -14,8 +14,17 @@ SKEW_DB ?= $(EVB_BUILD)/final.odb
 SKEW_SPEF ?=
 export SKEW_DB SKEW_SPEF
 
-.PHONY: four-state fifo-latency scan-shift clock-skew own-checks check-scripts-fail
-.PHONY: four-state-case fifo-latency-case scan-shift-case clock-skew-case
+# Reset recovery and removal on the final database. RESET_SPEF names the
+# folder of CORNER.spef files from the sign-off run.
+RESET_DB ?= $(EVB_BUILD)/final.odb
+RESET_SPEF ?= $(BUILD)/signoff/full/parasitics
+export RESET_DB RESET_SPEF
+
+# The stop-restart report runs the bench on the RTL and on this netlist.
+STOP_NETLIST ?= $(EVB_BUILD)/final.v
+
+.PHONY: four-state fifo-latency scan-shift clock-skew stop-restart-report reset-timing own-checks check-scripts-fail
+.PHONY: four-state-case fifo-latency-case scan-shift-case clock-skew-case stop-restart-case reset-timing-case
 
 four-state:
 	scripts/four_state_reset.sh --work $(CHECKS_BUILD)/four_state
@@ -29,11 +38,18 @@ scan-shift: $(SCAN_NETLIST) $(SCAN_CHAINS)
 clock-skew: $(SKEW_DB)
 	$(OPENROAD) -exit -no_init -threads 4 scripts/clock_skew.tcl
 
+reset-timing:
+	RESET_OUT=$(CHECKS_BUILD)/reset_timing.txt $(OPENROAD) -exit -no_init -threads 2 scripts/reset_timing.tcl
+
+stop-restart-report: $(STOP_NETLIST)
+	scripts/stop_restart_report.sh --netlist $(STOP_NETLIST) --work $(CHECKS_BUILD)/stop_restart \
+	    --report $(CHECKS_BUILD)/stop_restart.txt
+
 # Own checks of the whole sign-off
 # Each runs whatever failed before it, on what the flow has left. The flow
 # results are marked old, so that a stage that failed is not run again.
 SIGNOFF_LOGS ?= $(CHECKS_BUILD)/signoff
-SIGNOFF_CHECKS := clock-skew check-floorplan scan-shift four-state fifo-latency
+SIGNOFF_CHECKS := clock-skew check-floorplan scan-shift four-state fifo-latency stop-restart-report reset-timing views-check
 FINAL_DB := $(EVB_BUILD)/final.odb
 
 # A line of the summary from the exit status of the command before it
@@ -53,7 +69,7 @@ own-checks:
 
 # Bad cases
 # Each script must fail on its bad input, and for the reason planted there.
-check-scripts-fail: four-state-case fifo-latency-case scan-shift-case clock-skew-case
+check-scripts-fail: four-state-case fifo-latency-case scan-shift-case clock-skew-case reset-timing-case stop-restart-case views-check-case
 
 four-state-case:
 	mkdir -p $(CHECKS_BUILD)
@@ -88,3 +104,26 @@ clock-skew-case: $(SKEW_DB)
 	SKEW_DB=tests/cases/no_such.odb $(OPENROAD) -exit -no_init -threads 4 scripts/clock_skew.tcl \
 	    > $(CHECKS_BUILD)/clock_skew_no_db.log 2>&1; \
 	test $$? -eq 1 && grep -q '^clock_skew: FAIL: no database tests/cases/no_such.odb$$' $(CHECKS_BUILD)/clock_skew_no_db.log
+
+# A bench log with words lost at a clk_rxb stop and a late clk_tx restart
+stop-restart-case:
+	mkdir -p $(CHECKS_BUILD)
+	scripts/stop_restart_report.sh --log tests/cases/stop_restart_over_limit.log \
+	    --report $(CHECKS_BUILD)/stop_restart_case.txt > $(CHECKS_BUILD)/stop_restart_case.log 2>&1; \
+	test $$? -eq 1 && grep -q '^stop_restart: MISS: clk_rxb: 3 words lost or duplicated in other domains$$' \
+	    $(CHECKS_BUILD)/stop_restart_case.log && \
+	    grep -q '^stop_restart: MISS: clk_tx: first word 70 cycles after a restart, limit 64$$' $(CHECKS_BUILD)/stop_restart_case.log
+
+# rxa_lock under a false path, and a parasitics folder without the ff corner
+reset-timing-case:
+	mkdir -p $(CHECKS_BUILD)/reset_timing_case
+	RESET_EDIT=tests/cases/reset_timing_lock_false_path.tcl RESET_OUT=$(CHECKS_BUILD)/reset_timing_lock_false_path.txt \
+	    $(OPENROAD) -exit -no_init -threads 2 scripts/reset_timing.tcl > $(CHECKS_BUILD)/reset_timing_lock_false_path.log 2>&1; \
+	test $$? -eq 1 && grep -q '^reset_timing func ss_100C_1v60 rxa_lock .* FAIL: no recovery path$$' \
+	    $(CHECKS_BUILD)/reset_timing_lock_false_path.log && \
+	    ! grep -q 'FAIL: session ended' $(CHECKS_BUILD)/reset_timing_lock_false_path.log
+	ln -sf $(abspath $(RESET_SPEF))/ss_100C_1v60.spef $(CHECKS_BUILD)/reset_timing_case/ss_100C_1v60.spef
+	RESET_SPEF=$(CHECKS_BUILD)/reset_timing_case RESET_OUT=$(CHECKS_BUILD)/reset_timing_one_corner.txt \
+	    $(OPENROAD) -exit -no_init -threads 2 scripts/reset_timing.tcl > $(CHECKS_BUILD)/reset_timing_one_corner.log 2>&1; \
+	test $$? -eq 1 && grep -q '^reset_timing FAIL: missing .*/reset_timing_case/ff_n40C_1v95.spef$$' \
+	    $(CHECKS_BUILD)/reset_timing_one_corner.log

@@ -546,10 +546,11 @@ module evb_tb;
       if (taken[i].size() == 0) taken_first[i] = now;
       taken[i].push_back(in_data[i]);
       words_taken[i]++;
+      if (first_take[i] < 0) first_take[i] = rx_edges[i];
       last_word_time[i] = now;
       position[i]++;
       if (in_last[i]) begin
-        model.fragment(i, taken[i], 1'b1, taken_first[i], now);
+        take_fragment(i, now);
         taken[i].delete();
         fragments_done[i]++;
         current[i] = null;
@@ -563,6 +564,7 @@ module evb_tb;
     collect_model();
 
     #(in_delay);
+    if (current[i] == null && rejoin[i] && in_ready_pre[i] === 1'b1 && !domain_reset(d)) rejoin_source(i);
     if (current[i] == null) begin
       current[i] = next_fragment(i);
       position[i] = 0;
@@ -661,7 +663,13 @@ module evb_tb;
           else if (event_words[o].size() != expected_length[o])
             fail($sformatf("out%0d_last high on word %0d of event %08x, expected on word %0d", o,
                            event_words[o].size() - 1, event_words[o][0][31:0], expected_length[o] - 1));
-          void'(model.check_event(o, event_words[o], header_time[o]));
+          if (!model.check_event(o, event_words[o], header_time[o])) begin
+            int words;
+            words = 0;
+            for (int s = 0; s < 4; s++) words += int'(event_words[o][0][32 + 7*s +: 7]);
+            lost_words[last_stop] += words;
+          end
+          note_incomplete(w[35:32]);
           if (measure_drain) begin
             drain_done[o]++;
             if (drain_done[o] == drain_target[o]) drain_end[o] = now;
@@ -1085,9 +1093,10 @@ module evb_tb;
     real t_up;
     logic [3:0] sources;
     longint edges_at_up;
-    longint first_edge;
     sources = (domain == 0) ? 4'b0011 : (domain == 1) ? 4'b1100 : 4'b0000;
     t_down = $realtime;
+    if (domain < 2) note_stop(domain, taken[2*domain].size() + taken[2*domain + 1].size());
+    else note_stop(2, event_words[0].size() + event_words[1].size());
     if (domain == 0) rxa_lock = 1'b0;
     if (domain == 1) rxb_lock = 1'b0;
     if (domain == 2) tx_lock = 1'b0;
@@ -1121,22 +1130,7 @@ module evb_tb;
 
     // first word within 64 cycles of the restarted clock
     if (domain < 2) begin
-      int s0;
-      s0 = 2 * domain;
-      edges_at_up = rx_edges[s0];
-      first_edge = -1;
-      while (rx_edges[s0] - edges_at_up <= RESTART_CYCLES + 1) begin
-        if (domain == 0) @(posedge clk_rxa);
-        else @(posedge clk_rxb);
-        if (in_ready_pre[s0] === 1'b1 && in_ready_pre[s0 + 1] === 1'b1) begin
-          first_edge = rx_edges[s0] - edges_at_up;
-          break;
-        end
-      end
-      if (first_edge < 0)
-        fail($sformatf("inputs of clk_%s not ready %0d cycles after the restart", domain ? "rxb" : "rxa",
-                       RESTART_CYCLES));
-      else if (first_edge > restart_worst[domain]) restart_worst[domain] = first_edge;
+      rx_restart(domain, domain);
     end else begin
       edges_at_up = tx_edges;
       first_valid_edge[0] = -1;
@@ -1150,11 +1144,299 @@ module evb_tb;
         first = (first_valid_edge[0] >= 0) ? first_valid_edge[0] : first_valid_edge[1];
         if (first_valid_edge[1] >= 0 && first_valid_edge[1] < first) first = first_valid_edge[1];
         if (first - edges_at_up > restart_worst[2]) restart_worst[2] = first - edges_at_up;
+        note_restart(2, first - edges_at_up);
       end
     end
   endtask
 
   longint restart_worst[3];
+
+  // Stop figures by row: 0 clk_rxa, 1 clk_rxb, 2 clk_tx, 3 both rx clocks
+  int last_stop = 0;
+  int stop_count[4] = '{default: 0};
+  int stop_busy[4] = '{default: 0};
+  longint flight_total[4] = '{default: 0};
+  int flight_most[4] = '{default: 0};
+  longint restart_total[4] = '{default: 0};
+  int restart_count[4] = '{default: 0};
+  longint restart_most[4] = '{default: 0};
+  int incomplete_count[4] = '{default: 0};
+  longint lost_words[4] = '{default: 0};
+  real stop_times[$];
+  int stop_rows[$];
+  longint first_take[4] = '{default: -1};
+
+  function automatic void note_stop(int row, int flight);
+    last_stop = row;
+    stop_count[row]++;
+    if (flight > 0) stop_busy[row]++;
+    flight_total[row] += flight;
+    if (flight > flight_most[row]) flight_most[row] = flight;
+    stop_times.push_back($realtime);
+    stop_rows.push_back(row);
+  endfunction
+
+  function automatic void note_restart(int row, longint cycles);
+    restart_total[row] += cycles;
+    restart_count[row]++;
+    if (cycles > restart_most[row]) restart_most[row] = cycles;
+  endfunction
+
+  // An incomplete event counts against the link whose sources it lacks.
+  function automatic void note_incomplete(logic [3:0] missing);
+    if (missing == 0) return;
+    if (last_stop == 3) incomplete_count[3]++;
+    else begin
+      if (missing[1:0] != 0) incomplete_count[0]++;
+      if (missing[3:2] != 0) incomplete_count[1]++;
+    end
+  endfunction
+
+  // The first word on both inputs of a restarted rx link, in cycles of its
+  // clock from the lock rising. Both sources offer a fragment by then.
+  task automatic rx_restart(int domain, int row);
+    int s0;
+    longint edges_at_up;
+    longint cycles;
+    s0 = 2 * domain;
+    edges_at_up = rx_edges[s0];
+    first_take[s0] = -1;
+    first_take[s0 + 1] = -1;
+    while ((first_take[s0] < 0 || first_take[s0 + 1] < 0) && rx_edges[s0] - edges_at_up <= RESTART_CYCLES + 1) begin
+      if (domain == 0) @(posedge clk_rxa);
+      else @(posedge clk_rxb);
+      #(1.0);
+    end
+    if (first_take[s0] < 0 || first_take[s0 + 1] < 0) begin
+      fail($sformatf("inputs of clk_%s take no word %0d cycles after the restart", domain ? "rxb" : "rxa",
+                     RESTART_CYCLES));
+      return;
+    end
+    cycles = (first_take[s0] > first_take[s0 + 1]) ? first_take[s0] : first_take[s0 + 1];
+    cycles = cycles - edges_at_up;
+    if (cycles > restart_worst[domain]) restart_worst[domain] = cycles;
+    note_restart(row, cycles);
+    if (cycles > RESTART_CYCLES)
+      fail($sformatf("inputs of clk_%s take their first word %0d cycles after the restart", domain ? "rxb" : "rxa",
+                     cycles));
+  endtask
+
+  // Words of required fragments that never came out, by the row of the stop
+  // before their close. Events that an output abandoned at a tx stop are the
+  // stopped domain's own loss, so an output's unsent events count only when
+  // SENT and ABANDONED do not explain them.
+  task automatic count_unsent_words();
+    int unsent[2];
+    int explained[2];
+    logic [31:0] value;
+    for (int o = 0; o < 2; o++) begin
+      unsent[o] = 0;
+      read_register(counter_address(CNT_SENT + o), value);
+      explained[o] = int'(value) - model.seen_events[o];
+      read_register(counter_address(CNT_ABANDONED + o), value);
+      explained[o] += int'(value);
+    end
+    foreach (model.events[number]) begin
+      event_item e;
+      e = model.events[number];
+      if (e.dead || e.seen || !e.closed || e.required == 0) continue;
+      unsent[e.destination]++;
+    end
+    foreach (model.events[number]) begin
+      event_item e;
+      int row;
+      e = model.events[number];
+      if (e.dead || e.seen || !e.closed || e.required == 0) continue;
+      if (unsent[e.destination] <= explained[e.destination]) continue;
+      row = last_stop;
+      foreach (stop_times[k]) if (stop_times[k] <= e.t_close) row = stop_rows[k];
+      for (int s = 0; s < 4; s++) if (e.required[s]) lost_words[row] += e.fragment[s].payload.size();
+    end
+  endtask
+
+  function automatic void print_stop_row(int row, string link, int abandoned);
+    $display("stop_restart_row %s stops %0d mid_event %0d idle %0d flight_total %0d flight_max %0d lost_words %0d restart_worst %0d restart_mean %0.1f restart_count %0d incomplete %0d abandoned %0d late_total %0d late_max %0d",
+             link, stop_count[row], stop_busy[row], stop_count[row] - stop_busy[row], flight_total[row],
+             flight_most[row], lost_words[row], restart_most[row],
+             restart_count[row] ? real'(restart_total[row]) / restart_count[row] : 0.0, restart_count[row],
+             incomplete_count[row], abandoned, late_total, late_most);
+  endfunction
+
+  // ---------------------------------------------------------------------
+  // restarts without coordination
+
+  // A restarted source picks its next event when its port first shows ready,
+  // as a front end that follows the trigger stream would. Sources that pick
+  // within two link cycles of each other take the same event.
+  bit rejoin[4] = '{default: 1'b0};
+  bit free_restart = 1'b0;
+  real pick_time = -1.0e9;
+  logic [31:0] pick_number = '0;
+  int late_round[4] = '{default: 0};
+  real back_time[4] = '{default: 0.0};
+  int late_total = 0;
+  int late_most = 0;
+
+  function automatic void rejoin_source(int s);
+    logic [31:0] number;
+    if ($realtime - pick_time <= 2.0 * LINK_NS) number = pick_number;
+    else number = highest_started() + 1;
+    if (serial_le(number, last_started[s])) number = last_started[s] + 1;
+    pick_time = $realtime;
+    pick_number = number;
+    next_number[s] = number;
+    rejoin[s] = 1'b0;
+    resync[s] = 1'b0;
+  endfunction
+
+  // Restarted sources race for the first event after a restart: whichever
+  // message reaches the event table first closes it while the others are
+  // still down. The model cannot tell which, so when a restarted source
+  // closes an event that way, a fragment of it from another restarted source
+  // within close_delay may have been first and is taken as optional, and the
+  // closing fragment becomes optional too.
+  bit [3:0] race_sources[logic [31:0]];
+  real race_until[logic [31:0]];
+  int race_first[logic [31:0]];
+
+  function automatic bit link_back(int s);
+    if (model.loss_end[s].size() == 0) return 1'b0;
+    return model.loss_end[s][model.loss_end[s].size() - 1] < 1.0e29;
+  endfunction
+
+  function automatic bit race_fragment(int s, real now);
+    logic [31:0] number;
+    event_item e;
+    fragment_item f;
+    int first;
+    number = taken[s][0];
+    if (!free_restart || !race_sources.exists(number)) return 1'b0;
+    if (!race_sources[number][s] || now > race_until[number] || !model.events.exists(number)) return 1'b0;
+    e = model.events[number];
+    if (e.dead || e.seen || e.fragment[s] != null || !fragment_crc_ok(taken[s]) || taken[s].size() < 3) return 1'b0;
+    f = new();
+    f.source = s;
+    f.number = number;
+    f.words = taken[s];
+    for (int k = 1; k < taken[s].size() - 1; k++) f.payload.push_back(taken[s][k]);
+    f.complete = 1'b1;
+    f.good = 1'b1;
+    f.t_first = taken_first[s];
+    f.t_last = now;
+    e.fragment[s] = f;
+    e.optional[s] = 1'b1;
+    model.down[s] = 1'b0;
+    model.count(CNT_FRAGS + s, 0, 1);
+    model.count(CNT_LATE, 0, 1);
+    model.count(CNT_DROPS + s, 0, 1);
+    first = race_first[number];
+    if (first >= 0 && e.required[first]) begin
+      e.required[first] = 1'b0;
+      e.optional[first] = 1'b1;
+      model.count_min[CNT_FRAGS + first] -= 1;
+      model.count_max[CNT_DROPS + first] += 1;
+      model.count_max[CNT_LATE] += 1;
+    end
+    if (model.verbose) $display("bench %0.3f: source %0d races for event %08x", now, s, number);
+    return 1'b1;
+  endfunction
+
+  function automatic void note_race(int s, logic [31:0] number, bit was_down, real now);
+    event_item e;
+    bit [3:0] racing;
+    if (!free_restart || race_sources.exists(number) || !model.events.exists(number)) return;
+    e = model.events[number];
+    if (!e.closed || e.t_close != now || e.fragment[s] == null) return;
+    racing = '0;
+    for (int k = 0; k < 4; k++)
+      if (k != s && model.down[k] && model.src_en[k] && e.fragment[k] == null && link_back(k)) racing[k] = 1'b1;
+    if (racing == 0) return;
+    e.close_known = 1'b0;
+    race_sources[number] = racing;
+    race_until[number] = now + model.close_delay;
+    race_first[number] = was_down ? s : -1;
+  endfunction
+
+  // A completed fragment goes to the model, and certain late drops after a
+  // restart are counted. A restarted source is late only for events that
+  // closed before its first fragment reached the event table, which clears
+  // its down bit.
+  function automatic void take_fragment(int s, real now);
+    longint late_before;
+    bit was_down;
+    logic [31:0] record;
+    if (free_restart && back_time[s] < 0.0) back_time[s] = now;
+    if (race_fragment(s, now)) return;
+    late_before = model.count_min[CNT_LATE];
+    was_down = model.down[s];
+    model.fragment(s, taken[s], 1'b1, taken_first[s], now);
+    if (free_restart && model.count_min[CNT_LATE] > late_before) begin
+      late_round[s]++;
+      record = model.late_number[s];
+      if (model.events.exists(record) && model.events[record].t_close > back_time[s] + model.close_delay)
+        fail($sformatf("source %0d event %08x is late behind event %08x, which closed %0.1f ns after the source was back",
+                       s, taken[s][0], record, model.events[record].t_close - back_time[s]));
+    end
+    note_race(s, taken[s][0], was_down, now);
+  endfunction
+
+  // late fragments of each source in one restart
+  function automatic void count_late();
+    for (int s = 0; s < 4; s++) begin
+      late_total += late_round[s];
+      if (late_round[s] > late_most) late_most = late_round[s];
+      late_round[s] = 0;
+    end
+  endfunction
+
+  task automatic restart_free(int domain, real delay_ns);
+    logic [3:0] sources;
+    sources = domain ? 4'b1100 : 4'b0011;
+    #(delay_ns);
+    if (domain == 0) rxa_run = 1'b1;
+    else rxb_run = 1'b1;
+    for (int s = 0; s < 4; s++)
+      if (sources[s]) begin
+        queue[s].delete();
+        rejoin[s] = 1'b1;
+      end
+    #((2 + $urandom_range(4)) * LINK_NS + $urandom_range(9000) / 1000.0);
+    if (domain == 0) rxa_lock = 1'b1;
+    else rxb_lock = 1'b1;
+    model.link_restart(sources, $realtime);
+    rx_restart(domain, 3);
+  endtask
+
+  // Both rx links lose lock in the same instant, with every source inside a
+  // fragment, and come back in the given order gap_ns apart.
+  task automatic stop_both_rx(int first, real down_ns, real gap_ns);
+    real t_down;
+    real start;
+    int flight;
+    start = $realtime;
+    while ($realtime - start < 2000.0 && (taken[0].size() == 0 || taken[1].size() == 0 || taken[2].size() == 0 ||
+                                          taken[3].size() == 0))
+      #(2.0);
+    flight = 0;
+    for (int s = 0; s < 4; s++) flight += taken[s].size();
+    t_down = $realtime;
+    note_stop(3, flight);
+    for (int s = 0; s < 4; s++) back_time[s] = -1.0;
+    rxa_lock = 1'b0;
+    rxb_lock = 1'b0;
+    reset_asserted(0);
+    reset_asserted(1);
+    hold_sources(4'hF);
+    model.link_loss(4'hF, t_down, 1.0e30);
+    #($urandom_range(8000) / 1000.0);
+    rxa_run = 1'b0;
+    rxb_run = 1'b0;
+    #(down_ns);
+    fork
+      restart_free(first, 0.0);
+      restart_free(1 - first, gap_ns);
+    join
+  endtask
 
   // true when an output has sent the header and a few words of an event
   function automatic bit inside_event(int o, bit long_only);
@@ -1484,7 +1766,10 @@ module evb_tb;
             if (k >= 14 && !inside_event(0, 1'b1) && !inside_event(1, 1'b1))
               fail("stop_restart: no large event at the outputs to stop clk_tx in");
           end else begin
+            real start;
             #($urandom_range(600));
+            start = $realtime;
+            while ($realtime - start < 2000.0 && taken[2*domain].size() == 0 && taken[2*domain + 1].size() == 0) #(2.0);
           end
           stop_link(domain, 100.0 + $urandom_range(500));
         end
@@ -1496,6 +1781,42 @@ module evb_tb;
     $display("stop_restart: worst restart %0d clk_rxa, %0d clk_rxb, %0d clk_tx cycles", restart_worst[0],
              restart_worst[1], restart_worst[2]);
     final_checks("stop_restart");
+    count_unsent_words();
+    begin
+      logic [31:0] abandoned[2];
+      read_register(counter_address(CNT_ABANDONED), abandoned[0]);
+      read_register(counter_address(CNT_ABANDONED + 1), abandoned[1]);
+      print_stop_row(0, "clk_rxa", 0);
+      print_stop_row(1, "clk_rxb", 0);
+      print_stop_row(2, "clk_tx", int'(abandoned[0] + abandoned[1]));
+    end
+  endtask
+
+  // Both rx clocks stopped together under full load and restarted in either
+  // order, at once or apart, with no coordination between the sources.
+  task automatic run_stop_both();
+    ready_mode[0] = 1;
+    ready_mode[1] = 1;
+    length_mode = 6;
+    set_timeout(24);
+    feed_limit = 1'b0;
+    free_restart = 1'b1;
+    start_feed(base_number);
+    #(2000.0);
+    for (int s = 0; s < 4; s++) late_round[s] = 0;
+    for (int k = 0; k < 12; k++) begin
+      real gap;
+      gap = (k < 4) ? 0.0 : 20.0 + $urandom_range(3000);
+      stop_both_rx(k % 2, 100.0 + $urandom_range(500), gap);
+      #(2000.0 + $urandom_range(1000));
+      count_late();
+    end
+    stop_feed();
+    drain(24 * 205.0 + 3000.0, 40000.0, "stop_both");
+    count_late();
+    final_checks("stop_both");
+    count_unsent_words();
+    print_stop_row(3, "clk_rxa+clk_rxb", 0);
   endtask
 
   task automatic run_resets();
@@ -1613,11 +1934,120 @@ module evb_tb;
         axi_read(ADDR_STATUS, 1'b1, status, read_time);
       end
     end
+    run_reset_phases();
     stop_feed();
     ready_mode[1] = 1;
     drain(24 * 205.0 + 3000.0, 40000.0, "resets");
     final_checks("resets");
     run_test_mode();
+  endtask
+
+  // Each reset at its minimum length, alone and together, stepped through a
+  // transfer between clocks. The pulse starts 0 to 57.6 ns after a word
+  // crosses, which is four link and five core cycles, so it lands at least
+  // twice in every cycle of the pointer synchronizers on both sides.
+  localparam int PHASE_STEPS = 10;
+  localparam real PHASE_STEP_NS = 6.4;
+  localparam int RESET_KINDS = 6;
+
+  int first_cycle_offers[RESET_KINDS];
+
+  // Count the ports that offer a transfer at the first edge after a reset ends
+  task automatic watch_first_cycle(int kind);
+    fork
+      begin
+        case (kind)
+          1: begin
+            @(posedge clk_rxb);
+            if (in_valid[2] || in_valid[3]) first_cycle_offers[kind]++;
+          end
+          2: begin
+            @(posedge clk_tx);
+            if (out_ready[0] || out_ready[1]) first_cycle_offers[kind]++;
+          end
+          default: begin
+            @(posedge clk_rxa);
+            if (in_valid[0] || in_valid[1]) first_cycle_offers[kind]++;
+          end
+        endcase
+      end
+    join_none
+  endtask
+
+  task automatic reset_with_access(int kind);
+    if (kind == 3 || kind == 5) begin
+      rst_n = 1'b0;
+      reset_asserted(3);
+      full_reset_state();
+      if (kind == 5) begin
+        rxa_lock = 1'b0;
+        rxb_lock = 1'b0;
+        tx_lock = 1'b0;
+        #(LOCK_MIN_NS);
+        rxa_lock = 1'b1;
+        rxb_lock = 1'b1;
+        tx_lock = 1'b1;
+        #(RESET_MIN_NS - LOCK_MIN_NS);
+      end else begin
+        #(RESET_MIN_NS);
+      end
+
+      // register write and read presented as rst_n rises
+      fork
+        begin
+          real write_time;
+          axi_write(ADDR_TIMEOUT, 32'd24, 4'hF, 1'b1, write_time);
+          model.timeout = 24;
+        end
+        begin
+          real read_time;
+          logic [31:0] id;
+          axi_read(ADDR_ID, 1'b1, id, read_time);
+          if (id !== ID_VALUE) fail($sformatf("reset phases: ID reads %08x after rst_n", id));
+        end
+        begin
+          #(0.5);
+          rst_n = 1'b1;
+          watch_first_cycle(kind);
+        end
+      join
+    end else begin
+      logic [31:0] status;
+      real read_time;
+      pulse_locks(kind == 4 ? 3'b111 : 3'b001 << kind);
+      watch_first_cycle(kind);
+      axi_read(ADDR_STATUS, 1'b1, status, read_time);
+    end
+  endtask
+
+  task automatic run_reset_phases();
+    for (int kind = 0; kind < RESET_KINDS; kind++) first_cycle_offers[kind] = 0;
+    for (int step = 0; step < PHASE_STEPS; step++) begin
+      for (int kind = 0; kind < RESET_KINDS; kind++) begin
+        real start;
+        #(300.0 + $urandom_range(1200));
+        wait_barrier();
+
+        // a word crossing into the core, or out of it for the tx reset
+        start = $realtime;
+        if (kind == 2) begin
+          while (!(out_valid_pre[0] && out_last_pre[0]) && $realtime - start < 2000.0) @(posedge clk_tx);
+        end else if (kind == 1) begin
+          while (!(in_valid[2] && in_ready_pre[2] === 1'b1) && $realtime - start < 2000.0) @(posedge clk_rxb);
+        end else begin
+          while (!(in_valid[0] && in_ready_pre[0] === 1'b1) && $realtime - start < 2000.0) @(posedge clk_rxa);
+        end
+        #(step * PHASE_STEP_NS + $urandom_range(1000) / 1000.0);
+        reset_with_access(kind);
+      end
+    end
+
+    #(2 * LINK_NS);
+    for (int kind = 0; kind < RESET_KINDS; kind++) begin
+      $display("reset phases: kind %0d, %0d of %0d pulses with a transfer offered in the first cycle after", kind,
+               first_cycle_offers[kind], PHASE_STEPS);
+      if (first_cycle_offers[kind] == 0) fail($sformatf("reset phases: kind %0d never offered a transfer in the first cycle", kind));
+    end
   endtask
 
   // Test mode with scan_en low: the functional clocks stop, scan_clk drives
@@ -2189,6 +2619,7 @@ module evb_tb;
       "fixed": run_fixed();
       "latency": run_latency();
       "stop_restart": run_stop_restart();
+      "stop_both": run_stop_both();
       "resets": run_resets();
       "crc_errors": run_crc_errors();
       "timeout": run_timeout();
