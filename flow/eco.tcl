@@ -1,0 +1,141 @@
+# Timing ECO on the routed block
+
+# One corner a session. Hold is repaired at the fast corner alone because,
+# with the slow corner loaded, the divided clocks take slow latencies up to
+# the divider there. Shift needs a session of its own, since its constraints
+# cannot replace the functional ones once read.
+set eco_step $::env(EVB_ECO_STEP)
+set stage_corners [dict get {
+    setup ss_100C_1v60
+    hold_func ff_n40C_1v95
+    hold_shift ff_n40C_1v95
+    route ss_100C_1v60
+} $eco_step]
+source [file join [file dirname [info script]] setup.tcl]
+set_thread_count 4
+
+set input [dict get {setup route hold_func eco_setup hold_shift eco_hold_func route eco_hold_shift} $eco_step]
+read_db $out/$input.odb
+set ::clock_tree_built 1
+if {$eco_step eq "hold_shift"} {
+    read_constraints $sdc_shift
+} else {
+    read_constraints $sdc_func
+}
+set_corner_rc
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_dont_use $dont_use
+set_placement_padding -masters $padded_masters -left 1 -right 1
+set block [ord::get_db_block]
+
+# Extraction with the kit's rules, maximum RC at the slow corner and minimum
+# at the fast one. Nets that an earlier step left unrouted get no parasitics.
+proc read_extraction {name} {
+    set rules [dict get {ss_100C_1v60 max ff_n40C_1v95 min} $::corners]
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rules.calibre
+    write_spef $::out/$name.spef
+    read_spef $::out/$name.spef
+}
+
+proc report_eco {label delay} {
+    puts "eco $::eco_step $label at $::corners"
+    report_worst_slack -$delay -digits 3
+    report_tns -$delay -digits 3
+    puts "max slew violations: [sta::max_slew_violation_count]"
+    puts "max capacitance violations: [sta::max_capacitance_violation_count]"
+}
+
+# Pins, masters and places of every signal net, to find what a repair changed
+proc net_pins {} {
+    set pins [dict create]
+    foreach net [$::block getNets] {
+        if {[$net isSpecial]} continue
+        set list {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend list [list [$inst getName] [[$iterm getMTerm] getName] \
+                [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+        }
+        foreach bterm [$net getBTerms] { lappend list [$bterm getName] }
+        dict set pins [$net getName] [lsort $list]
+    }
+    return $pins
+}
+
+if {$eco_step ne "route"} {
+    read_extraction eco_${eco_step}_$corners
+    set delay [expr {$eco_step eq "setup" ? "max" : "min"}]
+    report_eco before $delay
+
+    set masters [dict create]
+    foreach inst [$block getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    set pins_before [net_pins]
+
+    # Repair
+    global_route -start_incremental
+    if {$eco_step eq "setup"} {
+        repair_design -slew_margin 10 -cap_margin 10
+        repair_timing -setup -setup_margin 0.05 -max_utilization 60
+    } else {
+        repair_timing -hold -hold_margin 0.02 -max_utilization 60
+    }
+    report_eco repaired $delay
+
+    # Legalize new and resized cells only
+    # Every other placed cell is locked for the legalizer and then freed,
+    # so the routes around it stay valid.
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        set name [$inst getName]
+        if {![dict exists $masters $name]} continue
+        if {[dict get $masters $name] ne [[$inst getMaster] getName]} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+    legalize
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+
+    # A block placed before and2_0 was padded (r19) fails the padding check
+    # on cells that the ECO never moves, so the check runs without padding.
+    # The legalizer has kept the padding around every cell that it moved.
+    set_placement_padding -masters $padded_masters -left 0 -right 0
+    check_placement -verbose
+
+    # Reroute changed nets
+    set destroyed 0
+    set changed 0
+    dict for {name list} [net_pins] {
+        if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $list} continue
+        incr changed
+        set wire [[$block findNet $name] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr destroyed
+        }
+    }
+    puts "nets changed by the ECO: $changed, wires removed: $destroyed"
+    global_route -end_incremental
+
+    write_db $out/eco_$eco_step.odb
+    stage_done eco_$eco_step
+} else {
+    # Only nets without wires are new to the router, but its passes still
+    # walk the whole block.
+    detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 10 -verbose 1
+
+    set violations [check_antennas -report_file $reports/eco_antennas.txt]
+    puts "antenna violations after the ECO route: $violations nets"
+
+    read_extraction eco_$corners
+    report_eco routed max
+    report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} \
+        -format full_clock_expanded > $reports/eco_setup_paths.txt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_electrical.txt
+
+    write_db $out/eco.odb
+    stage_done eco_route
+}
