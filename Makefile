@@ -4,6 +4,7 @@ BUILD ?= build
 DESIGN := evb_slice
 CONFIG := signoff/$(DESIGN).toml
 SIGNOFF_OUT := $(BUILD)/signoff
+SIGNOFF_JOBS ?= 8
 
 .PHONY: all lock bench ci-bench ci-flow ci-early ci-floorplan ci-checks early model signoff clean
 
@@ -49,7 +50,7 @@ signoff:
 	mkdir -p $(SIGNOFF_LOGS)
 	$(MAKE) final > $(SIGNOFF_LOGS)/flow.log 2>&1; \
 	$(call step_result,flow)
-	signoff run $(CONFIG) --out $(SIGNOFF_OUT)/full > $(SIGNOFF_LOGS)/command.log 2>&1; \
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/full > $(SIGNOFF_LOGS)/command.log 2>&1; \
 	tail -n 1 $(SIGNOFF_LOGS)/command.log | grep -qx 'SIGNOFF PASS'; \
 	$(call step_result,command)
 	-$(MAKE) own-checks SKEW_SPEF=$(SIGNOFF_OUT)/full/parasitics

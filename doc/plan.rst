@@ -379,6 +379,55 @@ The rx, tx and core clocks are asynchronous to each other. ``clk_cfg`` and
 exceptions. The setup uncertainty is 3% of each period and the hold
 uncertainty 50 ps.
 
+Tree budget
+~~~~~~~~~~~
+
+The budget is taken at ss_100C_1v60 from the kit's Liberty and the stage
+delays measured in r19 with placement parasitics. A clkbuf_16 is the only
+repeater. A met3 or met4 wire of 1 mm is about 160 ohm and 200 fF, so its own
+RC delay is under 20 ps, and a trunk stage costs what the buffer needs to
+drive the wire and the next buffer. Longer stages degrade the slew, and r19
+found 1 mm the fastest spacing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - delay at ss (ns)
+     - r19, measured
+   * - clock port and test mux (mux2_2)
+     - 0.40
+     - 0.44
+   * - root clkbuf_16
+     - 0.35
+     - 0.36
+   * - trunk clkbuf_16, per mm of met3 or met4
+     - 0.55
+     - 0.50 to 0.65
+   * - leaf clkbuf_16, 40 flops
+     - 0.55
+     - 0.55 to 0.60
+   * - clock gate (sdlclkp) and the tree behind it, 16 to 40 flops
+     - 1.05
+     - 1.5 to 2.3 (168 to 256 flops)
+
+An ungated flop at d mm of trunk from the ``clk_core`` pin thus lands at
+1.30 + 0.55 d ns, and a gated one at 2.35 + 0.55 d ns. For 3.5 ns the trunk
+may reach 3.9 mm to an ungated leaf but only 2.1 mm to a clock gate, so the
+gated logic (FIFO rows, cell registers, tracker slots, register file) must sit
+within about 2 mm of the pin at the middle of the south edge, and a gate
+whose flops need more than one leaf is cloned rather than given a deeper
+tree. The farthest flops in the west strip lie about 3.5 mm from the pin.
+``scan_clk`` comes on top in shift: its path to each test mux must fit in
+3.0 ns less that tree's own insertion, which the matched trunks below
+provide.
+
+The first attempt at these targets was the hand-built core trunk of r19
+(128 leaves, 32 region chains along the south edge, gates in groups of 16).
+It reached 3.73 to 5.08 ns extracted, because the output ports' and the
+tracker's gates drove 168 to 256 flops each behind one gate and the far
+west flops needed four trunk stages.
+
 Test muxes
 ~~~~~~~~~~
 
@@ -533,6 +582,52 @@ routed block, counting cells, taps and macros over the core.
    * - total
      - 3.595 mm2
 
+The estimate of about 37,000 cells did not hold. The frozen RTL at
+``EVENTS`` 8, the smallest value allowed, synthesizes to 48,885 cells, and
+50,083 once each constant has its own tie cell. The table gives each unit's
+synthesized cells (the unlabelled gates counted with the unit of their
+neighbours, as for the placement regions) against the estimate. Nothing is
+cut or added to reach the estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells, estimate
+     - cells, synthesized
+   * - input port, x4
+     - 2,800 each
+     - 3,879 to 4,343
+   * - write crossbar
+     - 4,000
+     - 615
+   * - buffer manager
+     - 1,200
+     - 1,650
+   * - event tracker
+     - 4,560 at 8 slots (530 a slot)
+     - 8,659
+   * - read crossbar
+     - 1,500
+     - 831
+   * - output port, x2
+     - 4,000 each
+     - 9,366 and 9,323
+   * - register file
+     - 2,500
+     - 2,770
+   * - clocks, resets, SRAM wrappers
+     - 200
+     - 426
+   * - total
+     - 37,400 (16 slots)
+     - 50,083
+
+The output ports take most of the difference (their four-entry cell
+register, the tx FIFO and the 64-bit CRC), then the tracker, at about 1,080 cells a
+slot with its shared logic rather than 530, and the input ports. The write
+and read crossbars came out smaller than planned.
+
 At 45% the core is 3.595 / 0.45 = 7.99 mm2. With a 1.6:1 ratio, the height is
 the square root of 7.99 / 1.6, which is 2.234 mm, and the width 3.575 mm. We
 took a core of 3.58 mm by 2.24 mm for the trial runs.
@@ -584,49 +679,146 @@ west side (``clk0``, ``csb0``, ``web0``, ``addr0[8:2]``). Port 1 has
 are on met4 and the side pins on met3. The supply pins ``vccd1`` and
 ``vssd1`` are on met3 and met4.
 
-The eight data banks form two rows of four in the middle of the die, 62.1 um
-apart in each row. The north row is placed in R0, so its write pins face
-south, and the south row in MX, so its write pins face north. Both rows thus
-face a central write channel of about 150 um, which holds the write
-crossbar's bank multiplexers and the registers in front of the banks, fed by
-the input ports from its west end. The field is 4 x 683.1 + 3 x 62.1 =
-2,919 um wide and 2 x 416.5 + 150 = 983 um tall, which leaves about 355 um on
-the west for the input ports and on the east for the output ports, and about
-640 um in each of the north and south strips.
+The eight data banks form two rows of four, 62.1 um apart in each row. The
+north row is placed in R0, so its write pins face south, and the south row in
+MX, so its write pins face north. Both rows thus face a central write
+channel, which holds the write crossbar's bank multiplexers and the
+registers in front of the banks, fed by the input ports from its west end.
+The read data pins (``dout1``) of both rows face outwards into a north and a
+south read strip. The free list and the link RAM sit in a third row over
+columns 0 and 1, both in MX so that their read pins face the north read
+strip. The field is 4 x 683.1 + 3 x 62.1 = 2,919 um wide.
 
 The global router works on square cells of 6.9 um (15 met2 pitches) counted
 from the die origin. A macro edge that falls just inside such a cell leaves
 the cell almost no capacity, and the pins along that edge overflow. Each bank
 row is therefore placed so that its top edge lies about 1 um above a cell
-boundary (its bottom edge then lies about 1.5 um below one, since the macro is
-416.54 um tall), and the 62.1 um gap makes the column pitch 745.2 um, exactly
+boundary, and the 62.1 um gap makes the column pitch 745.2 um, exactly
 108 cells, so that every column cuts its side cells in half.
 
-The read data pins (``dout1``) of both rows face outwards into a north and a
-south read channel, each of which carries 128 bits east to the output ports.
 Because ``addr1[8:7]`` sit on the write edge and ``addr1[6:2]`` on the east
 side, a registered copy of the read address runs along the central channel to
 every bank, and each 62 um gap between columns gives pin access to both the
 east side of one bank (port 1) and the west side of the next (port 0).
 
-The free list and the link RAM sit side by side in the north strip over the
-west half of the field, both in MX so that their read pins face south towards
-the read channel, and each keeps about 54 um to the core edge for its write
-pins. The free list is near the input ports that pop it at up to one cell
-per cycle. The link RAM was first planned in the north strip towards the
-east, near the walkers, but there it took half of the lane through which the
-north banks' data reaches both outputs' cell registers, and global routing
-overflowed there (run r10). In the south strip (r11 to r16) the two memories
-blocked the lane that the input ports' messages take to the tracker. A list
-step still fits the cycle from the west: the walker's address and the
-captured link entry each travel about 2.5 mm.
-
 The SRAMs block met1 to met4 over their whole area, so a net from the write
 channel to a read strip must go round the end of the field. Timing-driven
 placement sees only wire length, and in run r06 it spread the tracker and
-parts of the output ports over the channel and both strips. About 770 nets
-then crossed a bank row, and global routing overflowed by 20,981 (run r09).
-Placement regions keep the units apart:
+parts of the output ports over the channel and both strips, so that about
+770 nets crossed a bank row and global routing overflowed by 20,981 (run
+r09). Placement regions keep the units apart.
+
+Sizing the regions and channels
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Runs r17 to r19 placed the field in the middle of the die, with a 150 um
+write channel, the input ports in a 334 um west strip, and the tracker and
+both output ports in the south strip. Run r19 then missed setup by 13.4 ns at
+ss, because the detailed router detoured a few dozen nets by up to 2 mm
+around the west mouth of the write channel and the corner where the west
+strip meets the south strip. Meanwhile the north-east corner, about 1.8 mm by
+0.6 mm, held no cells. We measured the routed cell area of each unit in r19
+(repair, hold and clock buffers counted with the unit of their neighbours)
+and the nets that cross each channel (``flow/channels.tcl``, which counts the
+nets whose pin box straddles a cut line across the channel):
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells (r19)
+     - cell area (um2)
+   * - input ports (four) and buffer manager
+     - 24,535
+     - 340,519
+   * - output port 0 / output port 1
+     - 11,588 / 10,849
+     - 149,689 / 143,291
+   * - event tracker
+     - 10,292
+     - 114,530
+   * - register file
+     - 3,302
+     - 43,652
+   * - read and write crossbars
+     - 3,160
+     - 43,620
+   * - all cells
+     - 69,360
+     - 845,197
+
+.. list-table::
+   :header-rows: 1
+
+   * - channel in r19 (cut)
+     - nets
+     - tracks
+     - use
+   * - write channel, west mouth (150 um)
+     - 510
+     - 351
+     - 145%
+   * - west strip, at the south strip
+     - 833
+     - 719
+     - 116%
+   * - south strip, under the middle gap
+     - 1,569
+     - 1,506
+     - 104%
+   * - east strip, at the middle
+     - 223
+     - 724
+     - 31%
+   * - north-east corner, at the link RAM
+     - 2
+     - 1,130
+     - 0%
+
+Tracks count the horizontal layers (met1 and met3) for a cut at fixed x and
+the vertical ones (met2 and met4, less the met4 straps) for a cut at fixed y,
+each after the global router's reserve (40% of met1, 55% of met2, 80% of met3
+and 85% of met4 left to global routing, see the routing section). The west
+strip held 340,519 um2 of cells in 0.757 mm2 (45%), and its traffic into the
+channel mouth and the south strip came on top.
+
+The revised floorplan follows from three rules. Each region holds its unit's
+cells at no more than about 30% of its free area. Each channel has at least
+1.3 tracks for every net that crosses it. The data still flows from west to
+east: input ports, write channel, banks, read strips, output ports.
+
+* The field moves east until the east strip is 200 um wide, which leaves the
+  west strip 492 um wide (1.11 mm2, 31% for the input ports and the buffer
+  manager).
+* The write channel grows from 150 um to 220 um, taken equally from the north
+  read strip and the south strip. Its west mouth then offers 530 tracks.
+* The nets through the mouth were mostly the write crossbar's own: the
+  neighbour vote that gives gates their unit put 466 of the crossbar's bank
+  multiplexer gates in the west strip, so that the 256 multiplexed bits
+  crossed the mouth rather than the 168 bits that the inputs send (four times
+  a valid, a cell number and a word). The gates within two levels of a
+  crossbar register, whose loads are all in the crossbar, now join it before
+  the vote.
+* The tracker shares about 630 nets with the input ports and 830 with the
+  output ports (r19), so it moves from under the east half of the field to
+  under the west half (columns 0 and 1, 1,428 um by 380 um, 0.54 mm2, 21%),
+  between the input ports and the output ports, which take the south strip
+  under the east half. Under the two middle columns (run fg) the output
+  ports moved north into the east strip, the far branch of the core tree
+  then set every leaf at 5.3 ns or later after balancing, and a soft
+  blockage over the north-east (runs fh and fi) made global placement
+  diverge (GPL-0305, GPL-0307).
+* The output ports stay unfenced in the south strip east of the tracker and
+  in the east strip, beside their pins. They share 1,063 nets with each other
+  and about 1,600 with the tracker and the read crossbar, so neither can move
+  away alone. A trial that fenced output port 0 into the north-east corner
+  and output port 1 into the south-east (global placement only) put 3,006
+  nets through the north read strip east of the link RAM and 1,386 across a
+  column gap, against 16 and 13 in r19, and was dropped.
+* The north-east corner therefore stays free of logic. With the field moved
+  east, no region is above the density target, so the corner is not needed
+  for area.
+* The register file keeps its lane along the AXI pins.
 
 .. list-table::
    :header-rows: 1
@@ -637,33 +829,28 @@ Placement regions keep the units apart:
      - place
    * - write channel
      - exclusive
-     - the write crossbar, and the read crossbar's address registers, since
-       two address pins of every bank lie on its channel edge
+     - the write crossbar with its bank multiplexers, and the read
+       crossbar's address registers, since two address pins of every bank
+       lie on its channel edge
      - between the bank rows
    * - tracker
      - inclusive
      - the event tracker and the input ports' message registers
-     - south strip under the east half of the field, from 120 um to 500 um
-       below the banks
+     - south strip under columns 0 and 1, from 120 um to 500 um below the
+       banks
    * - west strip
      - inclusive
      - the input ports and the buffer manager
      - west of the field
 
-The 120 um under each bank row are left to the capture registers and the
-read buses that run east to the outputs. The register file has no region and
-settles below the tracker by the AXI pins. The tracker first sat in the north
-strip (runs r10 to r15), where its configuration and counter nets to the
-register file crossed both bank rows. The north strip now holds the two
-memories over its west half and the output ports' cell registers over its
-east half, with the capture registers and the read buses along the banks.
-Gates have no unit in their names after flat synthesis, so each gate takes
-the unit of most of its neighbours, over nets of at most 24 pins, in rounds
-outward from the named registers, and the message registers count as the
-tracker's so that the compare logic behind them stays with it. Repair and
-clock buffers that land inside a region join it before each legalization,
-and cells that the tree builder leaves in a macro's keep-out are first moved
-out of it.
+The 120 um under each bank row are left to the capture registers and the read
+buses. Gates have no unit in their names after flat synthesis, so each gate
+takes the unit of most of its neighbours, over nets of at most 24 pins, in
+rounds outward from the named registers, and the message registers count as
+the tracker's so that the compare logic behind them stays with it. Repair
+and clock buffers that land inside a region join it before each
+legalization, and cells that the tree builder leaves in a macro's keep-out
+are first moved out of it.
 
 Pins
 ~~~~
@@ -716,6 +903,29 @@ each. Fed from both ends, a strap of uniform load drops I R / 8 at its middle,
 the middle of the strap rather than along all of it, so the measured figure
 will be somewhat higher. Note that this is only the
 block's own share, and the chip's drop to the strap ends adds to it.
+
+Routing
+~~~~~~~
+
+Signals route on met1 to met4 and clocks on met3 and met4. In r18 and r19
+global routing put 39% of its demand on met1 and 16% on met4, and the detailed
+router then detoured in the dense strips, where the cells' pins and the rails
+leave met1 and met2 far fewer tracks than the global router counted. Global
+routing therefore keeps back 60% of met1, 45% of met2, 20% of met3 and 15% of
+met4 (the same figures served a flat sky130hd block with SRAMs elsewhere).
+The placer does not see these adjustments, since they are set in the route
+stage.
+
+The tree's non-default rules come off before global routing. With any
+overflow left, the global router drops one clock net's rule after each set of
+rounds and starts again, which ran past the stage's time-out in r17.
+
+Antennas are repaired on the global route, before detailed routing, with
+jumpers and diodes and a margin of 30% on the ratio, since routed wires run
+longer than their guides. The SRAM views carry no antenna gate area, so the
+flow's run-time copy of their LEF gives each input 0.06 um2. One round of
+diodes after detailed routing (r18) left the router at 7,961 markers, so the
+ECO stage takes only the few nets that remain.
 
 Timing constraints
 ------------------

@@ -5,15 +5,16 @@ PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 KIT_MAP := $(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.map
 CELL_KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
 
-.PHONY: cts hold groute route final
+.PHONY: cts hold groute antenna route final
 
 cts: $(EVB_BUILD)/cts.odb
 hold: $(EVB_BUILD)/hold.odb
 groute: $(EVB_BUILD)/groute.odb
+antenna: $(EVB_BUILD)/antenna.odb
 route: $(EVB_BUILD)/route.odb
 final: $(EVB_BUILD)/final.odb $(EVB_BUILD)/final.def $(EVB_BUILD)/final.v $(EVB_BUILD)/final.gds
 
-$(EVB_BUILD)/cts.odb: $(EVB_BUILD)/place.odb flow/clock.tcl flow/report.tcl $(FLOW_SETUP)
+$(EVB_BUILD)/cts.odb: $(EVB_BUILD)/place.odb flow/clock.tcl flow/scan_clock.tcl flow/report.tcl $(FLOW_SETUP)
 	$(call OPENROAD_STAGE,clock)
 
 $(EVB_BUILD)/hold_func.odb: $(EVB_BUILD)/cts.odb flow/hold.tcl flow/report.tcl $(FLOW_SETUP)
@@ -25,8 +26,10 @@ $(EVB_BUILD)/hold.odb: $(EVB_BUILD)/hold_func.odb flow/hold.tcl flow/hold_shift.
 $(EVB_BUILD)/groute.odb: $(EVB_BUILD)/hold.odb flow/route.tcl flow/report.tcl $(FLOW_SETUP)
 	$(call OPENROAD_STAGE,route,5400)
 
-# Detailed routing of the whole block and its antenna rounds
-$(EVB_BUILD)/route.odb: $(EVB_BUILD)/groute.odb flow/droute.tcl $(FLOW_SETUP)
+$(EVB_BUILD)/antenna.odb: $(EVB_BUILD)/groute.odb flow/antenna.tcl $(FLOW_SETUP)
+	$(call OPENROAD_STAGE,antenna,5400)
+
+$(EVB_BUILD)/route.odb: $(EVB_BUILD)/antenna.odb flow/droute.tcl $(FLOW_SETUP)
 	$(call OPENROAD_STAGE,droute,10800)
 
 $(EVB_BUILD)/final.odb $(EVB_BUILD)/final.def $(EVB_BUILD)/final.v &: $(EVB_BUILD)/route.odb flow/finish.tcl $(FLOW_SETUP)
@@ -41,3 +44,24 @@ $(EVB_BUILD)/final.gds: $(EVB_BUILD)/final.def flow/stream.py $(SRAM_VIEWS)
 	        $(EVB_BUILD)/lib/$(SRAM).lef \
 	    --gds $(CELL_KIT)/gds/sky130_fd_sc_hd.gds $(SRAM_KIT)/gds/$(SRAM).gds \
 	    --out $@ > $(FLOW_LOGS)/stream.log 2>&1
+
+# Timing ECO on the routed block, one corner and mode a session. The final
+# database does not take it yet: its detailed route stopped with DRT-1010 on
+# wires of the r19 database that it had not touched.
+.PHONY: eco
+eco: $(EVB_BUILD)/eco.odb
+
+ECO_STEP = mkdir -p $(FLOW_LOGS) && EVB_ECO_STEP=$(1) timeout $(2) $(OPENROAD) -exit -no_init -threads 4 \
+	-log $(FLOW_LOGS)/eco_$(1).log flow/eco.tcl
+
+$(EVB_BUILD)/eco_setup.odb: $(EVB_BUILD)/route.odb flow/eco.tcl $(FLOW_SETUP)
+	$(call ECO_STEP,setup,$(STAGE_TIMEOUT))
+
+$(EVB_BUILD)/eco_hold_func.odb: $(EVB_BUILD)/eco_setup.odb flow/eco.tcl $(FLOW_SETUP)
+	$(call ECO_STEP,hold_func,$(STAGE_TIMEOUT))
+
+$(EVB_BUILD)/eco_hold_shift.odb: $(EVB_BUILD)/eco_hold_func.odb flow/eco.tcl $(FLOW_SETUP)
+	$(call ECO_STEP,hold_shift,$(STAGE_TIMEOUT))
+
+$(EVB_BUILD)/eco.odb: $(EVB_BUILD)/eco_hold_shift.odb flow/eco.tcl $(FLOW_SETUP)
+	$(call ECO_STEP,route,10800)

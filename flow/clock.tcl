@@ -9,7 +9,7 @@ read_constraints $sdc_func
 set_corner_rc
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters $padded_masters -left 1 -right 1
 set block [ord::get_db_block]
 
 proc clock_buffer_count {} {
@@ -123,7 +123,7 @@ proc clear_spot {x y} {
         if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} continue
         set moves [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
             [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]
-        lassign [lindex [lsort -integer -index 0 $moves] 0] distance x y
+        lassign [lindex [lsort -real -index 0 $moves] 0] distance x y
     }
     set x [expr {max([$::core_box xMin], min([$::core_box xMax] - 20 * $::dbu, $x))}]
     set y [expr {max([$::core_box yMin], min([$::core_box yMax] - 10 * $::dbu, $y))}]
@@ -152,10 +152,10 @@ set root_net [trunk_buffer core_clock_root $mux_x [expr {$mux_y + 2720}] $core_n
 # Groups of at most limit points, split at the median of the longer side
 proc bisect {points limit} {
     if {[llength $points] <= $limit} { return [list $points] }
-    set xs [lsort -integer [lmap point $points {lindex $point 0}]]
-    set ys [lsort -integer [lmap point $points {lindex $point 1}]]
+    set xs [lsort -real [lmap point $points {lindex $point 0}]]
+    set ys [lsort -real [lmap point $points {lindex $point 1}]]
     set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
-    set sorted [lsort -integer -index $axis $points]
+    set sorted [lsort -real -index $axis $points]
     set half [expr {[llength $sorted] / 2}]
     return [concat [bisect [lrange $sorted 0 [expr {$half - 1}]] $limit] [bisect [lrange $sorted $half end] $limit]]
 }
@@ -164,10 +164,10 @@ proc centroid {points} {
     set sum_x 0
     set sum_y 0
     foreach point $points {
-        incr sum_x [lindex $point 0]
-        incr sum_y [lindex $point 1]
+        set sum_x [expr {$sum_x + [lindex $point 0]}]
+        set sum_y [expr {$sum_y + [lindex $point 1]}]
     }
-    return [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
+    return [list [expr {round($sum_x / [llength $points])}] [expr {round($sum_y / [llength $points])}]]
 }
 
 set gate_pins {}
@@ -564,6 +564,7 @@ estimate_parasitics -placement
 source [file join [file dirname [info script]] report.tcl]
 report_stage cts
 clock_report $reports/cts_clocks.txt 0
+source [file join [file dirname [info script]] scan_clock.tcl]
 
 write_db $out/cts.odb
 stage_done cts

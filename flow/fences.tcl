@@ -43,6 +43,58 @@ foreach inst [$block getInsts] {
         lappend unlabelled $inst
     }
 }
+
+# The write crossbar's bank multiplexers take the inputs' words on one side
+# and their own phase on the other, so the neighbour vote put most of them
+# in the west strip, and each of the 256 multiplexed bits then crossed the
+# channel's west mouth instead of the 168 input bits. The gates within two
+# levels of a crossbar register's D pin, whose every load is the crossbar,
+# join it first.
+proc driver_of {pin} {
+    set net [$pin getNet]
+    if {$net eq "NULL" || [$net isSpecial]} { return NULL }
+    foreach term [$net getITerms] { if {[$term isOutputSignal]} { return [$term getInst] } }
+    return NULL
+}
+proc loads_inside {inst members} {
+    upvar $members member
+    foreach term [$inst getITerms] {
+        if {![$term isOutputSignal] || [$term getNet] eq "NULL"} continue
+        foreach load [[$term getNet] getITerms] {
+            if {[$load isOutputSignal]} continue
+            if {![info exists member([$load getInst])]} { return 0 }
+        }
+    }
+    return 1
+}
+array set crossbar_gate {}
+set level {}
+foreach inst [$block getInsts] {
+    if {![string match {u_write_xbar.*} [$inst getName]]} continue
+    set pin [$inst findITerm D]
+    if {$pin eq "NULL"} continue
+    set crossbar_gate($inst) 1
+    set driver [driver_of $pin]
+    if {$driver ne "NULL" && ![info exists unit_of($driver)]} { lappend level $driver }
+}
+for {set depth 0} {$depth < 2} {incr depth} {
+    set next {}
+    foreach inst [lsort -unique $level] {
+        if {[info exists unit_of($inst)] || ![loads_inside $inst crossbar_gate]} continue
+        if {[string match {*df*} [[$inst getMaster] getName]]} continue
+        set unit_of($inst) u_write_xbar
+        set crossbar_gate($inst) 1
+        foreach term [$inst getITerms] {
+            if {[$term isOutputSignal] || [[$term getMTerm] getSigType] in {POWER GROUND}} continue
+            set driver [driver_of $term]
+            if {$driver ne "NULL" && ![[$driver getMaster] isBlock]} { lappend next $driver }
+        }
+    }
+    set level $next
+}
+set unlabelled [lmap inst $unlabelled { expr {[info exists unit_of($inst)] ? [continue] : $inst} }]
+puts "fences: [array size crossbar_gate] crossbar registers and gates before the vote"
+
 for {set round 0} {$round < 30 && [llength $unlabelled]} {incr round} {
     set decided {}
     set remaining {}
@@ -104,9 +156,7 @@ foreach inst [array names unit_of] {
         lappend crossbar $inst
     } elseif {$unit eq "u_event_tracker"} {
         lappend tracker $inst
-    } elseif {[string match {g_in*} $unit]} {
-        lappend inputs $inst
-    } elseif {$unit eq "u_buffer_manager"} {
+    } elseif {[string match {g_in*} $unit] || $unit eq "u_buffer_manager"} {
         lappend inputs $inst
     }
 }
@@ -114,20 +164,23 @@ foreach inst [array names unit_of] {
 set channel_box [list $field_west $south_top $field_east $north_bottom]
 make_fence write_channel EXCLUSIVE $channel_box $crossbar
 
-# The tracker sits in the south strip under the east half of the field,
-# 120 um below the banks so that the capture registers and the read buses
-# keep a lane, and the register file stays free below it by the AXI pins.
-# In the north strip (r15) the tracker's configuration and counter nets to
-# the register file crossed both bank rows. A region for the register file
-# under the tracker stopped global placement (GPL-0301, 146% of a 130 um
-# strip taken as fixed).
+# Tracker
+# The tracker shares about 630 nets with the input ports and 830 with the
+# output ports (r19), so it sits in the south strip between them, under the
+# two west columns, and the output ports take the south strip under the east
+# half, nearest the clk_core pin. It keeps 120 um from the banks for the capture
+# registers and the read buses, and the register file stays free below it by
+# the AXI pins. In the north strip (r15) its configuration and counter nets
+# to the register file crossed both bank rows.
 set strip_gap [expr {round(120.0 * $dbu)}]
 set tracker_depth [expr {round(380.0 * $dbu)}]
 set margin [expr {round(20.0 * $dbu)}]
-lassign [macro_box $banks_by_number(6)] east_half
+set columns [expr {[info exists ::env(TRACKER_COLUMNS)] ? $::env(TRACKER_COLUMNS) : {4 5}}]
+set tracker_west [lindex [macro_box $banks_by_number([lindex $columns 0])] 0]
+set tracker_east [lindex [macro_box $banks_by_number([lindex $columns 1])] 2]
 set tracker_top [expr {$south_bottom - $strip_gap}]
 set tracker_bottom [expr {$tracker_top - $tracker_depth}]
-make_fence tracker_strip INCLUSIVE [list $east_half $tracker_bottom $field_east $tracker_top] $tracker
+make_fence tracker_strip INCLUSIVE [list $tracker_west $tracker_bottom $tracker_east $tracker_top] $tracker
 
 # West strip
 # The buffer manager, which grants the input ports their cells, shares the

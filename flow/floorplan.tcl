@@ -70,14 +70,18 @@ proc gcell_aligned {target origin pitch extent phase {lowest -8} {highest 8}} {
 }
 
 # Data banks: two rows of four around a central write channel of about
-# 150 um. The columns are 62.1 um apart, nine routing cells, so that every
+# 220 um, whose west mouth takes the input ports' write buses. The columns are 62.1 um apart, nine routing cells, so that every
 # column has the same alignment. The north row is R0 and the south row MX,
 # so that both turn their port 0 edge (din0, wmask0, addr0[1:0]) to the
 # channel and their dout1 edge outwards to the read channels.
 set column_gap 62.1
-set write_channel 150.0
+set write_channel [expr {[info exists ::env(WRITE_CHANNEL)] ? $::env(WRITE_CHANNEL) : 220.0}]
 set field_width [expr {4 * $sram_width + 3 * $column_gap}]
-set field_x [gcell_aligned [expr {$core_x + ($core_width - $field_width) / 2}] $core_x $site_width 0.0 3.45]
+# The field sits east of the middle, so that the input ports west of it get
+# the width that their cell area needs (the plan's floorplan section), and
+# the east strip keeps room for the output pins and the read buses.
+set east_strip [expr {[info exists ::env(EAST_STRIP)] ? $::env(EAST_STRIP) : 200.0}]
+set field_x [gcell_aligned [expr {$core_x + $core_width - $east_strip - $field_width}] $core_x $site_width 0.0 3.45]
 set middle [expr {$core_y + $core_height / 2}]
 set north_y [gcell_aligned [expr {$middle + $write_channel / 2}] $core_y $row_height $sram_height 1.0]
 set south_y [gcell_aligned [expr {$middle - $write_channel / 2 - $sram_height}] $core_y $row_height $sram_height 1.0]

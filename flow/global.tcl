@@ -26,8 +26,7 @@ source [file join [file dirname [info script]] chains.tcl]
 check_constraints
 
 # Legal placement, so that CI can judge macros, keep-outs and supplies here
-# conb_1 beside some cells breaks npc.2, so it gets a site of room each side.
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters $padded_masters -left 1 -right 1
 legalize
 check_placement -verbose
 global_connect

@@ -22,7 +22,7 @@ if {$hold_mode eq "func"} {
 set_corner_rc
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_dont_use $dont_use
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters $padded_masters -left 1 -right 1
 
 estimate_parasitics -placement
 repair_timing -hold -hold_margin 0.05 -max_utilization 60

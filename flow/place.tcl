@@ -10,10 +10,17 @@ set_corner_rc
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_dont_use $dont_use
 
+# Port buffers
+# Each signal port gets a buffer at its pin. buffer_ports passes over inputs
+# under case analysis, so scan_en and test_mode are freed for it.
+unset_case_analysis [get_ports {scan_en test_mode}]
+buffer_ports -inputs -outputs
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
 
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters $padded_masters -left 1 -right 1
 legalize
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.1 -max_utilization 60

@@ -8,7 +8,7 @@ read_db $out/hold.odb
 set ::clock_tree_built 1
 read_constraints $sdc_func
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters $padded_masters -left 1 -right 1
 
 # Placement regions end here. The antenna repair legalizes its diodes
 # without regard to groups and failed inside the fences (DPL-0036).
@@ -32,11 +32,14 @@ foreach net [$block getNets] {
 puts "non-default rules removed from $ndr_nets nets"
 
 # Layer adjustments
-# Every signal layer gives up 20% of its tracks to the detailed router. In
-# r11, 0.5 on met1 and 0.3 on met2 doubled the overflow of the crossings
-# between the write channel and the read strips, which go through the
-# 62 um gaps between bank columns on met2 and met4.
-set_global_routing_layer_adjustment met1-met4 0.2
+# The detailed router detoured where global routing had filled met1 and met2
+# (r18, r19: 39% of the demand on met1, 16% on met4), since pin access and
+# the rails take much of those two layers. They keep more tracks back, which
+# moves the long nets up to met3 and met4.
+set adjustments [expr {[info exists ::env(LAYER_ADJUST)] ? $::env(LAYER_ADJUST) : {met1 0.6 met2 0.45 met3 0.2 met4 0.15}}]
+foreach {layer adjustment} $adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
 
 # The router's summary per layer is kept with the congestion map. Overflow
 # left after fifty rounds is written down and the stage goes on, so that the
@@ -54,11 +57,6 @@ try {
 if {[regexp {GRT-0115} $text]} {
     puts "global route left overflow, see $reports/route_congestion.rpt"
 }
-
-# Antennas
-# Repair is left to the detailed route stage. At global route each round
-# reroutes every net that it touched (23,827 nets after one round, r18), and
-# with overflow left that reroute ran past an hour in r17 and r18.
 
 check_placement -verbose
 

@@ -95,6 +95,10 @@ proc check_constraints {} {
 # Cells that synthesis and repair leave alone
 set dont_use {*lpflow* *probe* *clkbuf_16 *dlygate* *clkdlybuf* *buf_16 *inv_16}
 
+# The nitride poly cut of conb_1 and and2_0 breaks npc.2 where they abut some
+# cells (o21ai_0, nand2_1), so each keeps a site free on both sides.
+set padded_masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0}
+
 set stage_start [clock seconds]
 proc stage_done {stage} {
     puts [format "stage %s: %d s" $stage [expr {[clock seconds] - $::stage_start}]]

@@ -84,19 +84,18 @@ if {[dict size $boxes] == 10} {
     foreach gap $gaps { if {$gap < 55.0 || $gap > 65.0} { set gap_ok 0 } }
     figure column_gaps_um [join [lmap gap $gaps {format %.1f $gap}] ,] "60 +- 5" $gap_ok
     set channel [expr {[lindex [box u_bank0.u_macro] 1] - [lindex [box u_bank4.u_macro] 3]}]
-    figure write_channel_um [format %.1f $channel] "150 +- 10" [expr {abs($channel - 150.0) <= 10.0}]
+    figure write_channel_um [format %.1f $channel] "220 +- 10" [expr {abs($channel - 220.0) <= 10.0}]
     set aligned 1
     for {set i 0} {$i < 4} {incr i} {
         if {[lindex [box u_bank$i.u_macro] 0] != [lindex [box u_bank[expr {$i + 4}].u_macro] 0]} { set aligned 0 }
     }
     figure bank_columns $aligned "north over south" $aligned
-    set middle [expr {([um [$core xMin]] + [um [$core xMax]]) / 2}]
     set link [box u_link_ram.u_macro]
     set free [box u_free_ram.u_macro]
-    figure link_ram_place [format "%.0f,%.0f" [lindex $link 0] [lindex $link 1]] "north strip, west" \
-        [expr {[lindex $link 1] >= [lindex [box u_bank0.u_macro] 3] && [lindex $link 2] <= $middle}]
-    figure free_list_place [format "%.0f,%.0f" [lindex $free 0] [lindex $free 1]] "north strip, west" \
-        [expr {[lindex $free 1] >= [lindex [box u_bank0.u_macro] 3] && [lindex $free 2] <= $middle}]
+    figure link_ram_place [format "%.0f,%.0f" [lindex $link 0] [lindex $link 1]] "north row, over column 1" \
+        [expr {[lindex $link 1] >= [lindex [box u_bank0.u_macro] 3] && [lindex $link 0] == [lindex [box u_bank1.u_macro] 0]}]
+    figure free_list_place [format "%.0f,%.0f" [lindex $free 0] [lindex $free 1]] "north row, over column 0" \
+        [expr {[lindex $free 1] >= [lindex [box u_bank0.u_macro] 3] && [lindex $free 0] == [lindex [box u_bank0.u_macro] 0]}]
     set overlaps 0
     set names [dict keys $boxes]
     foreach a $names {

@@ -1,0 +1,29 @@
+# Antenna repair on the global route
+
+set stage_corners ss_100C_1v60
+source [file join [file dirname [info script]] setup.tcl]
+set_thread_count 8
+
+read_db $out/groute.odb
+set ::clock_tree_built 1
+read_constraints $sdc_func
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_placement_padding -masters $padded_masters -left 1 -right 1
+
+# Jumpers and diodes go in before detailed routing, with a margin of 30% on
+# the ratio, since the routed wires run longer than their guides. One round
+# after detailed routing (r18) left the router at 7,961 markers.
+utl::teeStringBegin
+try {
+    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+} finally {
+    set text [utl::teeStringEnd]
+    set file [open $reports/antenna_repair.txt w]
+    puts $file $text
+    close $file
+}
+check_placement -verbose
+global_connect
+
+write_db $out/antenna.odb
+stage_done antenna
