@@ -777,8 +777,8 @@ nets whose pin box straddles a cut line across the channel):
 
 Tracks count the horizontal layers (met1 and met3) for a cut at fixed x and
 the vertical ones (met2 and met4, less the met4 straps) for a cut at fixed y,
-each after the global router's reserve (40% of met1, 55% of met2, 80% of met3
-and 85% of met4 left to global routing, see the routing section). The west
+each after the reserve that was first planned for global routing (40% of
+met1, 55% of met2, 80% of met3 and 85% of met4, see the routing section). The west
 strip held 340,519 um2 of cells in 0.757 mm2 (45%), and its traffic into the
 channel mouth and the south strip came on top.
 
@@ -907,14 +907,15 @@ block's own share, and the chip's drop to the strap ends adds to it.
 Routing
 ~~~~~~~
 
-Signals route on met1 to met4 and clocks on met3 and met4. In r18 and r19
-global routing put 39% of its demand on met1 and 16% on met4, and the detailed
-router then detoured in the dense strips, where the cells' pins and the rails
-leave met1 and met2 far fewer tracks than the global router counted. Global
-routing therefore keeps back 60% of met1, 45% of met2, 20% of met3 and 15% of
-met4 (the same figures served a flat sky130hd block with SRAMs elsewhere).
-The placer does not see these adjustments, since they are set in the route
-stage.
+Signals route on met1 to met4 and clocks on met3 and met4. Global routing
+keeps back 20% of every layer for the detailed router. In r18 and r19 it put
+39% of its demand on met1 and 16% on met4, and the detailed router detoured
+in the dense strips, where pins and rails leave met1 fewer tracks than the
+global router counts. Keeping back 60% of met1, 45% of met2, 20% of met3 and
+15% of met4 (run fg, the revised floorplan) did not move enough demand up:
+fifty rounds left 45,643 overflow (met1 12,350, met2 15,056, met3 14,802,
+met4 3,435) in an hour, against 185 at 20% in r19. The channel sizing above
+therefore counts tracks at 20% off on every layer as well.
 
 The tree's non-default rules come off before global routing. With any
 overflow left, the global router drops one clock net's rule after each set of

@@ -32,11 +32,10 @@ foreach net [$block getNets] {
 puts "non-default rules removed from $ndr_nets nets"
 
 # Layer adjustments
-# The detailed router detoured where global routing had filled met1 and met2
-# (r18, r19: 39% of the demand on met1, 16% on met4), since pin access and
-# the rails take much of those two layers. They keep more tracks back, which
-# moves the long nets up to met3 and met4.
-set adjustments [expr {[info exists ::env(LAYER_ADJUST)] ? $::env(LAYER_ADJUST) : {met1 0.6 met2 0.45 met3 0.2 met4 0.15}}]
+# Every signal layer gives up 20% of its tracks to the detailed router.
+# Keeping back 60% of met1 and 45% of met2 instead (run fg) left 45,643
+# overflow after fifty rounds, against 185 at 20% (r19).
+set adjustments [expr {[info exists ::env(LAYER_ADJUST)] ? $::env(LAYER_ADJUST) : {met1 0.2 met2 0.2 met3 0.2 met4 0.2}}]
 foreach {layer adjustment} $adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
