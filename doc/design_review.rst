@@ -260,3 +260,175 @@ reader who had no part in the change, with the same method.
      - low
      - The read crossbar's address registers join the channel region.
      - placement regions in the flow
+
+Review of the sized floorplan and the clock plan
+------------------------------------------------
+
+The floorplan was sized again from unit areas and channel crossings (field
+moved east, 220 um write channel, tracker under the west half, outputs
+unfenced), and the clocking section gained the tree budget, the test muxes,
+the divider and the matched scan trunks. Both were read against the
+requirements by a reader who had no part in them. The figures below come
+from the plan, the flow scripts, the run records of r19 and of the scan
+clock study, and the reports of runs fg and fj (fj is the committed
+configuration, read at the tree and hold stages with placement parasitics,
+before routing).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - The scan clock table gives the west and east trunks 1.1 ns. The rxa
+       mux sits at (147, 1708) um and ``scan_clk`` enters at (1821, 0), 3.4 mm
+       away, so the tree budget's own 0.35 ns root and 0.55 ns a millimetre
+       give about 2.2 ns, and fj measured 2.96 ns at the rxa mux and 2.57 ns
+       at the tx mux. With 2.2 to 3.8 ns of tree behind each mux, fj lands
+       every tree at 5.09 to 5.86 ns against 3.0 ns, with 0.77 ns of skew
+       against 0.5 ns. The core tree's own spread (0.62 ns in fj) is already
+       above the 0.5 ns limit, so matching the trunks cannot meet it.
+     - high
+     - Open, as F1. The table must carry the measured trunk delays, and the
+       miss stands in ``signoff/pending`` until the link clock pins move
+       towards the south-middle or the trees shrink.
+     - skew and insertion script in shift on fj, then on its extraction
+   * - C2
+     - Nothing places the test muxes by their clock pins. In fj the
+       ``clk_tx`` mux lies at (2578, 1167) um, inside the exclusive write
+       channel and 1,083 um from the ``clk_tx`` pin, since it belongs to
+       ``u_clock_reset`` and no fence holds it. ``clk_tx`` reaches its
+       flops at 3.65 to 3.87 ns against 3.0 ns (r19: 2.37 ns).
+     - high
+     - Open. The floorplan script should place each test mux and its root
+       buffer beside its clock pin and fix them before global placement.
+     - ``cts_clocks.txt`` of the next run; skew and insertion script
+   * - C3
+     - The functional trees miss their insertion limits at placement, before
+       the routed growth that r19 measured (4.63 to 5.08 ns, skew 0.59 to
+       1.35 ns). In fj ``clk_core`` lands at 4.03 to 4.66 ns (limit 3.5,
+       spread 0.62 against 0.6), ``clk_cfg`` at 3.87 to 4.36 ns (limit 3.5),
+       ``clk_rxb`` up to 3.04 ns and ``clk_tx`` up to 3.87 ns (limit 3.0),
+       against about 1.8 ns for the link trees in the plan. ``clk_cfg`` is
+       padded to the core mean, so it misses whenever the core does.
+     - high
+     - Open. The tree budget needs a margin for routing of about 0.45 ns of
+       insertion and 0.75 ns of skew, and the placed targets follow from it.
+     - skew and insertion script on the extracted fj database
+   * - C4
+     - The tree budget assumes 16 to 40 flops a gate (1.05 ns) and says that
+       a gate with more than one leaf of flops is cloned. The RTL still has
+       one ``clock_gate`` for each 256-bit output cell slot and each tracker
+       slot, and ``flow/clock.tcl`` gives them builder trees. In fj the
+       latest core sinks are ``g_out[1].u_out_port.g_slot[2].data_q[4]``
+       (4.66 ns) and ``u_event_tracker.open_count`` (4.67 ns), and 166 trim
+       buffers pull every other branch up to them.
+     - high
+     - Open. The slot gates are split into gates of at most 40 flops, in the
+       RTL or by cloning in the clock stage.
+     - ``cts_clocks.txt``; skew and insertion script
+   * - C5
+     - The tree budget allows 2.1 mm of trunk to a clock gate, yet the
+       floorplan puts gated core logic further out. The staging rows of
+       inputs 0 and 1 lie in the west strip, where r19 found core sinks 3.3
+       to 3.7 mm from the ``clk_core`` pin, and the tx FIFO rows of output 0
+       lie in the north-east. In fj the gates of those rows are reached through three
+       gate-chain stages, and their flops land at about 3.8 ns.
+     - moderate
+     - Open. Either the regions keep gated core logic within about 2 mm of
+       the pin, or the budget states the limit that the floorplan can meet.
+     - skew and insertion script, per gate group
+   * - C6
+     - The plan keeps the north-east corner free of logic, with the output
+       ports in the south strip and the east strip. In fj (and fg) 1,265
+       cells of output port 0 lie over banks 2 and 3 in the north read strip
+       (x 2,678 to 3,624 um, y 1,670 to 1,880 um), so that port is split
+       across the field. The worst setup path in fj (-0.74 ns) runs from
+       ``g_out[0].u_out_port.crc_q[11]`` to its tx FIFO rows, from a leaf
+       behind a region chain end that drives 0.68 pF with a 1.01 ns slew.
+     - moderate
+     - Open. Either the plan describes the split and budgets its paths, or
+       the core side of output port 0 gets a region in the south strip with
+       only its tx side by the pins.
+     - placement picture and setup at the tree stage of the next run
+   * - C7
+     - Each clock gate moves to the centre of its flops, which lengthens its
+       enable net. In fj the enables of the tx FIFO row gates of output 0
+       reach 2.57 ns of slew and those of output 1, input 2 and two register
+       file gates 1.7 to 2.1 ns, against the 1.5 ns limit. The r19 record
+       left these nets unchecked.
+     - moderate
+     - Open. The enable nets are repaired after the gates move, or the gate
+       stays by its enable driver and its tree starts there.
+     - ``cts_electrical.txt``; sign-off slew
+   * - C8
+     - The rule of 1.3 tracks a net allows at most 77% use. The commit that
+       brought in the sizing quotes "no channel is above 83%" from fg, which
+       had the tracker under the middle columns. On fj, with the tracker
+       under columns 0 and 1, the corner where the west strip meets the
+       south strip carries 900 nets on 1,050 tracks at placement (86%) and
+       925 after the tree (88%), which is where the router detoured in r19.
+     - moderate
+     - Open. The channel table is measured again on fj, and the corner is
+       relieved (for example by keeping the tracker region clear of the west
+       strip's south end) until it meets the rule.
+     - ``flow/channels.tcl`` on fj, then the global route overflow map
+   * - C9
+     - ``flow/channels.tcl`` counts met1 across a cut at fixed x as 40% of
+       every 0.34 um track, while the met1 rails take about two of the eight
+       tracks of each 2.72 um row, and the global router counts them as
+       blocked. The capacity of the channel mouth is therefore about 464
+       tracks rather than 530 (283 nets, 61% in fj).
+     - low
+     - Open. The script subtracts the rails inside cell rows.
+     - ``flow/channels.tcl`` against the global router's capacity report
+   * - C10
+     - ``flow/route.tcl`` removes every non-default rule before global
+       routing, the core trunk and the scan trunks included, and the scan
+       trunks are not clock nets in the functional constraints, so they may
+       be routed on met1 and met2, at about 1.2 kohm a millimetre at ss
+       against 0.21 on met3. The scan trunks were matched to 0.1 ns with
+       met3 parasitics at placement.
+     - moderate
+     - Open. The trunk nets are kept to met3 and met4 in global routing, and
+       the scan arrivals are measured again after extraction.
+     - skew and insertion script in shift on the extracted database
+   * - C11
+     - The tree budget quotes 160 ohm and 200 fF for 1 mm of met3. These are
+       the typical values. With the flow's slow-corner scaling (1.34 and
+       1.08) they are 210 ohm and 232 fF, about 24 ps of Elmore delay. The
+       stage figure of 0.55 ns also holds only for one buffer at the end of
+       the millimetre, while region chain ends drive four leaf buffers (up to
+       0.68 pF and 1.02 ns in fj).
+     - low
+     - Open. The budget uses the slow-corner values and limits the load at a
+       chain end.
+     - ``cts_clocks.txt``; slew at every clock pin on the final layout
+   * - C12
+     - Hold is repaired at ff only (``flow/hold.tcl``), while sign-off checks
+       hold in shift at ss too. The scan clock study found -2.11 ns at ss in
+       shift after matching, from the divider's ``out_q`` on the core root
+       (1.66 ns) into a counter flop at a core leaf (5.34 ns), and r19 signed
+       off at -1.56 ns in shift at ss. The divider flops are scan flops in a
+       chain, and the matched trunks do not change that hop.
+     - moderate
+     - Open. The divider flops leave the chains or are followed by a lockup
+       latch, and the shift hold is checked at ss after repair.
+     - sign-off hold in shift at ss on fj
+   * - C13
+     - Antennas are repaired on the global route with a 30% margin, after the
+       regions are removed, over about 2,240 nets (r19), many in the west and
+       south strips that fj already fills to 86%. The SRAM inputs get an
+       assumed 0.06 um2 of gate area in the flow's copy of the LEF, and
+       diodes on the clock trunks would shift the matched scan arrivals. The
+       detailed router has no cap on its rounds inside the stage's time-out
+       of 5,400 s, and r19 took 56 minutes with a cap.
+     - moderate
+     - Open. The antenna report and router markers of fj settle it. The gate
+       area for the SRAM inputs needs a source or the figure is stated as an
+       estimate.
+     - fj ``antenna_repair.txt``, router markers and sign-off antenna check

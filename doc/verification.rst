@@ -60,7 +60,9 @@ stop-restart report below.
        source inside a fragment, restarted in both orders, four times at once
        and eight times up to 3 us apart; each restarted source starts its
        next event as soon as its port is ready, with no coordination
-     - fail: sources that restart behind another stay down (see below)
+     - pass since commit ``49171fd`` (``signoff run --only
+       lock,design,bench``, 17 of 17); it failed before, since sources that
+       restarted behind another stayed down (see below)
    * - ``test=resets``
      - each reset alone and together at its minimum length, from a random
        traffic state and at many phases, lock glitches under one cycle, an
@@ -156,9 +158,9 @@ tracker change described below.
      - 68
      - 0
 
-``test=stop_both`` fails on the RTL of this checkout. The event tracker
-clears a source's down bit only when a fragment of that source joins an
-event. When the first restarted source closes an event alone, the fragments
+``test=stop_both`` failed on the RTL before commit ``49171fd``. The event
+tracker cleared a source's down bit only when a fragment of that source joined
+an event. When the first restarted source closes an event alone, the fragments
 of that event from the sources that restarted with it are late, so their down
 bits stay set, and every later event closes as soon as the leading source
 delivers. In the first round of the run, events 0x4a690acb to 0x4a690ad2 went
@@ -168,8 +170,9 @@ clears the bit on the next good fragment, late or not. With the tracker
 clearing it for every good fragment of an enabled source that the event table
 takes, and the model following the same rule, ``test=stop_both`` passed on
 seeds 1 to 10, ``test=stop_restart``, ``test=resets`` and ``test=timeout`` on
-seeds 1 to 8, and the other six runs on their default seeds. That change is
-not yet in the RTL.
+seeds 1 to 8, and the other six runs on their default seeds. Commit
+``49171fd`` put that change into the RTL and the model, and the whole bench
+then passed in ``signoff run --only lock,design,bench`` (17 of 17 items).
 
 What a restart without coordination still loses is part of the design: until
 a restarted source's first fragment reaches the event table, the slice treats
@@ -181,8 +184,9 @@ sources 0 and 1 lost 0x7d932913 and 0x7d932914. ``test=stop_restart`` keeps its 
 time, so that its figures do not depend on this race.
 
 On the synthesized netlist of the flow (``synth.v``, from the RTL of this
-checkout), the report gave the same ``test=stop_restart`` figures as on the
-RTL and the same ``test=stop_both`` failure. The routed r19 netlist was not
+checkout, before the tracker change), the report gave the same
+``test=stop_restart`` figures as on the RTL and the same ``test=stop_both``
+failure. The routed r19 netlist was not
 run, because it stops at the bench's ``scan_out`` check, as under the
 gate-level results above. The report is to be made on the next routed netlist
 (``make stop-restart-report STOP_NETLIST=...``, by default the flow's
