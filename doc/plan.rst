@@ -492,6 +492,16 @@ land between 2.5 and 3.0 ns after the ``scan_clk`` pin.
      - 1.6 ns
      - 2.7 ns
 
+The flow builds these trunks after the functional trees (``flow/scan_clock.tcl``):
+it measures each tree from its mux at ss, runs clkbuf_16 repeaters from the
+``scan_clk`` pin to each mux, and adds delay cells until the mean sinks line
+up. The budget above is not met. In run fj (the revised floorplan, placement
+parasitics) the trunks took 1.31 ns to the core mux, 2.96 ns to the rxa mux,
+2.77 ns to the rxb mux, 2.57 ns to the tx mux and 2.98 ns to the cfg delay
+cell, the functional trees behind the muxes were 2.3 to 3.8 ns, and every
+leaf landed between 5.09 and 5.86 ns (skew 0.77 ns, against 3.0 and 0.5). The
+core tree's own spread of 0.62 ns already exceeds the skew limit.
+
 In functional mode the rx and tx trees then arrive at about 1.8 ns from their
 own pins, inside 3.0 ns. Our skew and insertion script measures every tree in
 both modes, from the clock pins, over every flop and SRAM clock pin.
@@ -891,18 +901,20 @@ macros' met4 ``vccd1`` and ``vssd1`` pins. The supply nets are ``VPWR`` and
 ``VGND``. The block's supply pins are the met5 strap ends on the east and west
 edges, and static IR drop is judged from there.
 
-The limit is 3% per rail, 48 mV at 1.60 V, with 6 mW in each SRAM. We budget
-40 mW for the logic and the clock trees until the workload run gives its
-activity, so the block draws about 100 mW, 62.5 mA. The 48 mV is split as
+The limit is 3% per rail, 48 mV at 1.60 V, with 6 mW in each SRAM. We
+budget 40 mW for the logic and the clock trees until the workload run gives
+its activity, so the block draws about 100 mW, 62.5 mA. The 48 mV is split as
 24 mV on the met5 straps, 16 mV on the met4 straps and vias and 8 mV on the
-met1 rails. For met5 straps of 6.4 um at a 135 um pitch per net, a strap is
-0.0285 x 3,580 / 6.4 = 15.9 ohm end to end. The seven straps over the bank
-rows carry the SRAMs' 37.5 mA and their share of the logic, about 6.9 mA
-each. Fed from both ends, a strap of uniform load drops I R / 8 at its middle,
-6.9 mA x 15.9 / 8 = 14 mV, inside the 24 mV share. The SRAM load sits towards
-the middle of the strap rather than along all of it, so the measured figure
-will be somewhat higher. Note that this is only the
-block's own share, and the chip's drop to the strap ends adds to it.
+met1 rails. The met5 straps are 3.2 um wide, and each net has one every
+54.4 um, 41 straps across the core. At 0.0285 ohm a square, a strap is
+0.0285 x 3,662 / 3.2 = 32.6 ohm end to end. The 23 straps of each net that
+cross the three SRAM rows carry the SRAMs' 37.5 mA, 1.6 mA each, and every
+strap carries about 0.6 mA of the logic, so the worst strap carries about
+2.2 mA. Fed from both ends, a strap of uniform load drops I R / 8 at its
+middle, 2.2 mA x 32.6 / 8 = 9 mV, inside the 24 mV share. The SRAM load sits
+towards the middle of the strap rather than along all of it, so the measured
+figure will be somewhat higher. Note that this is only the block's own share,
+and the chip's drop to the strap ends adds to it.
 
 Routing
 ~~~~~~~
