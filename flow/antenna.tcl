@@ -13,9 +13,14 @@ set_placement_padding -masters $padded_masters -left 1 -right 1
 # Jumpers and diodes go in before detailed routing, with a margin of 30% on
 # the ratio, since the routed wires run longer than their guides. One round
 # after detailed routing (r18) left the router at 7,961 markers.
+set iterations [expr {[info exists ::env(ANTENNA_ITERATIONS)] ? $::env(ANTENNA_ITERATIONS) : 5}]
 utl::teeStringBegin
 try {
-    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+    if {$iterations > 0} {
+        repair_antennas sky130_fd_sc_hd__diode_2 -iterations $iterations -ratio_margin 30
+    } else {
+        puts "antenna repair left out: it failed twice on this global route"
+    }
 } finally {
     set text [utl::teeStringEnd]
     set file [open $reports/antenna_repair.txt w]

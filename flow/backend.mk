@@ -26,8 +26,14 @@ $(EVB_BUILD)/hold.odb: $(EVB_BUILD)/hold_func.odb flow/hold.tcl flow/hold_shift.
 $(EVB_BUILD)/groute.odb: $(EVB_BUILD)/hold.odb flow/route.tcl flow/report.tcl $(FLOW_SETUP)
 	$(call OPENROAD_STAGE,route,5400)
 
+# The router's incremental reroute after a round of diodes can stop with
+# GRT-0183 (heap underflow, run fg in its second round). The stage then
+# runs again with one round, and as a last resort with none, which its
+# report and the sign-off antenna check both show.
 $(EVB_BUILD)/antenna.odb: $(EVB_BUILD)/groute.odb flow/antenna.tcl $(FLOW_SETUP)
-	$(call OPENROAD_STAGE,antenna,5400)
+	$(call OPENROAD_STAGE,antenna,5400) || \
+	(export ANTENNA_ITERATIONS=1; $(call OPENROAD_STAGE,antenna,5400)) || \
+	(export ANTENNA_ITERATIONS=0; $(call OPENROAD_STAGE,antenna,600))
 
 $(EVB_BUILD)/route.odb: $(EVB_BUILD)/antenna.odb flow/droute.tcl $(FLOW_SETUP)
 	$(call OPENROAD_STAGE,droute,10800)

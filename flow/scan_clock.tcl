@@ -9,7 +9,10 @@ foreach name $scan_trees {
     set scan_mux($name) [$block findInst u_clock_reset.u_${name}_mux.u_mux]
     set scan_input($name) [$scan_mux($name) findITerm A1]
 }
-set scan_input(cfg) [[$block findInst u_clock_reset.u_cfg_scan_delay] findITerm A]
+# Timing repair at placement may remove that cell as a buffer, and the cfg
+# trunk then ends on the mux itself.
+set cfg_delay [$block findInst u_clock_reset.u_cfg_scan_delay]
+if {$cfg_delay ne "NULL"} { set scan_input(cfg) [$cfg_delay findITerm A] }
 set scan_pins [lmap name $scan_trees {set scan_input($name)}]
 
 # Repair buffers on scan_clk
@@ -23,6 +26,7 @@ set stale_nets {}
 while {[llength $pending]} {
     set net [lindex $pending 0]
     set pending [lrange $pending 1 end]
+    if {$net eq "NULL"} continue
     foreach pin [$net getITerms] {
         if {![$pin isInputSignal] || [lsearch -exact $scan_pins $pin] >= 0} continue
         set inst [$pin getInst]
@@ -31,8 +35,10 @@ while {[llength $pending]} {
         }
         set driven [[$inst findITerm X] getNet]
         lappend stale_buffers $inst
-        lappend stale_nets $driven
-        lappend pending $driven
+        if {$driven ne "NULL"} {
+            lappend stale_nets $driven
+            lappend pending $driven
+        }
     }
 }
 foreach pin $scan_pins { $pin disconnect }
