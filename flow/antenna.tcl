@@ -12,8 +12,10 @@ set_placement_padding -masters $padded_masters -left 1 -right 1
 
 # Jumpers and diodes go in before detailed routing, with a margin of 30% on
 # the ratio, since the routed wires run longer than their guides. One round
-# after detailed routing (r18) left the router at 7,961 markers.
-set iterations [expr {[info exists ::env(ANTENNA_ITERATIONS)] ? $::env(ANTENNA_ITERATIONS) : 5}]
+# after detailed routing (r18) left the router at 7,961 markers. In run fg
+# two rounds took the violations from 3,158 to 104, and a third stopped in
+# the router's reroute with GRT-0183.
+set iterations [expr {[info exists ::env(ANTENNA_ITERATIONS)] ? $::env(ANTENNA_ITERATIONS) : 2}]
 utl::teeStringBegin
 try {
     if {$iterations > 0} {
@@ -27,6 +29,9 @@ try {
     puts $file $text
     close $file
 }
+# The repair's own legalization leaves a few diodes against padded cells
+# (DPL-0011 in run fg), so the diodes are legalized once more.
+detailed_placement
 check_placement -verbose
 global_connect
 

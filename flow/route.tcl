@@ -53,6 +53,9 @@ try {
     puts $file $text
     close $file
 }
+if {[info exists ::env(ROUTE_REPAIR)] ? $::env(ROUTE_REPAIR) : 1} {
+    source [file join [file dirname [info script]] route_repair.tcl]
+}
 if {[regexp {GRT-0115} $text]} {
     puts "global route left overflow, see $reports/route_congestion.rpt"
 }
