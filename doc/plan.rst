@@ -933,12 +933,19 @@ The tree's non-default rules come off before global routing. With any
 overflow left, the global router drops one clock net's rule after each set of
 rounds and starts again, which ran past the stage's time-out in r17.
 
+After the first global route, slew, capacitance and setup are repaired on its
+parasitics and the block is routed again. Placement parasitics missed the
+3 mm nets from the input ports' pending-cell registers to the output walkers,
+where run fg read -4.87 ns at global route.
+
 Antennas are repaired on the global route, before detailed routing, with
 jumpers and diodes and a margin of 30% on the ratio, since routed wires run
 longer than their guides. The SRAM views carry no antenna gate area, so the
-flow's run-time copy of their LEF gives each input 0.06 um2. One round of
-diodes after detailed routing (r18) left the router at 7,961 markers, so the
-ECO stage takes only the few nets that remain.
+flow's run-time copy of their LEF gives each input 0.06 um2. Two rounds took
+run fg from 3,158 violations to 104, and a third stopped in the router
+(GRT-0183), so the stage takes two. One round of diodes after detailed
+routing (r18) left the router at 7,961 markers, so the few nets left after
+routing go to the ECO stage.
 
 Timing constraints
 ------------------
