@@ -8,30 +8,34 @@ event, packed into 64-bit words with a header and a CRC trailer, on one of two
 farm links. It has five clock domains (core, register, two input PHYs, one
 output PHY) that stop and restart on their own, and a scan mode.
 
-![Placed layout of run r17, one colour per unit](runs/place.png)
-
-The picture is the placed block of run r17 (grey: SRAMs, with the free list
-and the link RAM at the top left; blue and green: input ports in the west
-strip; orange: write crossbar in the channel between the bank rows; red:
-event tracker in the south strip; purple: output ports; yellow: register
-file by the south pins).
-
-**The block is not signed off.** Runs r18 and r19 are routed to a GDS and
-signed off whole in both modes at every corner, and every check that fails
-stands in `signoff/pending` with its figure. In r19, the latest, the core
-clock tree is built by hand (`runs/r19_core_trunk.rst`): hold is within
-0.17 ns at every corner, but routed detours in the input port strip cost
-13.4 ns of setup at the slow corner, the clock trees still miss their
-insertion targets, 2,240 nets break the antenna rule, and the gate-level
-runs stop at the bench's check that `scan_out` stays low in functional
-mode. The flow now gates `scan_out` with `test_mode`, which no routed run
-has yet. r18's record is `runs/r18_first_gds.rst`.
-
 ![Routed layout of run r19, met2 to met5](runs/r19_route.png)
 
-RTL freeze is declared at commit `ebf5a93`, the last commit that changed
-`rtl/`. From then on an RTL change needs a reason from a report, a review or
-a failing test. The outline was derived at freeze from the placed and tapped
+**The block is not signed off.** Run r19 (commit `f3ef9d9`, constraints of
+`947f1da`) is the latest that was routed to a GDS and signed off whole in both
+modes at every corner, and every check that fails stands in `signoff/pending`
+with its r19 figure. The targets table below is from r19 unless a row names
+another run.
+
+Run r20 is the revised floorplan (the design plan, section "Sizing the
+regions and channels"; trials in `runs/r20_floorplan.rst`): the field moved
+east, a 220 um write channel with the crossbar's multiplexers inside it, the
+tracker under the west half, a buffer at every port, and2_0 padded against
+npc.2, scan_clk trunks matched to the trees, repair on the global route and
+antenna repair before detailed routing. It is a `make signoff` from a clean
+clone of `5d27685`, fast-forwarded to `57ce2c9` before its route stage (make
+had read the recipes of `5d27685`). Before detailed routing it reached:
+global route without overflow, 2,660 antenna violations repaired to under 45
+with 2,137 jumpers and 8,364 diodes, clk_core insertion 3.89 to 4.49 ns and
+hold met at ff in both modes with placement parasitics, but setup at ss of
+-9.73 ns on the global route's parasitics, on paths from the input ports'
+pending-cell registers to the output walkers, 3 mm apart. The run record is
+`runs/r20_release.rst`.
+
+RTL freeze is declared at commit `ebf5a93`. From then on an RTL change needs
+a reason from a report, a review or a failing test. The one since is
+`49171fd`: the tracker clears a source's down bit on any good fragment, since
+`test=stop_both` (both rx links stopped and restarted without coordination)
+failed on every seed. The outline was derived at freeze from the placed and tapped
 netlist (the design plan, section "Area and outline"): a die of 3,661.57 um
 by 2,288.48 um (1.6:1) around a core of 3,628.94 um by 2,265.76 um.
 
@@ -43,7 +47,7 @@ by 2,288.48 um (1.6:1) around a core of 3,628.94 um by 2,265.76 um.
 | output rate | at least 7.92 Gb/s | 8.000 Gb/s | bench `test=workload`, 2026-12-24 |
 | latency, edge to edge, output idle | at most 320 ns | 279.1 ns | bench `test=latency`, 2026-12-24 |
 | latency, FIFO to FIFO, output idle | at most 12 core cycles | 11 | `make fifo-latency`, commit `38a4ce0` |
-| restart after a link stop | within 64 own cycles | 20 (rx), 46 (tx) | bench `test=stop_restart`, commit `e6ef2bb` |
+| restart after a link stop | within 64 own cycles | 21 (rx), 40 (tx), 22 with both rx links stopped; no word lost or duplicated elsewhere | `scripts/stop_restart_report.sh` on the RTL of commit `49171fd` |
 | control outputs after reset | never unknown | 15 of 15 known | `make four-state`, commit `38a4ce0` |
 | mutants | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | `signoff run`, r18 |
 | coverage | 90% of lines and branches | 99.5% of lines, 99.1% of branches | `signoff run`, r18 |
