@@ -64,8 +64,13 @@ that repair.
 The path needs a structural fix: the outputs can compare against a copy of
 the pending lists registered on their side, one cycle late, which only makes
 a walker wait one cycle longer for a cell that has just been committed. That
-is an RTL change with this report's path as its reason, and it is not made
-yet.
+is an RTL change with this report's path as its reason. It is written on the
+branch ``pendfix`` (commit ``93f32ab``, 120 flops per output) and passed the
+bench (17 of 17), ``make fifo-latency`` (11 cycles) and ``make four-state``,
+but it is not on main: in the landing checks on a fresh clone, the detailed
+placer crashed (signal 11 in ``checkPadding``) while legalizing the
+untimed global placement of that netlist, so the flow step and the two after
+it failed.
 
 Detailed routing and sign-off
 -----------------------------
