@@ -76,5 +76,39 @@ Detailed routing and sign-off
 -----------------------------
 
 Detailed routing started at 22:08 on 8 threads without a cap on its rounds.
-After the first two rounds it had 97,078 and 68,166 markers, against 87,383
-and 55,727 in r19.
+It converged far more slowly than r19's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rounds done
+     - r19 markers
+     - r20 markers
+   * - 1
+     - 87,383
+     - 97,078
+   * - 2
+     - 55,727
+     - 68,166
+   * - 4
+     - 12,080
+     - 20,942
+   * - 6
+     - 1,872
+     - 7,754
+   * - 8
+     - 628
+     - 6,418
+   * - 10
+     - 406
+     - 4,830
+
+r19 ended its ten capped rounds at 80 markers. r20 had 4,830 after ten rounds
+(about 97 minutes) and was still routing when the working session ended, so
+it has no GDS, no sign-off verdict and no own-check results. The global route
+had no overflow, so the difference lies with what r20 added before detailed
+routing: 8,364 diodes and 2,137 jumpers, the repair's 648 plus 376 buffers
+placed by legalization after the global route, and 719 pins over the slew
+or capacitance limit. Where the markers sit was not read, since the router
+writes its report only at the end. The next run should route a copy without
+the repair on the global route and compare the markers after four rounds.

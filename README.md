@@ -28,7 +28,9 @@ global route without overflow, 2,660 antenna violations repaired to under 45
 with 2,137 jumpers and 8,364 diodes, clk_core insertion 3.89 to 4.49 ns and
 hold met at ff in both modes with placement parasitics, but setup at ss of
 -9.73 ns on the global route's parasitics, on paths from the input ports'
-pending-cell registers to the output walkers, 3 mm apart. The run record is
+pending-cell registers to the output walkers, 3 mm apart. Its detailed
+routing had 4,830 markers after ten rounds (r19: 406) and had not ended when
+the working session did, so r20 has no GDS or verdict. The run record is
 `runs/r20_release.rst`.
 
 RTL freeze is declared at commit `ebf5a93`. From then on an RTL change needs
