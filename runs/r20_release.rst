@@ -103,7 +103,7 @@ It converged far more slowly than r19's:
      - 406
      - 4,830
 
-r19 ended its ten capped rounds at 80 markers. r20 had 4,830 after ten rounds
+r19 ended its capped rounds at 80 markers. r20 had 4,830 after ten rounds
 (about 97 minutes) and was still routing when the working session ended, so
 it has no GDS, no sign-off verdict and no own-check results. The global route
 had no overflow, so the difference lies with what r20 added before detailed
