@@ -933,10 +933,12 @@ The tree's non-default rules come off before global routing. With any
 overflow left, the global router drops one clock net's rule after each set of
 rounds and starts again, which ran past the stage's time-out in r17.
 
-After the first global route, slew, capacitance and setup are repaired on its
-parasitics and the block is routed again. Placement parasitics missed the
-3 mm nets from the input ports' pending-cell registers to the output walkers,
-where run fg read -4.87 ns at global route.
+A repair of slew, capacitance and setup on the global route's parasitics,
+followed by a second full route (``flow/route_repair.tcl``), made setup worse:
+-4.87 to -6.15 ns on run fg, and -9.73 ns on r20 against -2.28 ns without it
+on the same tree (run r20b). It is left out of the flow. The incremental
+router, which would keep the neighbours of the repaired nets in place,
+stopped with GRT-0228 in that repair.
 
 Antennas are repaired on the global route, before detailed routing, with
 jumpers and diodes and a margin of 30% on the ratio, since routed wires run

@@ -23,10 +23,8 @@ $(EVB_BUILD)/hold_func.odb: $(EVB_BUILD)/cts.odb flow/hold.tcl flow/report.tcl $
 $(EVB_BUILD)/hold.odb: $(EVB_BUILD)/hold_func.odb flow/hold.tcl flow/hold_shift.tcl flow/report.tcl $(FLOW_SETUP)
 	$(call OPENROAD_STAGE,hold_shift)
 
-# Without the repair on the global route if that stops
 $(EVB_BUILD)/groute.odb: $(EVB_BUILD)/hold.odb flow/route.tcl flow/route_repair.tcl flow/report.tcl $(FLOW_SETUP)
-	$(call OPENROAD_STAGE,route,2400) || \
-	(export ROUTE_REPAIR=0; $(call OPENROAD_STAGE,route,5400))
+	$(call OPENROAD_STAGE,route,5400)
 
 # The router's incremental reroute after a round of diodes can stop with
 # GRT-0183 (heap underflow, run fg in its second round). The stage then

@@ -53,7 +53,9 @@ try {
     puts $file $text
     close $file
 }
-if {[info exists ::env(ROUTE_REPAIR)] ? $::env(ROUTE_REPAIR) : 1} {
+# The repair on the global route is left out unless ROUTE_REPAIR is set: on
+# r20's tree it took setup at ss from -2.28 to -9.73 ns on the second route.
+if {[info exists ::env(ROUTE_REPAIR)] ? $::env(ROUTE_REPAIR) : 0} {
     source [file join [file dirname [info script]] route_repair.tcl]
 }
 if {[regexp {GRT-0115} $text]} {

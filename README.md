@@ -90,7 +90,7 @@ Other targets:
 | --- | --- |
 | `bash .ci/run` | the landing checks: lock, bench with coverage and mutants, own checks, flow to global placement, early sign-off, floorplan check |
 | `make place` | synthesis, floorplan, scan, power grid, timing-driven placement and repair, placed timing reports |
-| `make final` | the clock trees with the matched scan_clk trunks, hold repair in both modes, global routing with repair on its parasitics, antenna repair, detailed routing, fill, the final database, netlist and GDS |
+| `make final` | the clock trees with the matched scan_clk trunks, hold repair in both modes, global routing, antenna repair, detailed routing, fill, the final database, netlist and GDS |
 | `make eco` | the timing ECO on the routed database, one corner and mode a session (not yet taken by `make final`, see `runs/eco_r19.rst`) |
 | `make views` | the hand-off views: GDS, LEF, netlists with and without supplies, SPEF per corner, Liberty per mode and corner, SDC of both modes |
 | `make views-check` | the views loaded as the chip does: two slices abutted, supply pins across the seam, Liberty arcs against the block's timing at ss and ff |
