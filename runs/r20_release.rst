@@ -110,5 +110,13 @@ had no overflow, so the difference lies with what r20 added before detailed
 routing: 8,364 diodes and 2,137 jumpers, the repair's 648 plus 376 buffers
 placed by legalization after the global route, and 719 pins over the slew
 or capacitance limit. Where the markers sit was not read, since the router
-writes its report only at the end. The next run should route a copy without
-the repair on the global route and compare the markers after four rounds.
+writes its report only at the end. Run r20b routed a copy of r20's tree database without the repair on the
+global route (``ROUTE_REPAIR`` unset, as the flow now runs), with the same
+two antenna rounds (2,706 violations, 2,746 jumpers and 9,389 diodes), and
+detailed routing capped for the comparison. Its global route had no
+overflow and read -2.28 ns at ss (TNS -318 ns) against r20's -9.73 ns, so
+the repair is now left out of the flow. Its markers after one, two, three and
+four rounds were 110,716, 80,542, 75,936 and 26,856, no better than r20's.
+The slow convergence therefore does not come from the repair; the diodes and
+the denser west and south strips of the revised floorplan remain to be read
+from the router's marker report, which neither run reached.
