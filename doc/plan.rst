@@ -1185,7 +1185,16 @@ trailer. In its main slot it reads a cell together with its link entry; in its
 spare slot it may read a cell whose address it already holds, which is every
 head and tail in the descriptor. It undoes the rotation by the cell's start
 bank, and pushes every cell whose data it has captured to the free list. It
-waits while the next cell is listed in ``pend_cell``.
+waits while the next cell is listed in its copy of ``pend_valid`` and
+``pend_cell``, registered on its own side one cycle after the inputs' lists.
+The compare against the inputs' own registers, 3 mm away, was the block's
+slowest path (r19 -13.4 ns and r20 -9.73 ns at ss, from an input's
+``pend_cell`` to the walker's ``address_q`` and ``slot_cell_q``). The copy
+costs a walker one more cycle of waiting on a cell just committed, and
+misses no cell entering a list: an output learns a cell's address from a
+descriptor or a link entry, which it registers at least two clock edges
+after the input lists the cell (the argument is written at the compare in
+``out_port``).
 
 ``flush_rst_n`` (loss of ``tx_lock``) resets the FIFO's core side. When the
 FIFO reports ``wlost``, the output holds the flag low with ``whold``, gives the rest of the event in progress to the reclaim

@@ -11,7 +11,10 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
 utl::teeStringBegin
 try {
-    detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+    # A marker report after every round, so that a run that converges slowly
+    # shows where its markers sit before it ends (r20 wrote none in ten
+    # rounds).
+    detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 1 -verbose 1
 } finally {
     set file [open $reports/route_detailed.txt w]
     puts $file [utl::teeStringEnd]

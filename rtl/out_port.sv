@@ -199,11 +199,40 @@ module out_port
   logic issue;
   logic link_issue;
 
+  // The pending lists arrive from the inputs across the die, and comparing
+  // them with the walker's address in the same cycle made the slowest path
+  // of the block (input pend_cell to the walker's address and the cell
+  // register, about 3 mm). The output compares a registered copy instead.
+  // The copy lags the lists by one cycle. A cell leaving a list then holds
+  // the walker one cycle longer. A cell entering a list cannot be missed:
+  // it enters at the clock edge at which its input allocates it, and an
+  // output learns a cell's address only from an event descriptor or a link
+  // entry. The input registers the fragment's message at that edge at the
+  // earliest, the tracker takes it one edge later, and the output registers
+  // the descriptor that it pops one edge after that at the earliest; a link
+  // entry is read from the link RAM after it has been written. So the
+  // walker's address names a cell no earlier than two edges after the
+  // allocation, when the copy has held the entry for one cycle.
+  logic [SOURCES-1:0][PEND-1:0] pend_valid_q;
+  cell_t [SOURCES-1:0][PEND-1:0] pend_cell_q;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      pend_valid_q <= '0;
+    end else begin
+      pend_valid_q <= pend_valid;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    pend_cell_q <= pend_cell;
+  end
+
   always_comb begin
     pending = 1'b0;
     for (int i = 0; i < SOURCES; i++) begin
       for (int p = 0; p < PEND; p++) begin
-        if (pend_valid[i][p] && pend_cell[i][p] == address_q) begin
+        if (pend_valid_q[i][p] && pend_cell_q[i][p] == address_q) begin
           pending = 1'b1;
         end
       end
