@@ -191,3 +191,39 @@ is an estimate.
      - 185 (fifty rounds)
      - 77 router markers; DRC 39 (32 metal1 and mcon, 7 npc.2); 7 LVS shorts; 2,240 antenna nets
      - placed at 45.2%
+   * - r20 revised floorplan, first ``make signoff`` on it
+     - clean clone of ``5d27685``, route stages of ``57ce2c9``
+     - detailed route, stopped by the end of the working session after ten rounds
+     - -9.73 at global route (with repair on it); -0.62 after the tree
+     - -2,803 at global route
+     - +0.049 at ff, both modes
+     - 0
+     - 4,830 router markers after ten rounds; 2,660 antenna violations repaired to under 45 with 8,364 diodes
+     -
+   * - r20b r20's tree without the repair on the global route
+     - r20's ``hold.odb``
+     - detailed route, four rounds (capped)
+     - -2.28 at global route
+     - -318
+     -
+     - 0
+     - 26,856 router markers after four rounds (9,389 diodes)
+     -
+   * - r21 registered pending-list copy
+     - clean clone of ``7838f50``
+     - detailed route, stopped by hand after four rounds
+     - -0.49 at global route; -1.09 after the tree
+     - -158 at global route
+     - +0.049 at ff, both modes
+     - 0
+     - 101,370 / 71,360 / 65,091 / 19,269 router markers after rounds 1 to 4 (about 9,400 diodes)
+     - 49,848 cells synthesized
+   * - r21n r21's tree without antenna repair
+     - working build of ``7838f50`` (global route -0.58 ns), ``groute.odb``
+     - detailed route, nine rounds (capped), 28 minutes on 7 threads
+     -
+     -
+     -
+     - 0
+     - 60,708 / 36,276 / 32,857 / 6,506 / 1,217 / 293 / 92 / 31 / 23 router markers; 1,635 antenna nets after routing
+     -
