@@ -6,7 +6,7 @@ grid with the cells and nets that the markers name, and can draw the
 markers over the die as a PNG. Every line of the report must parse; any
 other line stops the script with an error.
 
-    markers.py REPORT [--tile 100] [--top 15] [--png FILE --die W H]
+    markers.py REPORT [--tile 100] [--top 15] [--png FILE --die W H [--bin 5]]
 """
 import argparse
 import collections
@@ -53,6 +53,7 @@ def main():
     parser.add_argument("--top", type=int, default=15)
     parser.add_argument("--png")
     parser.add_argument("--die", type=float, nargs=2, metavar=("W", "H"))
+    parser.add_argument("--bin", type=float, default=5.0, help="um per pixel")
     args = parser.parse_args()
 
     markers = parse(args.report)
@@ -75,12 +76,12 @@ def main():
     if args.png:
         if not args.die:
             sys.exit("markers: --png needs --die W H")
-        write_png(args.png, markers, args.die, 10.0)
+        write_png(args.png, markers, args.die, args.bin)
 
 
 def write_png(path, markers, die, bin_um):
     """Markers per bin of bin_um, one pixel a bin, white to dark red,
-    north up."""
+    north up, the die's edge in grey."""
     import struct
     import zlib
     width, height = int(die[0] // bin_um) + 1, int(die[1] // bin_um) + 1
@@ -91,9 +92,12 @@ def write_png(path, markers, die, bin_um):
             counts[height - 1 - row][col] += 1
     peak = max((c for line in counts for c in line), default=0) or 1
     raw = bytearray()
-    for line in counts:
+    for row, line in enumerate(counts):
         raw.append(0)
-        for c in line:
+        for col, c in enumerate(line):
+            if c == 0 and (row in (0, height - 1) or col in (0, width - 1)):
+                raw += bytes((128, 128, 128))
+                continue
             level = 0.0 if c == 0 else 0.25 + 0.75 * min(1.0, c / (0.2 * peak))
             raw += bytes((255, int(255 * (1 - level)), int(255 * (1 - level))))
 
