@@ -940,14 +940,20 @@ on the same tree (run r20b). It is left out of the flow. The incremental
 router, which would keep the neighbours of the repaired nets in place,
 stopped with GRT-0228 in that repair.
 
-Antennas are repaired on the global route, before detailed routing, with
-jumpers and diodes and a margin of 30% on the ratio, since routed wires run
-longer than their guides. The SRAM views carry no antenna gate area, so the
-flow's run-time copy of their LEF gives each input 0.06 um2. Two rounds took
-run fg from 3,158 violations to 104, and a third stopped in the router
-(GRT-0183), so the stage takes two. One round of diodes after detailed
-routing (r18) left the router at 7,961 markers, so the few nets left after
-routing go to the ECO stage.
+Antennas are repaired in two places. On the global route, before detailed
+routing, the flow inserts jumpers only, with a margin of 30% on the ratio,
+since routed wires run longer than their guides (2,687 violations to 1,354
+on r21's working build). A jumper needs a layer above with the same
+direction, and signals stop at met4, so pieces on met3 and met4 cannot be
+lifted; about 1,050 nets are left. Diodes go in after detailed routing, in
+up to two rounds of ``repair_antennas`` at a 10% margin, each followed by an
+incremental detailed route. Diodes put in on the global route instead (r20,
+r21: about 9,400) left the router at 19,269 to 20,942 markers after four
+rounds, against 6,506 without them, and the router's reroute after them can
+stop with GRT-0183 (heap underflow). The SRAM views carry no antenna gate
+area, so the flow's run-time copy of their LEF gives each input 0.06 um2.
+In every run the router's last markers sit where the west strip meets the
+south strip (review item C8); the record of r21 has the maps.
 
 Timing constraints
 ------------------

@@ -37,7 +37,11 @@ RTL freeze is declared at commit `ebf5a93`. From then on an RTL change needs
 a reason from a report, a review or a failing test. The one since is
 `49171fd`: the tracker clears a source's down bit on any good fragment, since
 `test=stop_both` (both rx links stopped and restarted without coordination)
-failed on every seed. The outline was derived at freeze from the placed and tapped
+failed on every seed. The second is `7838f50`: each output port compares its
+walker's next cell against a registered copy of the inputs' pending lists,
+since r19 and r20 missed setup by 13.39 and 9.73 ns on the path from an
+input's `pend_cell` registers to an output's `address_q` and `slot_cell_q`
+(r21 record); setup at global route is now -0.49 ns. The outline was derived at freeze from the placed and tapped
 netlist (the design plan, section "Area and outline"): a die of 3,661.57 um
 by 2,288.48 um (1.6:1) around a core of 3,628.94 um by 2,265.76 um.
 
