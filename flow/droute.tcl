@@ -43,7 +43,11 @@ set summary [list "antenna violations after detailed routing: $violations nets"]
 # put in on r21n's routed block (1,635 nets, 8,466 diodes at a 10% margin)
 # they were routed to 91 markers in eleven incremental rounds (14 minutes on
 # 7 threads) and left 58 nets over the ratio.
-set rounds [expr {[info exists ::env(ROUTE_ANTENNA_ROUNDS)] ? $::env(ROUTE_ANTENNA_ROUNDS) : 2}]
+# In r22 the first round's incremental route was still at 2,241 markers
+# after ten rounds, with two thirds of the stage's time-out spent, so the
+# rounds are off unless ROUTE_ANTENNA_ROUNDS is set, and the nets over the
+# ratio stay open for the sign-off antenna check.
+set rounds [expr {[info exists ::env(ROUTE_ANTENNA_ROUNDS)] ? $::env(ROUTE_ANTENNA_ROUNDS) : 0}]
 for {set round 1} {$round <= $rounds && $violations > 0} {incr round} {
     utl::teeStringBegin
     try {
