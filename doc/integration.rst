@@ -7,12 +7,14 @@ The chip places two of them, abutted on their north edges. Ports, formats and
 registers are specified in *evb_slice interface*, and the floorplan, clocking
 and budgets are derived in *evb_slice design plan*.
 
-The block is not signed off. The figures here come from r19, the latest
-routed run with a whole sign-off run (its records stand at commit
-``a2f913b``), and none of them is final. A run on the revised floorplan
-(r20) is in progress, and its figures will replace these. Every timing
-figure through an SRAM is an estimate, because the macro has only a typical
-Liberty view.
+The block is not signed off. Release 1.0 is commit ``e2dfca2``, and its
+release run r22b (``make signoff`` from a clean clone, record *r22 and r22b:
+whole sign-off runs from clean clones*) is the latest routed block with a
+whole sign-off run. The open items below carry its figures. Sections that
+still quote r19 (the views, the clock table and the timing models) describe
+the views built from r19 and have not been redone on r22b except where they
+say so. Every timing figure through an SRAM is an estimate, because the
+macro has only a typical Liberty view.
 
 Views
 -----
@@ -153,8 +155,11 @@ with 6 mW in each SRAM) is the block's own share, measured from the strap
 ends. The chip's drop from its supply to the strap ends is not part of it and
 adds to it, so the chip grid needs a share of its own on top of the 48 mV.
 The plan budgets about 100 mW for the block (62.5 mA), which is an estimate.
-r19 has neither a power nor an IR-drop figure, because the workload run stops
-on the final netlist (see the open items below).
+In r22b the sign-off run measured 170.6 mW on the bench's workload at tt
+(activity from the final netlist, SRAM power as the configuration states,
+glitches left out) and a static drop of 0.60% on VPWR (10.8 mV) and 0.57% on
+VGND (10.2 mV), worst at ``u_bank5``, with the supplies ideal at the met5
+strap ends.
 
 Clocks
 ------
@@ -497,22 +502,19 @@ on the ``clk_core`` flop nearest its ``scan_out`` pin. A lockup latch
 at each change of tree, four in a chain and 32 in all. The latches add no
 shift cycle. Each chain reaches its pin through an AND gate with
 ``test_mode``, so ``scan_out`` stays low in functional operation. That gate
-has been in the flow since commit ``947f1da`` and is not in the r19
-database.
+has been in the flow since commit ``947f1da``; r22b is the first routed run
+with it.
 
 .. list-table::
    :header-rows: 1
 
    * - chains
-     - r19 length (flops, shift cycles)
-   * - 0, 2, 4, 6
-     - 2,042
-   * - 1, 3, 5, 7
-     - 2,043
+     - r22b length (flops, shift cycles)
+   * - 0 to 7
+     - 2,059
 
-The lengths differ by one flop (0.05%), within the specification's 5%. Our
-scan shift test flushed a pattern through all eight chains of the r19 final
-netlist and checked each length against the chain report.
+Our scan shift test flushed a pattern through all eight chains of the r22b
+final netlist and checked each length against the chain report.
 
 Known limitations
 -----------------
@@ -539,7 +541,7 @@ These hold by design and stay after sign-off.
        event, each loses at most its fragment of that event, and a front end
        that resumes with an older event loses every fragment up to it. The
        lost fragments count as late, and their events leave incomplete.
-   * - Two surviving mutants (92 and 96, r19 sign-off)
+   * - Two surviving mutants (92 and 96, r19 and r22b sign-off)
      - Neither shows at the ports under the specified clocks. Mutant 92
        lets a cell leave an input's pending list before its link entry is
        written, and no reader of the entry comes early enough to see it.
@@ -559,51 +561,42 @@ resumed one event ahead of sources 0 and 1. *evb_slice interface*, section
 Open items
 ----------
 
-Each of these failed on r19, in the sign-off run or, for the timing models,
-in the views check. The r19 verdict was ``SIGNOFF FAIL``. Its crossings and
-sdc checks also failed, on entries of the sign-off configuration that have
-since been removed, and crossings then passed on the r19 database.
+Each of these is open in r22b's sign-off run or our own checks on it. The
+r22b verdict was ``SIGNOFF FAIL``: besides the open items, six checks
+(gatesim, routing, power, ir, drc, lvs) failed only on pending rows left from
+r19 with nothing failing under them, and the record check on r19's figures.
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - r19 figure
+     - r22b figure
    * - setup
-     - -13.39 ns at ss (3,390 endpoints), from routed detours in the input
-       port strip, and -0.41 ns at tt
+     - -5.47 ns at ss (2,466 endpoints), from routed detours in the west
+       input strip; met at tt (+2.03 ns) and ff
    * - hold, ``func``
-     - -0.15, -0.17 and -0.11 ns at ss, tt and ff
+     - +0.10 ns at ss, -0.019 ns at tt (6 endpoints), -0.058 ns at ff (18)
    * - hold, ``shift``
-     - -1.56 ns at ss on the rx FIFO pointer synchronizers' first stage, and
-       -1.15 ns of output hold at ``clk_cfg_out``
+     - -0.066, -0.162 and -0.085 ns at ss, tt and ff, on output 1's tx FIFO
+       write pointer into its synchronizer's first stage
    * - clock trees
-     - insertion and skew over the limits (clock table above), clock slew
-       769 ps against 150 ps at tt (7,856 pins), and ``scan_clk`` port skew
-       3.67 ns against 1.2 ns in shift at ss
+     - insertion and skew over the limits (clk_core 3.65 to 4.75 ns, clk_tx
+       to 5.46 ns, scan_clk to 5.64 ns in shift); clock slew 1,026 ps against
+       150 ps at tt (7,749 pins); port skew met for every clock
    * - slew and capacitance
-     - 6,024 pins over the slew limit and 1,121 over capacitance at ss, and
-       76 ports that meet logic with no buffer
-   * - output arcs of the timing models
-     - up to 0.47 ns optimistic at ss
-   * - routing
-     - 77 router markers and 18 shorts, most in the input port strip near
-       (388, 1115) um, and a global route overflow of 185
+     - 2,643 pins over the slew limit and 582 over capacitance at ss; every
+       port has its buffer
    * - antennas
-     - 2,240 nets over the ratio
-   * - DRC and LVS
-     - 39 DRC markers (32 metal1 and mcon at the shorts, 7 npc.2) and 7 LVS
-       shorts
-   * - gate-level simulation
-     - the final netlist stops at the bench check that ``scan_out`` stays
-       low in functional mode, since r19 lacks the ``test_mode`` gate
-   * - power and static IR drop
-     - not measured, because the workload run stops at the same check
+     - 1,200 nets over the ratio, on met3 and met4 pieces
+   * - output arcs of the timing models
+     - r22b's views check: ``in0_ready`` and ``in3_ready`` 0.27 to 0.45 ns
+       optimistic at ss (0.09 to 0.18 ns at ff), ``out*_data`` and
+       ``out0_valid`` 0.07 to 0.11 ns pessimistic at ss; supply pins line up
+       across the seam
 
-The current flow adds the port buffers, the ``scan_out`` gate, the matched
-``scan_clk`` trunks, an antenna stage of its own and the revised floorplan,
-and none of these has reached a routed run yet. The ECO stage is a target
-of its own and does not feed the final database yet.
+Routing (0 markers), DRC (0), LVS (clean), gate-level simulation of every
+bench run, power and static IR drop passed in r22b. The ECO stage is a
+target of its own and does not feed the final database yet.
 
 What the chip provides
 ----------------------

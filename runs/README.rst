@@ -227,3 +227,21 @@ is an estimate.
      - 0
      - 60,708 / 36,276 / 32,857 / 6,506 / 1,217 / 293 / 92 / 31 / 23 router markers; 1,635 antenna nets after routing
      -
+   * - r22 diodes after routing
+     - clean clone of ``0306336``
+     - first diode round after detailed routing, stopped by hand
+     - -0.58 at global route (working build of the same flow)
+     -
+     -
+     - 0
+     - 0 markers after fifteen rounds; then 7,331 diodes and 377 markers after fourteen incremental rounds
+     -
+   * - r22b release 1.0
+     - clean clone of ``e2dfca2``
+     - GDS; whole sign-off run and own checks; ``SIGNOFF FAIL`` (six checks only on stale pending rows, and the record)
+     - -5.47 extracted at ss (-0.58 at global route); +2.03 at tt
+     - -2,354 extracted
+     - func -0.019 (tt), -0.058 (ff); shift -0.162 (tt)
+     - 0
+     - 0 router markers, DRC 0, LVS clean, 1,200 antenna nets
+     - 49,838 cells synthesized; 45.8% utilization
