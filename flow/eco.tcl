@@ -108,11 +108,9 @@ if {$eco_step ne "route"} {
     # Reroute changed nets
     set destroyed 0
     set changed 0
-    set changed_names {}
     dict for {name list} [net_pins] {
         if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $list} continue
         incr changed
-        lappend changed_names $name
         set wire [[$block findNet $name] getWire]
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
@@ -121,38 +119,28 @@ if {$eco_step ne "route"} {
     }
     puts "nets changed by the ECO: $changed, wires removed: $destroyed"
     global_route -end_incremental
-    # The incremental global route leaves wires on the nets it routed, with
-    # SHORT and VWIRE steps that the detailed router reads as non-orthogonal
-    # segments (DRT-1010, 4,507 nets after the setup step on r21p). The
-    # route step removes them again, so the names are kept.
-    set file [open $out/eco_$eco_step.nets w]
-    puts $file [join $changed_names \n]
-    close $file
 
     write_db $out/eco_$eco_step.odb
     stage_done eco_$eco_step
 } else {
-    # Wires that the incremental global routes left on the changed nets
-    # come off, so that the router routes those nets from their guides.
+    # Every signal wire comes off and the router routes the block again from
+    # its guides. Removing only the wires with SHORT or VWIRE steps that the
+    # incremental global routes leave (4,498 on r21p after the hold steps)
+    # was not enough: the router still found non-orthogonal pieces
+    # (DRT-1010) on nets such as in2_ready, whose wires the ECO's global
+    # routes had rewritten without such steps.
     set removed 0
-    foreach step {setup hold_func hold_shift} {
-        set file [open $out/eco_$step.nets]
-        foreach name [split [string trim [read $file]] \n] {
-            set net [$block findNet $name]
-            if {$net eq "NULL"} continue
-            set wire [$net getWire]
-            if {$wire ne "NULL"} {
-                odb::dbWire_destroy $wire
-                incr removed
-            }
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr removed
         }
-        close $file
     }
-    puts "wires of changed nets removed before routing: $removed"
+    puts "signal wires removed before routing: $removed"
 
-    # Only nets without wires are new to the router, but its passes still
-    # walk the whole block.
-    detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 10 -verbose 1
+    detailed_route -output_drc $reports/eco_drc.rpt -drc_report_iter_step 1 -verbose 1
 
     set violations [check_antennas -report_file $reports/eco_antennas.txt]
     puts "antenna violations after the ECO route: $violations nets"
