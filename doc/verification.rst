@@ -18,7 +18,9 @@ post-hold database, each from three random starts and from all ones. On the
 routed netlists of r18 and r19 the nine final-netlist runs fail at the
 bench's check that ``scan_out`` stays low in functional mode, because those
 chains end on flops that toggle in functional mode. The flow now gates each
-``scan_out`` with ``test_mode``, which no routed run has yet.
+``scan_out`` with ``test_mode``, and in the release run r22b the gate-level
+check passed all 20 runs, the ten bench runs on the synthesized and on the
+final netlist, each from three random starts and from all ones.
 
 Runs
 ----
@@ -188,9 +190,11 @@ checkout, before the tracker change), the report gave the same
 ``test=stop_restart`` figures as on the RTL and the same ``test=stop_both``
 failure. The routed r19 netlist was not
 run, because it stops at the bench's ``scan_out`` check, as under the
-gate-level results above. The report is to be made on the next routed netlist
-(``make stop-restart-report STOP_NETLIST=...``, by default the flow's
-``final.v``).
+gate-level results above. In the release run r22b the report ran on the RTL
+and on the final netlist and passed both: each link stopped 20 times, 0 words
+lost or duplicated in other domains, restart in 21 (rx) and 40 (tx) cycles at
+worst and 22 with both rx links stopped, with equal tables for RTL and
+netlist.
 
 Mutants
 -------
@@ -321,15 +325,16 @@ under ``tests/cases`` by ``make check-scripts-fail`` and must fail there.
      - pass: 11 core cycles worst over 80 events (limit 12)
    * - scan shift through every chain
      - ``make scan-shift``
-     - pass on the final netlists of r18 and r19: 8 chains of 2,042 and
-       2,043 flops
+     - pass on the final netlists of r18 and r19 (8 chains of 2,042 and
+       2,043 flops) and of r22b (8 chains of 2,059)
    * - floorplan, pins, macros, layers and chains
      - ``make check-floorplan``
-     - pass on the placed database and on the routed r18 and r19 databases
+     - pass on the placed database and on the routed r18, r19 and r22b
+       databases
    * - skew and insertion delay per clock and mode
      - ``make clock-skew``
-     - fail on r19, extracted: clk_core skew 1.35 ns and insertion 5.08 ns
-       at ss (r18: 4.55 ns and 9.95 ns)
+     - fail on r22b, extracted: clk_core skew 1.10 ns and insertion 4.75 ns
+       at ss (r19: 1.35 and 5.08 ns; r18: 4.55 and 9.95 ns)
 
 ``make signoff`` builds the flow to GDS from a clean build folder, runs the
 sign-off command and then every script above on the final database, and
