@@ -375,7 +375,11 @@ before routing).
      - moderate
      - Open. The channel table is measured again on fj, and the corner is
        relieved (for example by keeping the tracker region clear of the west
-       strip's south end) until it meets the rule.
+       strip's south end) until it meets the rule. In r21, r22 and r22b the
+       detailed router's last markers, the worst setup path (-5.47 ns in
+       r22b) and the largest loads all sit in this corner (x 400 to 600 um,
+       y 400 to 700 um), although its cell density is no higher than the
+       rest of the west strip.
      - ``flow/channels.tcl`` on fj, then the global route overflow map
    * - C9
      - ``flow/channels.tcl`` counts met1 across a cut at fixed x as 40% of
@@ -428,7 +432,12 @@ before routing).
        detailed router has no cap on its rounds inside the stage's time-out
        of 5,400 s, and r19 took 56 minutes with a cap.
      - moderate
-     - Open. The antenna report and router markers of fj settle it. The gate
-       area for the SRAM inputs needs a source or the figure is stated as an
-       estimate.
+     - Open. Measured in r21 and r22 (record *r21: the registered
+       pending-list copy, and diodes before or after routing*): about 9,400
+       diodes on the global route slowed the router (19,269 markers after
+       four rounds against 6,506 without), mostly in the west-south corner
+       of C8; diodes after routing did not converge within the stage's
+       time-out in r22. The flow now inserts jumpers only, and r22b leaves
+       1,200 nets over the ratio. The gate area for the SRAM inputs needs a
+       source or the figure is stated as an estimate.
      - fj ``antenna_repair.txt``, router markers and sign-off antenna check
