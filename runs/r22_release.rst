@@ -124,6 +124,13 @@ clone outside the workspace that holds the locked files.
      - met at every corner (worst removal +0.103 ns at ff)
      - met in func
 
+After the release, the sign-off command ran once more on r22b's build
+(``signoff run --record``, ``-j 6``) with the pending rows rewritten from
+r22b's figures. It wrote ``runs/signoff.csv`` and said::
+
+    SIGNOFF OPEN evb_slice (not signed off): 25 passed; open: antenna, slack,
+    clocks, electrical; not applicable: lock, frozen, rebuilt, levels, record
+
 The worst setup path runs from ``g_in[1].u_in_port.rr_first`` through a
 ``nand2_1`` and two other weak gates, each driving about 0.15 pF, to the
 enable of a staging-row clock gate; on the global route it read -0.58 ns
