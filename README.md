@@ -34,7 +34,8 @@ slack, clocks, electrical). What is open:
 - the timing models' output arcs (the views check: up to 0.45 ns optimistic
   on `in0_ready` at ss).
 
-Signed off as passing by the command in r22b: every bench run on the
+Checks that passed in the command's r22b run (no check counts as signed off
+until the whole run says `SIGNOFF PASS`): every bench run on the
 synthesized and the final netlist, coverage, mutants, equivalence,
 crossings, structure, size, placement, macros, power grid, parasitics,
 corners, constraints and exceptions, routing (0 markers), DRC (0), LVS
