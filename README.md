@@ -65,7 +65,9 @@ run. Timing is from the extracted block with 5% OCV.
 | output rate | at least 7.92 Gb/s | 8.000 Gb/s | `signoff run`, r22b |
 | latency, edge to edge, output idle | at most 320 ns | 279.1 ns | `signoff run`, r22b (bench `test=latency`) |
 | latency, FIFO to FIFO, output idle | at most 12 core cycles | 11 | `make fifo-latency`, r22b |
-| restart after a link stop | within 64 own cycles | 21 (rx), 40 (tx), 22 with both rx links stopped; no word lost or duplicated elsewhere | `scripts/stop_restart_report.sh` on the RTL of commit `49171fd` |
+| restart after a link stop | within 64 own cycles | 21 (rx), 40 (tx), 22 with both rx links stopped; no word lost or duplicated elsewhere; equal on the RTL and the final netlist | `make stop-restart-report`, r22b |
+| reset timing | recovery and removal met, minimum lengths stated | pass in every session (worst removal +0.103 ns at ff) | `make reset-timing`, r22b |
+| hand-off views | load as the chip does | supply pins line up across the seam; output arcs up to 0.45 ns off the block's timing (fail) | `make views-check`, r22b |
 | control outputs after reset | never unknown | 15 of 15 known | `make four-state`, r22b |
 | mutants | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | `signoff run`, r22b |
 | coverage | 90% of lines and branches | pass | `signoff run`, r22b |
