@@ -131,6 +131,12 @@ r22b's figures. It wrote ``runs/signoff.csv`` and said::
     SIGNOFF OPEN evb_slice (not signed off): 25 passed; open: antenna, slack,
     clocks, electrical; not applicable: lock, frozen, rebuilt, levels, record
 
+``signoff run --release`` on the same build and rows, where an open item
+fails, said::
+
+    SIGNOFF FAIL evb_slice (not signed off): 26 passed; failed: antenna,
+    slack, clocks, electrical; not applicable: lock, frozen, rebuilt, levels
+
 The worst setup path runs from ``g_in[1].u_in_port.rr_first`` through a
 ``nand2_1`` and two other weak gates, each driving about 0.15 pF, to the
 enable of a staging-row clock gate; on the global route it read -0.58 ns

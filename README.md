@@ -21,7 +21,8 @@ for them with r19's figures; `record` failed because `runs/signoff.csv` held
 r19's figures. Both were brought up to date after the release: on r22b's
 build with the new pending rows, `signoff run --record` wrote
 `runs/signoff.csv` and said `SIGNOFF OPEN` (25 passed; open: antenna,
-slack, clocks, electrical). What is open:
+slack, clocks, electrical); `signoff run --release` there said `SIGNOFF
+FAIL` (26 passed; failed: antenna, slack, clocks, electrical). What is open:
 
 - setup at ss_100C_1v60 misses by 5.47 ns (2,466 endpoints) on routed
   detours in the west input strip, and hold misses by up to 0.16 ns at tt
