@@ -638,6 +638,41 @@ for {set round 0} {$round < 3} {incr round} {
     if {$trim_count == $before} break
 }
 
+# Early branches of the other trees
+# The builder's trees have leaves at different depths: the clock stage
+# splits flops off nets that also drive tree buffers one clkbuf_16 stage
+# below that net, a level above their siblings' leaves. In r24b 20 port
+# registers of input 0 on such a leaf came 0.2 ns ahead of the rest (port
+# skew of clk_rxa 0.509 ns against 0.5). Each tree is trimmed as the core
+# trunk is, against its own latest sink, with a window inside the port skew
+# limit. Trial ck6 on the placement of 2a7b025, at the end of the stage at
+# ss: the largest distance of a port register's clock arrival from its
+# tree's mean went from 0.183 to 0.049 ns on clk_rxa and from 0.409 to
+# 0.182 ns on clk_tx. clk_rxb kept 0.242 ns: its first round measured its
+# earliest sink at 2.915 ns in the stage's own session, while the block
+# read back in a new session gives 2.748 ns, so that branch was not
+# delayed. Why the session's timing differs there is not known.
+set other_window 0.40
+foreach name [lsort [array names tree_root]] {
+    if {$name eq "core"} continue
+    set tree_trim_start $trim_count
+    for {set round 0} {$round < 3} {incr round} {
+        array unset span
+        array unset children
+        lassign [branch_span $tree_root($name)] tree_low tree_high
+        if {$tree_low eq ""} break
+        set trim_ceiling [expr {$tree_high - 0.02}]
+        set trim_floor [expr {$tree_high - $other_window}]
+        set before $trim_count
+        foreach child $children($tree_root($name)) { trim_branch $child 0.0 }
+        puts [format "trim %s round %d: %.3f to %.3f, %d buffers" $name $round $tree_low $tree_high [expr {$trim_count - $before}]]
+        legalize
+        estimate_parasitics -placement
+        if {$trim_count == $before} break
+    }
+    puts "trim $name: [expr {$trim_count - $tree_trim_start}] buffers"
+}
+
 # cfg tree padding
 lassign [[[$cfg_root getFirstOutput] getInst] getLocation] mux_x mux_y
 for {set pad 0} {$pad < 12} {incr pad} {
