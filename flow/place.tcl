@@ -13,8 +13,15 @@ set_dont_use $dont_use
 # Port buffers
 # Each signal port gets a buffer at its pin. buffer_ports passes over inputs
 # under case analysis, so scan_en and test_mode are freed for it.
+# The input buffers sit beyond the west macros, about 500 um from their
+# pins, and a port brings no diffusion to its net: in r24's routed block
+# 113 port nets broke the antenna rule, in1_last at a met4 side-area ratio
+# of 3,846 against 400 on a buf_1 input (gate area 0.1965 um2), more than
+# ten diodes' worth. A buf_8 input (0.7425 um2) takes the ratio below what
+# one sink diode allows.
 unset_case_analysis [get_ports {scan_en test_mode}]
-buffer_ports -inputs -outputs
+buffer_ports -inputs -buffer_cell sky130_fd_sc_hd__buf_8
+buffer_ports -outputs
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 estimate_parasitics -placement
