@@ -55,28 +55,33 @@ $(EVB_BUILD)/final.gds: $(EVB_BUILD)/final.def flow/stream.py $(SRAM_VIEWS)
 	    --gds $(CELL_KIT)/gds/sky130_fd_sc_hd.gds $(SRAM_KIT)/gds/$(SRAM).gds \
 	    --out $@ > $(FLOW_LOGS)/stream.log 2>&1
 
-# Timing ECO on the routed block, one corner and mode a session, then a
-# full detailed route
+# Timing ECO on the routed block, one corner and mode a session, each step
+# routed incrementally; the timing steps read an extraction made in a
+# session of their own
 .PHONY: eco
 eco: $(EVB_BUILD)/eco.odb
 
-ECO_STEP = mkdir -p $(FLOW_LOGS) && EVB_ECO_STEP=$(1) timeout $(2) $(OPENROAD) -exit -no_init -threads 4 \
+ECO_SCRIPTS := flow/eco.tcl flow/stubs.tcl flow/diodes.tcl
+ECO_STEP = mkdir -p $(FLOW_LOGS) && EVB_ECO_STEP=$(1) timeout $(2) $(OPENROAD) -exit -no_init -threads 8 \
 	-log $(FLOW_LOGS)/eco_$(1).log flow/eco.tcl
+ECO_EXTRACT = mkdir -p $(FLOW_LOGS) && EVB_ECO_STEP=$(1) EVB_ECO_EXTRACT=1 timeout $(STAGE_TIMEOUT) $(OPENROAD) -exit \
+	-no_init -threads 8 -log $(FLOW_LOGS)/eco_$(1)_extract.log flow/eco.tcl
 
-$(EVB_BUILD)/eco_setup.odb: $(EVB_BUILD)/route.odb flow/eco.tcl $(FLOW_SETUP)
-	$(call ECO_STEP,setup,$(STAGE_TIMEOUT))
+$(EVB_BUILD)/eco_diodes.odb: $(EVB_BUILD)/route.odb $(ECO_SCRIPTS) $(FLOW_SETUP)
+	$(call ECO_STEP,diodes,$(STAGE_TIMEOUT))
 
-$(EVB_BUILD)/eco_hold_func.odb: $(EVB_BUILD)/eco_setup.odb flow/eco.tcl $(FLOW_SETUP)
-	$(call ECO_STEP,hold_func,$(STAGE_TIMEOUT))
+# One repair step: its extraction, then the repair and its route
+define eco_repair
+$(EVB_BUILD)/eco_$(1).odb: $(EVB_BUILD)/$(2).odb $(ECO_SCRIPTS) $(FLOW_SETUP)
+	$$(call ECO_EXTRACT,$(1))
+	$$(call ECO_STEP,$(1),$(STAGE_TIMEOUT))
+endef
+$(eval $(call eco_repair,setup,eco_diodes))
+$(eval $(call eco_repair,setup_2,eco_setup))
+$(eval $(call eco_repair,hold_func,eco_setup_2))
+$(eval $(call eco_repair,hold_shift,eco_hold_func))
+$(eval $(call eco_repair,hold_func_tt,eco_hold_shift))
+$(eval $(call eco_repair,hold_shift_tt,eco_hold_func_tt))
 
-$(EVB_BUILD)/eco_hold_shift.odb: $(EVB_BUILD)/eco_hold_func.odb flow/eco.tcl $(FLOW_SETUP)
-	$(call ECO_STEP,hold_shift,$(STAGE_TIMEOUT))
-
-$(EVB_BUILD)/eco_hold_func_tt.odb: $(EVB_BUILD)/eco_hold_shift.odb flow/eco.tcl $(FLOW_SETUP)
-	$(call ECO_STEP,hold_func_tt,$(STAGE_TIMEOUT))
-
-$(EVB_BUILD)/eco_hold_shift_tt.odb: $(EVB_BUILD)/eco_hold_func_tt.odb flow/eco.tcl $(FLOW_SETUP)
-	$(call ECO_STEP,hold_shift_tt,$(STAGE_TIMEOUT))
-
-$(EVB_BUILD)/eco.odb: $(EVB_BUILD)/eco_hold_shift_tt.odb flow/eco.tcl flow/diodes.tcl $(FLOW_SETUP)
+$(EVB_BUILD)/eco.odb: $(EVB_BUILD)/eco_hold_shift_tt.odb $(ECO_SCRIPTS) $(FLOW_SETUP)
 	$(call ECO_STEP,route,10800)

@@ -1,28 +1,34 @@
-# One antenna diode beside each sink pin over the ratio where one diode is
-# enough, read from a check_antennas report of the routed block
+# Antenna diodes beside each sink pin over the ratio, read from a
+# check_antennas report of the routed block
 
 # The kit's metal rules allow a side-area ratio of 400 where the net reaches
 # no diffusion, and 2,609 plus about 400 per um2 of diffusion above
 # 0.0225 um2 where it does (the PWL table of sky130_fd_sc_hd__nom.tlef). One
 # diode_2 (0.4347 um2) lifts a limit of 400 to about 2,774 and any other by
-# about 174. A pin gets a diode when every ratio over its limit is below 90%
-# of the lifted one. The repair of the global router instead puts in as
-# many diodes as a long net needs (5,952 for r23's 1,079 nets, trial ant2),
-# and moves cells to make room.
-proc one_diode_enough {violations} {
+# about 174. A pin gets the fewest diodes, up to max_diodes, that bring
+# every ratio over its limit below 90% of the lifted one. The repair of the
+# global router instead puts in as many diodes as a long net needs (5,952
+# for r23's 1,079 nets, trial ant2), and moves cells to make room. After one
+# diode per pin on r24's routed block (trial eco6), 690 pins were left, 199
+# of them within eight diodes.
+proc diodes_needed {violations max_diodes} {
     set slope [expr {(11600.0 - 2609.0) / (22.5 - 0.0225)}]
-    foreach violation $violations {
-        lassign $violation partial required
-        if {$required == 400.0} {
-            set lifted [expr {2609.0 + (0.4347 - 0.0225) * $slope}]
-        } elseif {$required > 2609.0} {
-            set lifted [expr {$required + 0.4347 * $slope}]
-        } else {
-            return 0
+    for {set count 1} {$count <= $max_diodes} {incr count} {
+        set enough 1
+        foreach violation $violations {
+            lassign $violation partial required
+            if {$required == 400.0} {
+                set lifted [expr {2609.0 + ($count * 0.4347 - 0.0225) * $slope}]
+            } elseif {$required > 2609.0} {
+                set lifted [expr {$required + $count * 0.4347 * $slope}]
+            } else {
+                return 0
+            }
+            if {$partial >= 0.9 * $lifted} { set enough 0; break }
         }
-        if {$partial >= 0.9 * $lifted} { return 0 }
+        if {$enough} { return $count }
     }
-    return 1
+    return 0
 }
 
 # Names in the report carry the escapes of the netlist; the block holds
@@ -61,27 +67,34 @@ proc antenna_pins {report} {
     return $pins
 }
 
-# Diodes at the sink cells' origins, for the legalizer to place
-proc sink_diodes {report} {
+# Diodes at the sink cells' origins, named after prefix, for the legalizer
+# to place
+proc sink_diodes {report prefix max_diodes} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
     set added {}
+    set pins 0
     set skipped 0
     dict for {pin entry} [antenna_pins $report] {
         lassign $entry net_name violations
         if {![llength $violations]} continue
-        if {![one_diode_enough $violations]} { incr skipped; continue }
+        set count [diodes_needed $violations $max_diodes]
+        if {!$count} { incr skipped; continue }
         set slash [string last / $pin]
         set inst [db_find Inst [string range $pin 0 [expr {$slash - 1}]]]
         set net [db_find Net $net_name]
         if {$inst eq "NULL" || $net eq "NULL"} { error "$report names $pin on $net_name, which the block does not hold" }
-        set diode [odb::dbInst_create $block $master sink_diode_[llength $added]]
         lassign [$inst getLocation] x y
-        $diode setLocation $x $y
-        $diode setPlacementStatus PLACED
-        [$diode findITerm DIODE] connect $net
-        lappend added $diode
+        for {set index 0} {$index < $count} {incr index} {
+            set diode [odb::dbInst_create $block $master ${prefix}_[llength $added]]
+            if {$diode eq "NULL"} { error "cannot create diode ${prefix}_[llength $added]" }
+            $diode setLocation $x $y
+            $diode setPlacementStatus PLACED
+            [$diode findITerm DIODE] connect $net
+            lappend added $diode
+        }
+        incr pins
     }
-    puts "sink diodes: [llength $added] added, $skipped pins need more than one"
+    puts "sink diodes: [llength $added] added on $pins pins, $skipped pins need more than $max_diodes"
     return $added
 }

@@ -1,13 +1,30 @@
 # Timing ECO on the routed block
 
+# Each step reads the routed block of the step before, times it on its own
+# extraction, repairs, and routes what it changed incrementally, so that the
+# next step reads the router's wires. Until r24b the steps left their nets
+# unrouted and a full reroute followed them; that reroute moved the clock
+# wires (a launch clock net went from 0.50 to 0.25 pF) and left hold at
+# -0.076 ns after a repair to +0.040 ns.
+#
 # One corner a session. Hold is repaired at each corner alone because,
 # with a slower corner loaded, the divided clocks take its latencies up to
 # the divider at the faster one. Shift needs a session of its own, since its
 # constraints cannot replace the functional ones once read. Hold is repaired
 # at tt after ff, since r22b missed it at tt alone in shift (-0.162 ns).
+# The extraction runs in a session of its own (EVB_ECO_EXTRACT=1) that
+# writes no database, since the extraction drops the router's patch wires:
+# r23's final block lost them and broke the met3 minimum area 1,763 times.
+#
+# Steps: diodes (sink diodes on the routed block), setup and setup_2 at ss,
+# hold at ff and tt in both modes, then route (sink diodes for what the
+# repairs changed, and the final extraction and reports).
 set eco_step $::env(EVB_ECO_STEP)
+set extract_only [expr {[info exists ::env(EVB_ECO_EXTRACT)] && $::env(EVB_ECO_EXTRACT)}]
 set stage_corners [dict get {
+    diodes ss_100C_1v60
     setup ss_100C_1v60
+    setup_2 ss_100C_1v60
     hold_func ff_n40C_1v95
     hold_shift ff_n40C_1v95
     hold_func_tt tt_025C_1v80
@@ -15,16 +32,29 @@ set stage_corners [dict get {
     route ss_100C_1v60
 } $eco_step]
 source [file join [file dirname [info script]] setup.tcl]
-set_thread_count [expr {$eco_step eq "route" ? 8 : 4}]
+source [file join [file dirname [info script]] stubs.tcl]
+source [file join [file dirname [info script]] diodes.tcl]
+set_thread_count 8
 
-set input [dict get {setup route hold_func eco_setup hold_shift eco_hold_func hold_func_tt eco_hold_shift
-    hold_shift_tt eco_hold_func_tt route eco_hold_shift_tt} $eco_step]
+set input [dict get {diodes route setup eco_diodes setup_2 eco_setup hold_func eco_setup_2
+    hold_shift eco_hold_func hold_func_tt eco_hold_shift hold_shift_tt eco_hold_func_tt
+    route eco_hold_shift_tt} $eco_step]
 read_db $out/$input.odb
 set ::clock_tree_built 1
 if {[string match hold_shift* $eco_step]} {
     read_constraints $sdc_shift
 } else {
     read_constraints $sdc_func
+}
+# The extraction gives 1.35 times the wire capacitance of the placement
+# estimate on the same nets (trial slew on r23's routed block, median 1.33),
+# so the setup steps time the nets that they change on estimates with that
+# much more capacitance, and space their repeaters for it.
+if {[string match setup* $eco_step]} {
+    dict for {corner scale} $rc_scale {
+        lassign $scale r_scale c_scale
+        dict set rc_scale $corner [list $r_scale [expr {$c_scale * 1.35}]]
+    }
 }
 set_corner_rc
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
@@ -33,12 +63,16 @@ set_placement_padding -masters $padded_masters -left 1 -right 1
 set block [ord::get_db_block]
 
 # Extraction with the kit's rules, maximum RC at the slow corner and minimum
-# at the fast one. Nets that an earlier step left unrouted get no parasitics.
-proc read_extraction {name} {
+# at the fast one
+proc write_extraction {name} {
     set rules [dict get {ss_100C_1v60 max ff_n40C_1v95 min tt_025C_1v80 nom} $::corners]
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rules.calibre
     write_spef $::out/$name.spef
+}
+
+proc read_extraction {name} {
+    write_extraction $name
     read_spef $::out/$name.spef
 }
 
@@ -67,9 +101,12 @@ proc net_pins {} {
     return $pins
 }
 
-if {$eco_step ne "route"} {
-    read_extraction eco_${eco_step}_$corners
-    set delay [expr {$eco_step eq "setup" ? "max" : "min"}]
+if {$extract_only} {
+    write_extraction eco_${eco_step}_$corners
+    stage_done eco_${eco_step}_extract
+} elseif {[string match setup* $eco_step] || [string match hold* $eco_step]} {
+    read_spef $out/eco_${eco_step}_$corners.spef
+    set delay [expr {[string match setup* $eco_step] ? "max" : "min"}]
     report_eco before $delay
 
     set masters [dict create]
@@ -89,7 +126,7 @@ if {$eco_step ne "route"} {
     # (RSZ-0074, a route that reaches one pin of two).
     global_route -start_incremental
     est::set_parasitics_src placement
-    if {$eco_step eq "setup"} {
+    if {[string match setup* $eco_step]} {
         # The reroute makes some of the new nets much longer than their
         # estimates: on r22b a clkbuf_1 put in for a long wire drove 0.20 pF
         # after it (2.96 ns). Drive-1 buffers are kept out of this repair,
@@ -103,10 +140,16 @@ if {$eco_step ne "route"} {
         unset_case_analysis [get_ports {scan_en test_mode}]
         repair_design -slew_margin 25 -cap_margin 25
         set_case_analysis 0 [get_ports {scan_en test_mode}]
-        repair_timing -setup -setup_margin 0.3 -max_utilization 60
+        # Buffer removal merges the global routes of two nets at the
+        # buffer's pins, and on a block whose nets were routed by an earlier
+        # step it found no segment ending there (GRT-0703, trial eco6 in its
+        # second setup step), so the ECO keeps every buffer.
+        repair_timing -setup -setup_margin 0.3 -max_utilization 60 -skip_buffer_removal
     } else {
-        # The full reroute moved r23's hold slack by up to 22 ps (+0.020 to
-        # -0.0017 ns at ff), so the margin is twice that.
+        # The full reroute that followed the repairs until r24b moved r23's
+        # hold slack by up to 22 ps (+0.020 to -0.0017 ns at ff), so the
+        # margin is twice that. The incremental route of the later steps
+        # moves only the nets near the ones that they change.
         repair_timing -hold -hold_margin 0.04 -max_utilization 60
     }
     report_eco repaired $delay
@@ -146,43 +189,23 @@ if {$eco_step ne "route"} {
     }
     puts "nets changed by the ECO: $changed, wires removed: $destroyed"
     global_route -end_incremental
+    route_incremental eco_$eco_step
 
     write_db $out/eco_$eco_step.odb
     stage_done eco_$eco_step
 } else {
-    # Every signal wire comes off and the router routes the block again from
-    # its guides. After the repair steps, 55,061 of r22b's 57,188 wires were
-    # no longer in the router's own two-point paths, and the router reads a
-    # path of three points that ends on an extended point as one slanted
-    # piece (DRT-1010, then a crash). Removing the wires with SHORT or VWIRE
-    # steps alone (3,718) still left 31 such nets.
-    set removed 0
-    if {[info exists ::env(ECO_FULL_REROUTE)] ? $::env(ECO_FULL_REROUTE) : 1} {
-        foreach net [$block getNets] {
-            if {[$net isSpecial]} continue
-            set wire [$net getWire]
-            if {$wire ne "NULL"} {
-                odb::dbWire_destroy $wire
-                incr removed
-            }
-        }
-    }
-    puts "signal wires removed before routing: $removed"
-
-    detailed_route -output_drc $reports/eco_drc.rpt -drc_report_iter_step 1 -verbose 1
-
-    set violations [check_antennas -report_file $reports/eco_antennas.txt]
-    puts "antenna violations after the ECO route: $violations nets"
-
-    # Sink diodes where one diode is enough, then an incremental route in
-    # this session: a later session's router cannot take the routed block
-    # back (DRT-1231, a pin without access point, trials eco4 and ant3).
+    # Sink diodes where up to eight are enough, on the routed block before
+    # the timing steps and again on what they changed. The nets that get
+    # them lose their wires and are routed again with the diodes.
+    set violations [check_antennas -report_file $reports/eco_${eco_step}_antennas_routed.txt]
+    if {![string is integer -strict $violations]} { error "the antenna check returned no count: '$violations'" }
+    puts "antenna violations before the $eco_step step: $violations nets"
+    file copy -force $reports/eco_${eco_step}_antennas_routed.txt $reports/eco_${eco_step}_antennas.txt
     if {$violations > 0 && ([info exists ::env(ECO_SINK_DIODES)] ? $::env(ECO_SINK_DIODES) : 1)} {
-        source [file join [file dirname [info script]] diodes.tcl]
-        file rename -force $reports/eco_antennas.txt $reports/eco_antennas_routed.txt
         set existing [$block getInsts]
         global_route -start_incremental
-        set diodes [sink_diodes $reports/eco_antennas_routed.txt]
+        set diodes [sink_diodes $reports/eco_${eco_step}_antennas_routed.txt ${eco_step}_diode \
+            [expr {[info exists ::env(ECO_MAX_DIODES)] ? $::env(ECO_MAX_DIODES) : 8}]]
         set locked {}
         foreach inst $existing {
             if {[$inst getPlacementStatus] ne "PLACED"} continue
@@ -194,21 +217,33 @@ if {$eco_step ne "route"} {
         set_placement_padding -masters $padded_masters -left 0 -right 0
         check_placement -verbose
         global_connect
+        set destroyed 0
+        foreach diode $diodes {
+            set wire [[[$diode findITerm DIODE] getNet] getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+                incr destroyed
+            }
+        }
+        puts "wires removed for diodes: $destroyed"
         global_route -end_incremental
-        detailed_route -output_drc $reports/eco_diode_drc.rpt -drc_report_iter_step 1 -verbose 1
-        set violations [check_antennas -report_file $reports/eco_antennas.txt]
+        route_incremental eco_$eco_step
+        set violations [check_antennas -report_file $reports/eco_${eco_step}_antennas.txt]
         puts "antenna violations after [llength $diodes] sink diodes and their route: $violations nets"
     }
 
-    # The database is written before the extraction, which drops the
-    # router's patch wires: r23's final block lost them and broke the met3
-    # minimum area 1,763 times.
-    write_db $out/eco.odb
-
-    read_extraction eco_$corners
-    report_eco routed max
-    report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} \
-        -format full_clock_expanded > $reports/eco_setup_paths.txt
-    report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_electrical.txt
-    stage_done eco_route
+    if {$eco_step eq "diodes"} {
+        write_db $out/eco_diodes.odb
+        stage_done eco_diodes
+    } else {
+        file copy -force $reports/eco_${eco_step}_antennas.txt $reports/eco_antennas.txt
+        # The database is written before the extraction (see above)
+        write_db $out/eco.odb
+        read_extraction eco_$corners
+        report_eco routed max
+        report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} \
+            -format full_clock_expanded > $reports/eco_setup_paths.txt
+        report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_electrical.txt
+        stage_done eco_route
+    }
 }
