@@ -439,6 +439,21 @@ that centroid: the builder leaves a leaf buffer at its branch point, and in
 r23 five leaves of the tracker's descriptor trees were driven from about
 400 um away (173 ps on 25 pins at tt after routing).
 
+Once the trees are legal, a branch of the core trunk whose earliest sink is
+more than 0.55 ns ahead of the latest core sink gets clkbuf_16 stages ahead
+of it, as many as its own latest sink allows, in up to three rounds. The
+cfg, rx and tx trees get the same trim against their own latest sink with a
+window of 0.40 ns, inside the port skew limit of 0.5 ns: the split stage
+above leaves flops split off a net with tree buffers one level above their
+siblings' leaves, and in r24b 20 port registers of input 0 came 0.2 ns ahead
+of the rest (port skew of clk_rxa 0.509 ns). At the end of the clock stage
+on 2a7b025's placement (trial ck6) the port registers' largest distance
+from their tree's mean went from 0.183 to 0.049 ns on clk_rxa and from
+0.409 to 0.182 ns on clk_tx; clk_rxb stayed at 0.242 ns, because the
+stage's own session measured its earliest sink 0.17 ns later than the same
+block read back in a new session, so that branch was not delayed. Why the
+session's timing differs there is not known.
+
 The first attempt at these targets was the hand-built core trunk of r19
 (128 leaves, 32 region chains along the south edge, gates in groups of 16).
 It reached 3.73 to 5.08 ns extracted, because the output ports' and the
@@ -963,19 +978,31 @@ repair.
 
 The last misses are repaired on the routed block's own extraction by the
 ECO stage (``flow/eco.tcl``), which ``make final`` runs after detailed routing.
-It repairs slew, capacitance and setup at ss, then hold at ff and at tt in
-each mode, one corner and mode a session, and routes the block again in
-full. The repair steps leave almost every wire in a form that the detailed
-router misreads (DRT-1010), so no wire is kept. On r22b the ECO took setup
-from -5.47 to -0.88 ns and hold to +0.020 ns before the route, which then
-converged in 13 rounds and gave back setup to -1.73 ns, through a drive-1
-buffer that the repair had put on a net that the route made 0.20 pF long.
-The ECO's repair therefore uses no drive-1 buffer and wider margins, times
-the nets that it changes on placement estimates (before r24 it timed them
-without wires), repairs the scan enable tree with the test controls' case
-analysis lifted (``repair_design`` passes over nets that a mode holds
-constant), and repairs hold with a margin of 0.04 ns, twice what the
-reroute moved in r23.
+A first step puts in sink diodes (below). Then it repairs slew, capacitance
+and setup at ss twice, then hold at ff and at tt in each mode, one corner
+and mode a session. Each repair step times the routed block of the step
+before on an extraction made in a session of its own (the extraction drops
+the router's patch wires, which broke the met3 minimum area 1,763 times on
+r23's final block, so no database is written after it), repairs, and routes
+what it changed incrementally, so that the next step reads the router's own
+wires. Until r24b the steps left their nets unrouted and the block was
+routed again in full after them: on r22b the repair took setup from -5.47
+to -0.88 ns, and the route gave back setup to -1.73 ns through a drive-1
+buffer that the route made drive 0.20 pF; on r24b the full route moved the
+clock wires (the worst hold path's launch clock net went from 0.50 to
+0.25 pF) and left hold at -0.076 ns after a repair to +0.040 ns. The
+incremental route works once the wires that stop a new session's router
+are off (DRT-1231: 15 nets with a zero-extension end on a gcell line inside
+one of their own pins, ``flow/stubs.tcl``). The ECO's setup repair uses no
+drive-1 buffer and wider margins, keeps every buffer (a buffer removal on a
+block routed by an earlier step stopped on GRT-0703), times the nets that
+it changes on placement estimates with 1.35 times the wire capacitance
+(the ratio of extraction to estimate on r23's routed block), and repairs
+the scan enable tree with the test controls' case analysis lifted
+(``repair_design`` passes over nets that a mode holds constant). Hold is
+repaired with a margin of 0.04 ns. On r24's routed block (trial eco6) the
+first setup step went from -0.749 to -0.519 ns measured after its route,
+with 68 slew pins left of 890.
 
 Antennas are repaired in two places. On the global route, before detailed
 routing, the flow inserts jumpers only, with a margin of 30% on the ratio,
@@ -986,16 +1013,18 @@ lifted; about 1,050 nets are left. These are long nets: on r23's ECO route
 the median net over the ratio spans 531 um (half perimeter of its pins) and
 a tenth of them more than 1.1 mm, and a sink's met3 piece that reaches the
 driver only through met4 is held to a side-area ratio of 400, about 40 um of
-met3 (0.8 um thick) on a flop's data input (0.159 um2 of gate). After the
-ECO's full route, every sink pin over the ratio that one diode_2 brings
-within 90% of its lifted limit gets one diode at its cell
-(``flow/diodes.tcl``), placed with every other cell locked and routed in
-the same session, since a routed block read back in a new session cannot
-be routed incrementally (DRT-1231) while 15 of its wires end on a gcell
-line inside one of their own pins (trial drt of r24's record, where
-removing those wires first let a new session route the changes alone). On
-r23's block this took 1,048 nets to 604 with 595 diodes (trial ant4); the
-rest need more diffusion than a few diodes give, and stay open for the
+met3 (0.8 um thick) on a flop's data input (0.159 um2 of gate). On the
+routed block, before the timing steps and again after them, every sink pin
+over the ratio gets as many diode_2 cells at its cell as bring each of its
+ratios within 90% of the lifted limit, up to eight (``flow/diodes.tcl``),
+placed with every other cell locked; the nets that get them lose their
+wires and are routed again. On r24's block one diode per pin took 1,038
+nets to 618 with 564 diodes (trial eco6); of the 690 pins left, 199 need
+two to eight. The input port nets cross the west macros for about 500 um
+and a port brings no diffusion, so their buffers are buf_8, whose gate
+area brings them within one diode (113 of r24's port nets were over the
+ratio on buf_1 and clkbuf_2 inputs). The rest need more diffusion than
+eight diodes give and stay open for the
 sign-off antenna check. The
 global router's own repair puts in as many diodes as each net needs (5,952
 on r23's block, trial ant2) and moves cells for them; put in on the global
