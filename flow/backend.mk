@@ -68,6 +68,7 @@ ECO_EXTRACT = mkdir -p $(FLOW_LOGS) && EVB_ECO_STEP=$(1) EVB_ECO_EXTRACT=1 timeo
 	-no_init -threads 8 -log $(FLOW_LOGS)/eco_$(1)_extract.log flow/eco.tcl
 
 $(EVB_BUILD)/eco_diodes.odb: $(EVB_BUILD)/route.odb $(ECO_SCRIPTS) $(FLOW_SETUP)
+	$(call ECO_EXTRACT,diodes)
 	$(call ECO_STEP,diodes,$(STAGE_TIMEOUT))
 
 # One repair step: its extraction, then the repair and its route

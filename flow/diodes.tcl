@@ -98,3 +98,42 @@ proc sink_diodes {report prefix max_diodes} {
     puts "sink diodes: [llength $added] added on $pins pins, $skipped pins need more than $max_diodes"
     return $added
 }
+
+# Sink buffers
+# A pin that eight diodes do not cover sits on a long piece whose side area
+# is many times what its own small gate may carry: in r24's routed block a
+# scan input (sdfxtp_1 SCD) on an 1,820 um net read 5,988 on met4 against
+# 3,669, eighteen diodes' worth. A buf_12 beside the pin takes the long net
+# instead; its gate area (0.99 um2) is six times a flop input's, and the
+# diode round after the timing steps covers what is left. Only pins with at
+# least min_slack of setup slack at ss get one, since the buffer adds about
+# 0.1 ns to their paths, and no clock net or macro pin does. Returns the
+# nets that lost a load, whose wires must be routed again.
+proc sink_buffers {report prefix max_diodes min_slack} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set count 0
+    set nets {}
+    set held 0
+    set skipped 0
+    dict for {pin entry} [antenna_pins $report] {
+        lassign $entry net_name violations
+        if {![llength $violations] || [diodes_needed $violations $max_diodes]} continue
+        set slash [string last / $pin]
+        set inst [db_find Inst [string range $pin 0 [expr {$slash - 1}]]]
+        set net [db_find Net $net_name]
+        if {$inst eq "NULL" || $net eq "NULL"} { error "$report names $pin on $net_name, which the block does not hold" }
+        if {[$net getSigType] eq "CLOCK" || [[$inst getMaster] isBlock]} { incr skipped; continue }
+        set sta_pin [get_pins [$inst getName]/[string range $pin [expr {$slash + 1}] end]]
+        set slack [get_property $sta_pin slack_max]
+        if {![string is double -strict $slack] || $slack < $min_slack} { incr held; continue }
+        lassign [$inst getLocation] x y
+        insert_buffer -buffer_cell sky130_fd_sc_hd__buf_12 -net [get_nets [$net getName]] -load_pins $sta_pin \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name ${prefix}_$count -net_name ${prefix}_net_$count
+        incr count
+        lappend nets $net
+    }
+    puts "sink buffers: $count added, $held pins with less than $min_slack ns of slack, $skipped clock or macro pins"
+    return [lsort -unique $nets]
+}

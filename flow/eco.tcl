@@ -16,7 +16,7 @@
 # writes no database, since the extraction drops the router's patch wires:
 # r23's final block lost them and broke the met3 minimum area 1,763 times.
 #
-# Steps: diodes (sink diodes on the routed block), setup and setup_2 at ss,
+# Steps: diodes (sink diodes and buffers on the routed block), setup and setup_2 at ss,
 # hold at ff and tt in both modes, then route (sink diodes for what the
 # repairs changed, and the final extraction and reports).
 set eco_step $::env(EVB_ECO_STEP)
@@ -195,8 +195,11 @@ if {$extract_only} {
     stage_done eco_$eco_step
 } else {
     # Sink diodes where up to eight are enough, on the routed block before
-    # the timing steps and again on what they changed. The nets that get
-    # them lose their wires and are routed again with the diodes.
+    # the timing steps and again on what they changed, and sink buffers
+    # before the timing steps where eight are not enough. The nets that get
+    # them lose their wires and are routed again.
+    # The first step reads its extraction for the sink buffers' slack test
+    if {$eco_step eq "diodes"} { read_spef $out/eco_diodes_$corners.spef }
     set violations [check_antennas -report_file $reports/eco_${eco_step}_antennas_routed.txt]
     if {![string is integer -strict $violations]} { error "the antenna check returned no count: '$violations'" }
     puts "antenna violations before the $eco_step step: $violations nets"
@@ -204,8 +207,13 @@ if {$extract_only} {
     if {$violations > 0 && ([info exists ::env(ECO_SINK_DIODES)] ? $::env(ECO_SINK_DIODES) : 1)} {
         set existing [$block getInsts]
         global_route -start_incremental
-        set diodes [sink_diodes $reports/eco_${eco_step}_antennas_routed.txt ${eco_step}_diode \
-            [expr {[info exists ::env(ECO_MAX_DIODES)] ? $::env(ECO_MAX_DIODES) : 8}]]
+        set max_diodes [expr {[info exists ::env(ECO_MAX_DIODES)] ? $::env(ECO_MAX_DIODES) : 8}]
+        set diodes [sink_diodes $reports/eco_${eco_step}_antennas_routed.txt ${eco_step}_diode $max_diodes]
+        # Pins beyond the diodes get a sink buffer before the timing steps
+        set buffered {}
+        if {$eco_step eq "diodes"} {
+            set buffered [sink_buffers $reports/eco_diodes_antennas_routed.txt sink_buffer $max_diodes 0.3]
+        }
         set locked {}
         foreach inst $existing {
             if {[$inst getPlacementStatus] ne "PLACED"} continue
@@ -218,14 +226,14 @@ if {$extract_only} {
         check_placement -verbose
         global_connect
         set destroyed 0
-        foreach diode $diodes {
-            set wire [[[$diode findITerm DIODE] getNet] getWire]
+        foreach net [concat [lmap diode $diodes {[$diode findITerm DIODE] getNet}] $buffered] {
+            set wire [$net getWire]
             if {$wire ne "NULL"} {
                 odb::dbWire_destroy $wire
                 incr destroyed
             }
         }
-        puts "wires removed for diodes: $destroyed"
+        puts "wires removed for diodes and sink buffers: $destroyed"
         global_route -end_incremental
         route_incremental eco_$eco_step
         set violations [check_antennas -report_file $reports/eco_${eco_step}_antennas.txt]
