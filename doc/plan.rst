@@ -995,7 +995,7 @@ incremental route works once the wires that stop a new session's router
 are off (DRT-1231: 15 nets with a zero-extension end on a gcell line inside
 one of their own pins, ``flow/stubs.tcl``). The ECO's setup repair uses no
 drive-1 buffer and wider margins, keeps every buffer (a buffer removal on a
-block routed by an earlier step stopped on GRT-0703), times the nets that
+routed block stopped on GRT-0703 in r25 and in trial eco6), times the nets that
 it changes on placement estimates with 1.35 times the wire capacitance
 (the ratio of extraction to estimate on r23's routed block), and repairs
 the scan enable tree with the test controls' case analysis lifted

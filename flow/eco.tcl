@@ -141,9 +141,9 @@ if {$extract_only} {
         repair_design -slew_margin 25 -cap_margin 25
         set_case_analysis 0 [get_ports {scan_en test_mode}]
         # Buffer removal merges the global routes of two nets at the
-        # buffer's pins, and on a block whose nets were routed by an earlier
-        # step it found no segment ending there (GRT-0703, trial eco6 in its
-        # second setup step), so the ECO keeps every buffer.
+        # buffer's pins, and on routed blocks it found no segment ending
+        # there (GRT-0703: trial eco6 in its second setup step, and r25's
+        # ECO on the flow's own route), so the ECO keeps every buffer.
         repair_timing -setup -setup_margin 0.3 -max_utilization 60 -skip_buffer_removal
     } else {
         # The full reroute that followed the repairs until r24b moved r23's
