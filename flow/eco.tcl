@@ -16,9 +16,10 @@
 # writes no database, since the extraction drops the router's patch wires:
 # r23's final block lost them and broke the met3 minimum area 1,763 times.
 #
-# Steps: diodes (sink diodes and buffers on the routed block), setup and setup_2 at ss,
-# hold at ff and tt in both modes, then route (sink diodes for what the
-# repairs changed, and the final extraction and reports).
+# Steps: diodes (sink diodes and buffers on the routed block), setup and
+# setup_2 at ss, hold at ff and tt in both modes, then route (sink diodes
+# and buffers for what the repairs changed, and the final extraction and
+# reports).
 set eco_step $::env(EVB_ECO_STEP)
 set extract_only [expr {[info exists ::env(EVB_ECO_EXTRACT)] && $::env(EVB_ECO_EXTRACT)}]
 set stage_corners [dict get {
@@ -189,17 +190,17 @@ if {$extract_only} {
     }
     puts "nets changed by the ECO: $changed, wires removed: $destroyed"
     global_route -end_incremental
-    route_incremental eco_$eco_step
+    # A step that changed nothing leaves the routed block as it was
+    if {$changed} { route_incremental eco_$eco_step }
 
     write_db $out/eco_$eco_step.odb
     stage_done eco_$eco_step
 } else {
-    # Sink diodes where up to eight are enough, on the routed block before
-    # the timing steps and again on what they changed, and sink buffers
-    # before the timing steps where eight are not enough. The nets that get
-    # them lose their wires and are routed again.
-    # The first step reads its extraction for the sink buffers' slack test
-    if {$eco_step eq "diodes"} { read_spef $out/eco_diodes_$corners.spef }
+    # Sink diodes where up to eight are enough and sink buffers where eight
+    # are not, on the routed block before the timing steps and again on what
+    # they changed.
+    # Each diode step reads its extraction for the sink buffers' slack test
+    read_spef $out/eco_${eco_step}_$corners.spef
     set violations [check_antennas -report_file $reports/eco_${eco_step}_antennas_routed.txt]
     if {![string is integer -strict $violations]} { error "the antenna check returned no count: '$violations'" }
     puts "antenna violations before the $eco_step step: $violations nets"
@@ -209,11 +210,10 @@ if {$extract_only} {
         global_route -start_incremental
         set max_diodes [expr {[info exists ::env(ECO_MAX_DIODES)] ? $::env(ECO_MAX_DIODES) : 8}]
         set diodes [sink_diodes $reports/eco_${eco_step}_antennas_routed.txt ${eco_step}_diode $max_diodes]
-        # Pins beyond the diodes get a sink buffer before the timing steps
-        set buffered {}
-        if {$eco_step eq "diodes"} {
-            set buffered [sink_buffers $reports/eco_diodes_antennas_routed.txt sink_buffer $max_diodes 0.3]
-        }
+        # Pins beyond the diodes get a sink buffer. After the timing steps
+        # the slack test is all that guards setup; the buffer only adds
+        # delay, which hold can take.
+        set buffered [sink_buffers $reports/eco_${eco_step}_antennas_routed.txt ${eco_step}_sink_buffer $max_diodes 0.3]
         set locked {}
         foreach inst $existing {
             if {[$inst getPlacementStatus] ne "PLACED"} continue
@@ -226,7 +226,16 @@ if {$extract_only} {
         check_placement -verbose
         global_connect
         set destroyed 0
-        foreach net [concat [lmap diode $diodes {[$diode findITerm DIODE] getNet}] $buffered] {
+        # A net that gets diodes keeps its wires and the router adds the
+        # diodes' pins. Rerouted whole by the incremental global router they
+        # came out up to four times longer (trial eco6: input 0's
+        # has_cell net from 0.069 to 0.293 pF, 3.84 ns of slew at ss). A net
+        # that loses a load to a sink buffer is routed again.
+        set rerouted $buffered
+        if {[info exists ::env(ECO_REROUTE_DIODE_NETS)] && $::env(ECO_REROUTE_DIODE_NETS)} {
+            set rerouted [concat [lmap diode $diodes {[$diode findITerm DIODE] getNet}] $buffered]
+        }
+        foreach net $rerouted {
             set wire [$net getWire]
             if {$wire ne "NULL"} {
                 odb::dbWire_destroy $wire
