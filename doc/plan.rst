@@ -1014,17 +1014,23 @@ the median net over the ratio spans 531 um (half perimeter of its pins) and
 a tenth of them more than 1.1 mm, and a sink's met3 piece that reaches the
 driver only through met4 is held to a side-area ratio of 400, about 40 um of
 met3 (0.8 um thick) on a flop's data input (0.159 um2 of gate). On the
-routed block, before the timing steps and again after them, every sink pin
-over the ratio gets as many diode_2 cells at its cell as bring each of its
-ratios within 90% of the lifted limit, up to eight (``flow/diodes.tcl``),
-placed with every other cell locked; the nets that get them lose their
-wires and are routed again. On r24's block one diode per pin took 1,038
-nets to 618 with 564 diodes (trial eco6); of the 690 pins left, 199 need
-two to eight. The input port nets cross the west macros for about 500 um
-and a port brings no diffusion, so their buffers are buf_8, whose gate
-area brings them within one diode (113 of r24's port nets were over the
-ratio on buf_1 and clkbuf_2 inputs). The rest need more diffusion than
-eight diodes give and stay open for the
+routed block, before the timing steps and again after them, the ECO gives
+every sink pin over the ratio as many diode_2 cells at its cell as bring
+each of its ratios within 90% of the lifted limit, up to eight
+(``flow/diodes.tcl``), and a pin that eight do not cover a buf_12 beside it
+when its setup slack at ss is at least 0.3 ns: the long net then ends on a
+gate six times a flop input's. A second round gives diodes alone to what
+is left, mostly the sink buffers' own inputs. New cells are placed with
+every other cell locked; a net that gets diodes keeps its wires (rerouted
+whole by the incremental global router, such nets came out up to four
+times longer in trial eco6), and a net that loses a load to a sink buffer
+is routed again. On r24's block one diode per pin took 1,038 nets to 618
+(trial eco6); up to eight and the sink buffers took them to 198 (trial
+eco7). The input port nets cross the west macros for about 500 um and a
+port brings no diffusion, so their buffers are buf_8, whose gate area
+brings them within one diode (113 of r24's port nets were over the ratio on
+buf_1 and clkbuf_2 inputs). Clock nets and macro pins get no sink buffer,
+and what the rounds leave stays open for the
 sign-off antenna check. The
 global router's own repair puts in as many diodes as each net needs (5,952
 on r23's block, trial ant2) and moves cells for them; put in on the global

@@ -198,22 +198,28 @@ if {$extract_only} {
 } else {
     # Sink diodes where up to eight are enough and sink buffers where eight
     # are not, on the routed block before the timing steps and again on what
-    # they changed.
+    # they changed, then a round of diodes alone for what is left, mostly
+    # the sink buffers' own inputs (136 of the 168 pins left by trial eco8's
+    # round, each within one diode).
     # Each diode step reads its extraction for the sink buffers' slack test
     read_spef $out/eco_${eco_step}_$corners.spef
     set violations [check_antennas -report_file $reports/eco_${eco_step}_antennas_routed.txt]
     if {![string is integer -strict $violations]} { error "the antenna check returned no count: '$violations'" }
     puts "antenna violations before the $eco_step step: $violations nets"
-    file copy -force $reports/eco_${eco_step}_antennas_routed.txt $reports/eco_${eco_step}_antennas.txt
-    if {$violations > 0 && ([info exists ::env(ECO_SINK_DIODES)] ? $::env(ECO_SINK_DIODES) : 1)} {
+    set max_diodes [expr {[info exists ::env(ECO_MAX_DIODES)] ? $::env(ECO_MAX_DIODES) : 8}]
+    set antenna_report $reports/eco_${eco_step}_antennas_routed.txt
+    foreach round {1 2} {
+        if {$violations == 0 || !([info exists ::env(ECO_SINK_DIODES)] ? $::env(ECO_SINK_DIODES) : 1)} break
         set existing [$block getInsts]
         global_route -start_incremental
-        set max_diodes [expr {[info exists ::env(ECO_MAX_DIODES)] ? $::env(ECO_MAX_DIODES) : 8}]
-        set diodes [sink_diodes $reports/eco_${eco_step}_antennas_routed.txt ${eco_step}_diode $max_diodes]
-        # Pins beyond the diodes get a sink buffer. After the timing steps
-        # the slack test is all that guards setup; the buffer only adds
-        # delay, which hold can take.
-        set buffered [sink_buffers $reports/eco_${eco_step}_antennas_routed.txt ${eco_step}_sink_buffer $max_diodes 0.3]
+        set diodes [sink_diodes $antenna_report ${eco_step}_diode_$round $max_diodes]
+        # Pins beyond the diodes get a sink buffer in the first round. After
+        # the timing steps the slack test is all that guards setup; the
+        # buffer only adds delay, which hold can take.
+        set buffered {}
+        if {$round == 1} {
+            set buffered [sink_buffers $antenna_report ${eco_step}_sink_buffer $max_diodes 0.3]
+        }
         set locked {}
         foreach inst $existing {
             if {[$inst getPlacementStatus] ne "PLACED"} continue
@@ -242,12 +248,14 @@ if {$extract_only} {
                 incr destroyed
             }
         }
-        puts "wires removed for diodes and sink buffers: $destroyed"
+        puts "round $round: wires removed for sink buffers: $destroyed"
         global_route -end_incremental
-        route_incremental eco_$eco_step
-        set violations [check_antennas -report_file $reports/eco_${eco_step}_antennas.txt]
-        puts "antenna violations after [llength $diodes] sink diodes and their route: $violations nets"
+        route_incremental eco_${eco_step}_$round
+        set antenna_report $reports/eco_${eco_step}_antennas_$round.txt
+        set violations [check_antennas -report_file $antenna_report]
+        puts "antenna violations after round $round ([llength $diodes] sink diodes, [llength $buffered] nets to sink buffers) and its route: $violations nets"
     }
+    file copy -force $antenna_report $reports/eco_${eco_step}_antennas.txt
 
     if {$eco_step eq "diodes"} {
         write_db $out/eco_diodes.odb
