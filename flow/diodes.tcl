@@ -67,7 +67,27 @@ proc antenna_pins {report} {
     return $pins
 }
 
-# Diodes at the sink cells' origins, named after prefix, for the legalizer
+# Where a new cell goes for a pin: on a macro, whose origin can lie hundreds
+# of microns away, just outside the 10 um keep-out across the edge nearest
+# the pin; the cell's origin otherwise
+proc pin_spot {inst mterm} {
+    if {![[$inst getMaster] isBlock]} { return [$inst getLocation] }
+    lassign [[$inst findITerm $mterm] getAvgXY] ok x y
+    if {!$ok} { error "[$inst getName]/$mterm has no position" }
+    set box [$inst getBBox]
+    set out [expr {round(12.0 * [[ord::get_db_block] getDbUnitsPerMicron])}]
+    set gaps [list [expr {$x - [$box xMin]}] [expr {[$box xMax] - $x}] [expr {$y - [$box yMin]}] [expr {[$box yMax] - $y}]]
+    set side [lsearch -exact $gaps [tcl::mathfunc::min {*}$gaps]]
+    switch $side {
+        0 { set x [expr {[$box xMin] - $out}] }
+        1 { set x [expr {[$box xMax] + $out}] }
+        2 { set y [expr {[$box yMin] - $out}] }
+        3 { set y [expr {[$box yMax] + $out}] }
+    }
+    return [list $x $y]
+}
+
+# Diodes at the sink pins, named after prefix, for the legalizer
 # to place
 proc sink_diodes {report prefix max_diodes} {
     set block [ord::get_db_block]
@@ -84,7 +104,7 @@ proc sink_diodes {report prefix max_diodes} {
         set inst [db_find Inst [string range $pin 0 [expr {$slash - 1}]]]
         set net [db_find Net $net_name]
         if {$inst eq "NULL" || $net eq "NULL"} { error "$report names $pin on $net_name, which the block does not hold" }
-        lassign [$inst getLocation] x y
+        lassign [pin_spot $inst [string range $pin [expr {$slash + 1}] end]] x y
         for {set index 0} {$index < $count} {incr index} {
             set diode [odb::dbInst_create $block $master ${prefix}_[llength $added]]
             if {$diode eq "NULL"} { error "cannot create diode ${prefix}_[llength $added]" }
@@ -107,8 +127,10 @@ proc sink_diodes {report prefix max_diodes} {
 # instead; its gate area (0.99 um2) is six times a flop input's, and the
 # diode round after the timing steps covers what is left. Only pins with at
 # least min_slack of setup slack at ss get one, since the buffer adds about
-# 0.1 ns to their paths, and no clock net or macro pin does. Returns the
-# nets that lost a load, whose wires must be routed again.
+# 0.1 ns to their paths, and no clock net does. An SRAM input takes one
+# too: the run-time LEF gives it 0.06 um2 of gate, and in r25b 12 SRAM input
+# pins on 8 of the 34 nets left needed 11 to 118 diodes. Returns the nets
+# that lost a load, whose wires must be routed again.
 proc sink_buffers {report prefix max_diodes min_slack} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -123,17 +145,17 @@ proc sink_buffers {report prefix max_diodes min_slack} {
         set inst [db_find Inst [string range $pin 0 [expr {$slash - 1}]]]
         set net [db_find Net $net_name]
         if {$inst eq "NULL" || $net eq "NULL"} { error "$report names $pin on $net_name, which the block does not hold" }
-        if {[$net getSigType] eq "CLOCK" || [[$inst getMaster] isBlock]} { incr skipped; continue }
+        if {[$net getSigType] eq "CLOCK"} { incr skipped; continue }
         set sta_pin [get_pins [$inst getName]/[string range $pin [expr {$slash + 1}] end]]
         set slack [get_property $sta_pin slack_max]
         if {![string is double -strict $slack] || $slack < $min_slack} { incr held; continue }
-        lassign [$inst getLocation] x y
+        lassign [pin_spot $inst [string range $pin [expr {$slash + 1}] end]] x y
         insert_buffer -buffer_cell sky130_fd_sc_hd__buf_12 -net [get_nets [$net getName]] -load_pins $sta_pin \
             -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
             -buffer_name ${prefix}_$count -net_name ${prefix}_net_$count
         incr count
         lappend nets $net
     }
-    puts "sink buffers: $count added, $held pins with less than $min_slack ns of slack, $skipped clock or macro pins"
+    puts "sink buffers: $count added, $held pins with less than $min_slack ns of slack, $skipped clock pins"
     return [lsort -unique $nets]
 }

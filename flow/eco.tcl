@@ -212,7 +212,11 @@ if {$extract_only} {
         if {$violations == 0 || !([info exists ::env(ECO_SINK_DIODES)] ? $::env(ECO_SINK_DIODES) : 1)} break
         set existing [$block getInsts]
         global_route -start_incremental
-        set diodes [sink_diodes $antenna_report ${eco_step}_diode_$round $max_diodes]
+        # The second round takes up to 64 diodes a pin, for pins that no
+        # sink buffer may serve: clock nets (r25b: clk_rxa's port net needed
+        # 61 on its mux input, clk_tx's 24) and pins short of slack.
+        set round_diodes [expr {$round == 1 ? $max_diodes : 64}]
+        set diodes [sink_diodes $antenna_report ${eco_step}_diode_$round $round_diodes]
         # Pins beyond the diodes get a sink buffer in the first round. After
         # the timing steps the slack test is all that guards setup; the
         # buffer only adds delay, which hold can take.
