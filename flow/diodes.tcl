@@ -98,7 +98,12 @@ proc sink_diodes {report prefix max_diodes} {
     dict for {pin entry} [antenna_pins $report] {
         lassign $entry net_name violations
         if {![llength $violations]} continue
-        set count [diodes_needed $violations $max_diodes]
+        # A clock net takes no more than eight: trial eco10 put 24 on the
+        # clk_tx port net, which then read 1.65 ns of slew at ss against 1.5
+        set limit $max_diodes
+        set net [db_find Net $net_name]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} { set limit [expr {min($max_diodes, 8)}] }
+        set count [diodes_needed $violations $limit]
         if {!$count} { incr skipped; continue }
         set slash [string last / $pin]
         set inst [db_find Inst [string range $pin 0 [expr {$slash - 1}]]]

@@ -212,9 +212,9 @@ if {$extract_only} {
         if {$violations == 0 || !([info exists ::env(ECO_SINK_DIODES)] ? $::env(ECO_SINK_DIODES) : 1)} break
         set existing [$block getInsts]
         global_route -start_incremental
-        # The second round takes up to 64 diodes a pin, for pins that no
-        # sink buffer may serve: clock nets (r25b: clk_rxa's port net needed
-        # 61 on its mux input, clk_tx's 24) and pins short of slack.
+        # The second round takes up to 64 diodes a pin, for pins short of
+        # slack for a sink buffer; a clock net takes eight at most (r25b:
+        # clk_rxa's port net needed 61 on its mux input, clk_tx's 24).
         set round_diodes [expr {$round == 1 ? $max_diodes : 64}]
         set diodes [sink_diodes $antenna_report ${eco_step}_diode_$round $round_diodes]
         # Pins beyond the diodes get a sink buffer in the first round. After
