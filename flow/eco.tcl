@@ -85,6 +85,55 @@ proc report_eco {label delay} {
     puts "max capacitance violations: [sta::max_capacitance_violation_count]"
 }
 
+# Nets that repair_design leaves over the slew limit
+# The global route detours some short nets in the congested west and south
+# strips many times over: in r26 an o21ai net of 171 um (half perimeter)
+# had 2,243 um of guides and 0.31 pF, and read 3.3 ns of slew at ss after
+# repair_design had sized its driver up, since the repair times a net that
+# it changes on the estimate of its pins' tree. Each such signal net gets a
+# buf_4 halfway between its driver and its loads' centroid, which halves
+# the wire that each driver sees.
+proc split_slow_nets {prefix} {
+    utl::teeStringBegin
+    try { report_check_types -max_slew -violators } finally { set text [utl::teeStringEnd] }
+    set nets [dict create]
+    foreach line [split $text \n] {
+        if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} continue
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq ""} continue
+        dict set nets [get_full_name $net] $net
+    }
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set count 0
+    dict for {name sta_net} $nets {
+        set net [db_find Net $name]
+        if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [llength [$net getBTerms]]} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        lassign [[$driver getInst] getLocation] dx dy
+        set xs 0.0
+        set ys 0.0
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            lassign [[$iterm getInst] getLocation] x y
+            set xs [expr {$xs + $x}]
+            set ys [expr {$ys + $y}]
+            incr loads
+        }
+        if {!$loads} continue
+        set x [expr {($dx + $xs / $loads) / 2.0 / $dbu}]
+        set y [expr {($dy + $ys / $loads) / 2.0 / $dbu}]
+        insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net $sta_net -location [list $x $y] \
+            -buffer_name ${prefix}_$count -net_name ${prefix}_net_$count
+        incr count
+    }
+    puts "nets over the slew limit after repair_design, split: $count"
+}
+
 # Pins, masters and places of every signal net, to find what a repair changed
 proc net_pins {} {
     set pins [dict create]
@@ -140,6 +189,7 @@ if {$extract_only} {
         # them on scan enable leaf nets; 12 with the case analysis lifted.
         unset_case_analysis [get_ports {scan_en test_mode}]
         repair_design -slew_margin 25 -cap_margin 25
+        split_slow_nets ${eco_step}_split
         set_case_analysis 0 [get_ports {scan_en test_mode}]
         # Buffer removal merges the global routes of two nets at the
         # buffer's pins, and on routed blocks it found no segment ending
