@@ -9,10 +9,10 @@ and budgets are derived in *evb_slice design plan*.
 
 The block is not signed off. Release 1.0 is commit ``e2dfca2`` (release run
 r22b, record *r22 and r22b: whole sign-off runs from clean clones*). The
-latest routed block with a whole sign-off run is r24b, the ECO stage of
-commit ``0877ca1`` on run r24's routed block of commit ``876969b`` (record
-*r24: the flat CRC step, leaf drivers by their flops, and the ECO's
-estimates*), and the open items below carry its figures.
+latest routed block with a whole sign-off run is r26, the ECO stage of
+commit ``ad72771`` on the routed block of commit ``c0992ad`` (record *r25
+and r26: the tracker cone cut routed, and an ECO that routes each step*),
+and the open items below carry its figures.
 Sections that still quote r19 (the clock table and the timing models)
 describe the views built from r19 and have not been redone except where
 they say so. Every timing figure through an SRAM is an estimate, because the
@@ -566,35 +566,33 @@ resumed one event ahead of sources 0 and 1. *evb_slice interface*, section
 Open items
 ----------
 
-Each of these is open in r24b's sign-off run or our own checks on it. The
-r24b verdict was ``SIGNOFF OPEN``: 25 checks passed, and only these are
-open.
+Each of these is open in r26's sign-off run or our own checks on it. The
+r26 verdict was ``SIGNOFF FAIL`` only on the pending rows of slack and
+clocks, which nothing failed under any more; 25 checks passed, and only
+these are open.
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - r24b figure
-   * - setup
-     - -0.583 ns at ss (35 endpoints), the event tracker's grant registers
-       to its queue; met at tt (+2.34 ns) and ff
-   * - hold
-     - -0.076 ns at tt and -0.054 ns at ff in 4 to 5 endpoints in each mode
-       (core data and scan inputs); met at ss
+     - r26 figure
    * - clock trees
-     - insertion and skew over the limits (clk_core 4.40 to 5.28 ns, clk_tx
-       to 5.69 ns, scan_clk to 5.86 ns in shift); clock slew met (126 ps at
-       tt); port skew of clk_rxa 0.509 ns against 0.5 at ss, every other
-       port skew met
+     - insertion and skew over the limits (clk_core 4.19 to 5.12 ns, clk_tx
+       to 5.29 ns, scan_clk to 5.68 ns in shift); clock slew met (121 ps at
+       tt); port skew met on every clock (clk_rxa 0.254 ns at ss)
    * - slew and capacitance
-     - 109 pins over the slew limit and 15 over capacitance at ss; every port
-       has its buffer
+     - 7 pins over the slew limit and 2 over capacitance at ss (2 and 1 at
+       tt), among them the clk_tx port wire at the limit (1.50 ns); every
+       port has its buffer
    * - antennas
-     - 632 nets over the ratio, long nets on met3 and met4
+     - 10 nets over the ratio: the clk_rxa and clk_tx port wires, three
+       clock tree nets and five signal nets
 
-Routing (0 markers), DRC (0), LVS (clean), gate-level simulation of every
-bench run, power (182.1 mW at tt), static IR drop (0.62%) and crossings
-passed in r24b. Our views check (every Liberty arc within 20 ps of the block's timing at ss and ff) passed on r24b with the search fixed at ``7888ce7``. The final database takes the ECO stage.
+Setup (+0.069 ns at ss) and hold (+0.028 ns at worst) are met at every
+corner and mode. Routing (0 markers), DRC (0), LVS (clean), gate-level
+simulation of every bench run, power (183.5 mW at tt), static IR drop
+(0.62%) and crossings passed in r26, and so did our views check. The final
+database takes the ECO stage.
 
 What the chip provides
 ----------------------

@@ -452,7 +452,9 @@ from their tree's mean went from 0.183 to 0.049 ns on clk_rxa and from
 0.409 to 0.182 ns on clk_tx; clk_rxb stayed at 0.242 ns, because the
 stage's own session measured its earliest sink 0.17 ns later than the same
 block read back in a new session, so that branch was not delayed. Why the
-session's timing differs there is not known.
+session's timing differs there is not known. In r26's sign-off run the port
+skew at ss was 0.254 ns on clk_rxa, 0.424 ns on clk_rxb and 0.234 ns on
+clk_tx, against 0.5.
 
 The first attempt at these targets was the hand-built core trunk of r19
 (128 leaves, 32 region chains along the south edge, gates in groups of 16).

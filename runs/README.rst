@@ -308,3 +308,39 @@ is an estimate.
      - 0
      -
      -
+   * - r25 whole run
+     - clean clone of ``2a7b025``
+     - stopped in the ECO's first setup step (GRT-0703 in a buffer removal); ``SIGNOFF FAIL`` for want of a final database
+     - -0.044 extracted at ss before the ECO (+0.071 at placement, +0.106 after the tree, -0.251 at global route)
+     - -0.066 before the ECO
+     -
+     - 0
+     - 0 router markers, 1,013 antenna nets after routing
+     - the tracker cone cut routed
+   * - r26 trials on r24's and r25's databases
+     - working tree between ``2a7b025`` and ``ad72771``
+     - clock trim of the other trees (ck6), buf_8 input buffers (pb), the ECO routed step by step (eco6), up to eight diodes and sink buffers (eco7), diode nets keeping their wires (eco8), a second diode round (eco9), SRAM sink buffers (eco10)
+     - eco6 -0.581 after its last step (r24's tracker paths)
+     -
+     - eco6 +0.040 after each hold step, no drift after its routes
+     - 0
+     - antenna nets on r24's block: 1,038 -> 198 (eco7); last round 649 -> 163 (eco8) -> 19 (eco9)
+     - ck6 port register spread on clk_rxa 0.183 -> 0.049 ns
+   * - r25b ECO routed step by step
+     - r25's databases to ``route.odb``, clone at ``c3c5659``
+     - GDS; sign-off command; ``SIGNOFF FAIL`` (clocks on its stale pending row, record)
+     - -0.073 extracted at ss, one endpoint (SRAM read data)
+     - -0.073
+     - +0.013, met at every corner
+     - 0
+     - 0 router markers, DRC 0, LVS clean, 34 antenna nets
+     - 5 slew and 1 capacitance pins at ss
+   * - r26 whole run
+     - clean clone of ``c0992ad`` to ``route.odb``, ECO and later at ``ad72771``
+     - GDS; sign-off command with ``--record`` and own checks; ``SIGNOFF FAIL`` (slack and clocks on their stale pending rows; open: antenna, electrical)
+     - +0.069 extracted at ss (-0.099 at global route, -0.416 before the ECO)
+     - 0
+     - +0.028, met at every corner and mode
+     - 0
+     - 0 router markers, DRC 0, LVS clean, 10 antenna nets (1,913 diodes, 367 sink buffers)
+     - 7 slew and 2 capacitance pins at ss; port skew met (clk_rxa 0.254 ns); 49,479 cells synthesized, 65,579 placed

@@ -8,44 +8,38 @@ event, packed into 64-bit words with a header and a CRC trailer, on one of two
 farm links. It has five clock domains (core, register, two input PHYs, one
 output PHY) that stop and restart on their own, and a scan mode.
 
-![Routed layout of run r24b, met2 to met5](runs/r24_route.png)
+![Routed layout of run r26, met2 to met5](runs/r26_route.png)
 
 **The block is not signed off.** Release 1.0 is commit `e2dfca2`, whose
 release run r22b is recorded in `runs/r22_release.rst`. The latest whole run
-is r24 (`make signoff` in a clean clone of `876969b`), and the latest
-sign-off is r24b: r24's databases up to the detailed route, the ECO stage of
-`0877ca1` (scan enable repair and sink diodes) run again on them, then the
-sign-off command with `--record` and every own check, by hand (record
-`runs/r24_crc_eco.rst`). The command said `SIGNOFF OPEN` on r24b (25 checks
-passed; open: antenna, slack, clocks, electrical; not applicable: lock,
-frozen, rebuilt, levels, record), and every own check passed but the skew
-and insertion check. r24 itself said `SIGNOFF FAIL` on one unlisted
-crossing (a FIFO pointer's top bit, listed since `558b924`) and on the
-record. What is open:
+is r26: a clean clone whose `make signoff` was stopped in the ECO's first
+step and brought to `ad72771` (ECO scripts and the plan only), the ECO run
+again from its first step with `make final` on the stages before it, then
+the sign-off command with `--record` and every own check, by hand (record
+`runs/r26_incremental_eco.rst`). The command said `SIGNOFF FAIL` on r26
+(25 checks passed; failed: slack, clocks; open: antenna, electrical; not
+applicable: lock, frozen, rebuilt, levels, record). slack and clocks failed
+only on their pending rows, which nothing failed under any more: setup,
+hold and port skew are met at every corner and mode, and the rows are
+gone since. Every own check passed but the skew and insertion check. What
+is open:
 
-- setup at ss_100C_1v60 misses by 0.583 ns (35 endpoints, TNS -6.0 ns),
-  nearly all from the event tracker's grant registers to its queue (r23b:
-  -1.03 ns, 947 endpoints on the output CRC, removed by the flat CRC step);
-- hold misses by 0.076 ns at tt and 0.054 ns at ff in 4 to 5 endpoints in
-  each mode: the ECO repairs hold before its full route, which reroutes the
-  clock nets and moves their delays (r24, routed once more the same way,
-  met hold by +0.013 ns);
-- 109 pins over the slew limit and 15 over capacitance at ss (3 and 1 at
-  tt; r23b 461 and 44);
-- 632 nets over the antenna ratio after the ECO's sink diodes (r23b 1,079):
-  long nets whose met3 or met4 pieces need more diffusion than a few diodes
-  give;
-- port skew of clk_rxa, 0.509 ns against 0.5 at ss (20 port registers on
-  a leaf of the builder, one stage ahead of the leaves that the clock stage
-  split), and every tree's insertion and skew target. Clock slew at the registers now passes
-  (126 ps against 150 ps at tt).
+- 7 pins over the slew limit and 2 over capacitance at ss (2 and 1 at tt):
+  three nets in the west and south strips whose global routes run three to
+  thirteen times their half perimeter (an o21ai net of 171 um with 2,243 um
+  of guides, 0.31 pF, 3.34 ns), and the 2.8 mm clk_tx port wire at the
+  limit;
+- 10 nets over the antenna ratio (r24b 632): the clk_rxa and clk_tx port
+  wires on their test muxes, three clock tree nets and five signal nets;
+- every tree's insertion and skew target (own check).
 
-Checks that passed in the command's r24b run (no check counts as signed off
+Checks that passed in the command's r26 run (no check counts as signed off
 until the whole run says `SIGNOFF PASS`): every bench run on the synthesized
 and the final netlist, coverage, mutants, equivalence, crossings, structure,
 size, placement, macros, power grid, parasitics, corners, constraints and
-exceptions, routing (0 markers), DRC (0), LVS (clean), static IR drop
-(0.62%), power (182.1 mW at tt) and the goals.
+exceptions, every slack item (setup +0.069 ns and hold +0.028 ns at worst),
+every clock item (port skew, clock slew), routing (0 markers), DRC (0), LVS
+(clean), static IR drop (0.62%), power (183.5 mW at tt) and the goals.
 
 The RTL froze at commit `ebf5a93`. From then on an RTL change needs a reason
 from a report, a review or a failing test. The first since is `49171fd`: the
@@ -63,51 +57,51 @@ FIFO rows, and 848 of its 947 failing endpoints were on that logic
 (`runs/r24_crc_eco.rst`). The fourth is `eecf16e`: the event tracker's
 cone from its grant registers to its queue is cut (registered slot source
 flags, the pick event from the registered next event, completion tests
-reordered), since 30 of r24's 32 failing endpoints ran through it. It came
-after r24 and r24b: trial tr1 took it to global route (-0.662 ns against
-r24's -1.063 ns), and no routed run has taken it yet. The outline was derived at freeze from the
+reordered), since 30 of r24's 32 failing endpoints ran through it. r25,
+the first routed run with it, read -0.044 ns at ss before its ECO (r24
+-0.757 ns). The outline was derived at freeze from the
 placed and tapped netlist (the design plan, section "Area and outline"): a
 die of 3,661.57 um by 2,288.48 um (1.6:1) around a core of 3,628.94 um by
 2,265.76 um.
 
 ## Targets and results
 
-From run r24b (see above) unless the row names another run. Timing is from
+From run r26 (see above) unless the row names another run. Timing is from
 the extracted block with 5% OCV.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| input rate | at least 7.92 Gb/s | 8.000 Gb/s | `signoff run`, r24b (bench `test=workload`) |
-| output rate | at least 7.92 Gb/s | 8.000 Gb/s | `signoff run`, r24b |
-| latency, edge to edge, output idle | at most 320 ns | 279.1 ns | `signoff run`, r24b (bench `test=latency`) |
-| latency, FIFO to FIFO, output idle | at most 12 core cycles | 11 | `make fifo-latency`, r24b |
-| restart after a link stop | within 64 own cycles | 21 (rx), 40 (tx), 22 with both rx links stopped; no word lost or duplicated elsewhere; equal on the RTL and the final netlist | `make stop-restart-report`, r24b |
-| reset timing | recovery and removal met, minimum lengths stated | pass in every session (worst removal +0.037 ns) | `make reset-timing`, r24b |
-| hand-off views | load as the chip does | supply pins line up across the seam; every Liberty arc within 20 ps of the block's timing at ss and ff | `make views-check`, r24b (at `7888ce7`) |
-| control outputs after reset | never unknown | 15 of 15 known | `make four-state`, r24b |
-| mutants | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | `signoff run`, r24b |
-| coverage | 90% of lines and branches | 99.4% of lines, 99.1% of branches | `signoff run`, r24b |
-| bench on the netlists | every run from random starts | 10 of 10 on the synthesized netlist and 10 of 10 on the final netlist, four starts each | `signoff run`, r24b |
-| cells | about 37,000 (ceiling 74,000) | 48,873 synthesized at `EVENTS` 8, buffers and ties aside (48,991 with them); 63,653 placed with 609 antenna diodes, fill, decap and taps aside | `signoff run`, r24b |
-| setup, clk_core 12.8 ns at ss_100C_1v60 | slack not negative | -0.583 ns, 35 endpoints, TNS -6.0 ns (-1.06 ns at global route in r24); +2.34 ns at tt, +3.50 ns at ff | `signoff run`, r24b |
-| setup, clk_cfg 25.6 ns, links 16 ns | slack not negative | met at every corner | `signoff run`, r24b |
-| hold at every corner | slack not negative | func and shift: ss +0.029, tt -0.076 (4 endpoints), ff -0.054 (4 and 5 endpoints); r24: +0.013 at worst | `signoff run`, r24b |
-| recovery and removal at ss and ff | met | met at every corner | `signoff run`, r24b |
-| slew and capacitance | within Liberty and the SDC | 109 slew and 15 capacitance pins over at ss (3 / 1 at tt) | `signoff run`, r24b |
-| port buffers | every port | 0 ports without a buffer | `signoff run`, r24b |
-| outline | 1.6:1, long side east-west | die 3,661.57 x 2,288.48 um (1.600) | `make check-floorplan`, r24b |
-| utilization | 45% | 46.4% (cells, taps and macros over the core, fill left out) | `make check-floorplan`, r24b |
-| scan chains | eight, within 5% of each other | eight of 2,059 flops | `make scan-shift`, r24b |
-| scan shift of the netlist | every chain flushes | 8 of 8 chains on the final netlist | `make scan-shift`, r24b |
-| skew and insertion per clock and mode | 0.6 / 3.5 ns core, 0.5 / 3.5 cfg, 0.5 / 3.0 others | func at ss: core 0.88 / 5.28, cfg 1.36 / 5.20, rxa 0.82 / 3.31, rxb 0.60 / 3.20, tx 0.94 / 5.69; shift scan_clk 1.54 / 5.86 | `make clock-skew`, r24b |
-| clock slew at the registers | 150 ps at tt | 126 ps, none of 16,504 pins over (r23b: 173 ps, 25 pins) | `signoff run`, r24b |
-| port skew | per interface | clk_rxa 0.509 ns at ss against 0.5; every other clock and mode within its limit (clk_tx 0.47 of 0.5, scan_clk in shift 0.86 of 1.2) | `signoff run`, r24b |
-| global route | no overflow | 0 | r24 |
-| detailed route | no marker | 0 after fourteen rounds; in the ECO's route 0 after eleven, and 0 after twelve incremental rounds for the diodes | r24, r24b |
-| static IR drop | 3% per rail | 0.62% | `signoff run`, r24b |
-| power | stated | 182.1 mW on the workload at tt | `signoff run`, r24b |
-| DRC, LVS | clean | DRC 0, LVS clean | `signoff run`, r24b |
-| antennas | clean | 632 nets over the ratio (609 diodes; 1,036 in r24 without them) | `signoff run`, r24b |
+| input rate | at least 7.92 Gb/s | 8.000 Gb/s | `signoff run`, r26 (bench `test=workload`) |
+| output rate | at least 7.92 Gb/s | 8.000 Gb/s | `signoff run`, r26 |
+| latency, edge to edge, output idle | at most 320 ns | 279.1 ns | `signoff run`, r26 (bench `test=latency`) |
+| latency, FIFO to FIFO, output idle | at most 12 core cycles | 11 | `make fifo-latency`, r26 |
+| restart after a link stop | within 64 own cycles | 21 (rx), 40 (tx), 22 with both rx links stopped; no word lost or duplicated elsewhere; equal on the RTL and the final netlist | `make stop-restart-report`, r26 |
+| reset timing | recovery and removal met, minimum lengths stated | pass in every session (worst removal +0.101 ns) | `make reset-timing`, r26 |
+| hand-off views | load as the chip does | pass | `make views-check`, r26 |
+| control outputs after reset | never unknown | 15 of 15 known | `make four-state`, r26 |
+| mutants | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | `signoff run`, r26 |
+| coverage | 90% of lines and branches | 99.4% of lines, 99.1% of branches | `signoff run`, r26 |
+| bench on the netlists | every run from random starts | 10 of 10 on the synthesized netlist and 10 of 10 on the final netlist, four starts each | `signoff run`, r26 |
+| cells | about 37,000 (ceiling 74,000) | 49,479 synthesized at `EVENTS` 8; 65,579 placed with the ECO's diodes and sink buffers, fill, decap and taps aside | `signoff run`, r26 |
+| setup, clk_core 12.8 ns at ss_100C_1v60 | slack not negative | +0.069 ns (-0.099 ns at global route, -0.416 ns before the ECO); +2.58 ns at tt, +3.65 ns at ff | `signoff run`, r26 |
+| setup, clk_cfg 25.6 ns, links 16 ns | slack not negative | met at every corner | `signoff run`, r26 |
+| hold at every corner | slack not negative | func and shift: ss +0.180, tt +0.059, ff +0.036 (func) and +0.028 (shift) | `signoff run`, r26 |
+| recovery and removal at ss and ff | met | met at every corner | `signoff run`, r26 |
+| slew and capacitance | within Liberty and the SDC | 7 slew and 2 capacitance pins over at ss (2 / 1 at tt) | `signoff run`, r26 |
+| port buffers | every port | 0 ports without a buffer | `signoff run`, r26 |
+| outline | 1.6:1, long side east-west | die 3,661.57 x 2,288.48 um (1.600) | `make check-floorplan`, r26 |
+| utilization | 45% | 46.6% (cells, taps and macros over the core, fill left out) | `make check-floorplan`, r26 |
+| scan chains | eight, within 5% of each other | eight of 2,064 flops | `make scan-shift`, r26 |
+| scan shift of the netlist | every chain flushes | 8 of 8 chains on the final netlist | `make scan-shift`, r26 |
+| skew and insertion per clock and mode | 0.6 / 3.5 ns core, 0.5 / 3.5 cfg, 0.5 / 3.0 others | func at ss: core 0.93 / 5.12, cfg 1.14 / 4.98, rxa 0.53 / 4.12, rxb 0.82 / 3.53, tx 0.49 / 5.29; shift scan_clk 1.39 / 5.68 | `make clock-skew`, r26 |
+| clock slew at the registers | 150 ps at tt | 121 ps, none of 16,544 pins over | `signoff run`, r26 |
+| port skew | per interface | at ss: clk_rxa 0.254, clk_rxb 0.424, clk_tx 0.234 of 0.5 ns, clk_cfg 0.207 of 0.768; every clock and mode within its limit (r24b: clk_rxa 0.509) | `signoff run`, r26 |
+| global route | no overflow | 0 | r26 |
+| detailed route | no marker | 0 after the flow's route, and 0 after each of the ECO's incremental routes | r26 |
+| static IR drop | 3% per rail | 0.62% | `signoff run`, r26 |
+| power | stated | 183.5 mW on the workload at tt | `signoff run`, r26 |
+| DRC, LVS | clean | DRC 0, LVS clean | `signoff run`, r26 |
+| antennas | clean | 10 nets over the ratio (r24b 632): 1,913 sink diodes and 367 sink buffers in the ECO | `signoff run`, r26 |
 
 The SRAMs have only a typical timing view, so every timing and power figure
 through them is an estimate. Figures at global route use its parasitics.
