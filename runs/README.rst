@@ -344,3 +344,12 @@ is an estimate.
      - 0
      - 0 router markers, DRC 0, LVS clean, 10 antenna nets (1,913 diodes, 367 sink buffers)
      - 7 slew and 2 capacitance pins at ss; port skew met (clk_rxa 0.254 ns); 49,479 cells synthesized, 65,579 placed
+   * - r26b net split in the ECO's setup steps
+     - r26's databases to ``eco_diodes.odb``, clone at ``979d8fe``
+     - GDS; sign-off command and own checks; ``SIGNOFF FAIL`` (gatesim, size and equiv without a synthesized netlist in the build folder; slack and clocks on their pending rows; record)
+     - +0.108 extracted at ss
+     - 0
+     - +0.030, met at every corner and mode
+     - 0
+     - 0 router markers, DRC 0, LVS clean, 8 antenna nets
+     - 6 slew and 2 capacitance pins at ss, none at tt

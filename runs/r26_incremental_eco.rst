@@ -186,3 +186,38 @@ parasitics, corners, power (183.5 mW at tt), mutants, LVS, static IR
 (0.62%), routing (0 markers), exceptions, constraints, sdc, DRC (0),
 goals, faults. 49,479 cells synthesized, 65,579 placed, 46.6%
 utilization.
+
+r26b: the net split in the ECO's setup steps
+--------------------------------------------
+r26b is a clean clone of ``979d8fe``, whose one change after r26's ECO
+scripts is the split of nets that repair_design leaves over the slew limit
+(``flow/eco.tcl``). Its build folder held r26's SRAM views, ``route.odb``
+and ``eco_diodes.odb`` (with the first step's logs and antenna reports),
+and ``make final -o build/evb_slice/route.odb -o
+build/evb_slice/eco_diodes.odb`` ran the ECO from its first setup step,
+fill and GDS. Steps at ss, each measured on the next step's extraction::
+
+    setup           -0.317 ns, 909 slew pins; 2 nets split; repair estimate +0.124
+    setup_2         -0.110 ns (TNS -0.13), 26 slew pins (r26: -0.175, 63); 1 net split
+    hold_func (ff)  -0.044 -> +0.040
+    hold_shift (ff) -0.016 -> +0.040
+    hold_func_tt    +0.059, no change
+    hold_shift_tt   +0.059, no change
+    route           antenna nets -> 17 (175 diodes, 13 sink buffers) -> 8 (17 diodes)
+
+The sign-off command (no ``--record``) said ``SIGNOFF FAIL evb_slice (not
+signed off): 22 passed; failed: gatesim, size, equiv, slack, clocks,
+record; open: antenna, electrical``. gatesim, size and equiv could not
+run: the build folder held no synthesized netlist (``there is no file
+build/evb_slice/synth.v``), so they say nothing of the design; slack and
+clocks failed on their pending rows alone (setup +0.108 ns, hold
++0.030 ns, port skew met); record on r24b's recorded figures. Open: 8
+antenna nets (the same clock port and tree nets as r26, and three signal
+nets), and at ss 6 slew and 2 capacitance pins, none at tt (r26: 7 and 2
+at ss, 2 and 1 at tt). The split nets of r26 are gone; what is left is
+``g_out[0].u_out_port.word_q[5]/Q`` (251 fF, 1.98 ns at its loads), whose
+net the last diode round rerouted whole for a sink buffer, and the clk_tx
+port wire (1.54 ns, 360 fF). DRC 0, LVS clean, routing 0 markers. The own
+checks passed but clock-skew (as r26) and scan-shift, which found no
+chain report in the copied build folder. r26 stays the recorded sign-off,
+since r26b's command run is not whole.
