@@ -21,8 +21,12 @@ the sign-off command with `--record` and every own check, by hand (record
 applicable: lock, frozen, rebuilt, levels, record). slack and clocks failed
 only on their pending rows, which nothing failed under any more: setup,
 hold and port skew are met at every corner and mode, and the rows are
-gone since. Every own check passed but the skew and insertion check. What
-is open:
+gone since. Every own check passed but the skew and insertion check.
+r26b, the ECO of `979d8fe` (nets that repair_design leaves over the slew
+limit are split) run again on r26's first ECO database, left 8 antenna
+nets and 6 slew and 2 capacitance pins at ss, none at tt, with setup
++0.108 ns; its command run is not whole (no synthesized netlist in its
+build folder), so r26 stays the recorded sign-off. What is open in r26:
 
 - 7 pins over the slew limit and 2 over capacitance at ss (2 and 1 at tt):
   three nets in the west and south strips whose global routes run three to
