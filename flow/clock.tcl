@@ -242,7 +242,7 @@ proc edge_feed {sign k} {
 }
 
 # Chain to one region, returning the nets from the root to its end
-proc region_chain {name x y} {
+proc region_chain {name x y {end_piece 0}} {
     global root_x root_y edge_y segment far_length near_net root_net
     set run_x [expr {$x - $root_x}]
     set sign [expr {$run_x < 0 ? -1 : 1}]
@@ -270,6 +270,11 @@ proc region_chain {name x y} {
         }
         set net [trunk_buffer ${name}_$step $px $py $net]
         lappend chain $net
+    }
+    if {$end_piece && double($rest) / $count > $end_piece} {
+        set net [trunk_buffer ${name}_end $x $y $net]
+        lappend chain $net
+        incr count
     }
     puts [format "%s at (%.0f %.0f): %d shared, %d own repeaters over %.0f um" $name \
         [expr {$x / 1000.0}] [expr {$y / 1000.0}] $shared $count [expr {$length / 1000.0}]]
@@ -301,10 +306,13 @@ foreach pin $gate_pins {
 }
 set core_nets {}
 set index 0
+# A gate chain whose last piece is over 500 um gets a repeater at its
+# end, since a few gate clock inputs cannot carry that wire (r26: one gate
+# 977 um from its repeater, met4 side-area ratio 4,868 against 3,872).
 foreach group [bisect $gate_points 16 [expr {300 * $dbu}]] {
     lassign [centroid $group] x y
     lassign [clear_spot $x $y] x y
-    set chain [region_chain core_gates_$index $x $y]
+    set chain [region_chain core_gates_$index $x $y [expr {500 * $dbu}]]
     set net [lindex $chain end]
     foreach point $group {
         set pin [lindex $point 2]
@@ -368,6 +376,26 @@ foreach mux [lrange $muxes 1 end] {
     set tree_root($name) [[[net_buffer $net] findITerm X] getNet]
 }
 set_dont_use $dont_use
+
+# Port buffers of the link clocks
+# Placement puts the rxa and tx muxes 1.2 and 2.3 mm from their pins, and
+# the port wire then reaches only a mux input, with no diffusion (r26:
+# met4 side-area ratios of 11,763 and 6,049 against 400, and 1.54 ns of
+# slew on clk_tx at ss). A clkbuf_16 at the pin drives the wire, and a
+# second one at the mux takes it on a gate five times a mux input's.
+foreach mux [lrange $muxes 2 end] {
+    set port_net [[$mux findITerm A0] getNet]
+    set port_box [[lindex [[lindex [$port_net getBTerms] 0] getBPins] 0] getBBox]
+    set pin_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+    set pin_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+    lassign [$mux getLocation] x y
+    if {abs($x - $pin_x) + abs($y - $pin_y) < 300 * $dbu} continue
+    set name [regsub {^u_clock_reset\.u_(\w+)_mux\.u_mux$} [$mux getName] {\1}]
+    set wire_net [trunk_buffer ${name}_clock_port $pin_x $pin_y $port_net]
+    [$mux findITerm A0] disconnect
+    [$mux findITerm A0] connect [trunk_buffer ${name}_clock_input [expr {$x - 8 * $dbu}] $y $wire_net]
+    puts "[$port_net getName]: buffers at the pin and at the mux, [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / $dbu}] um apart"
+}
 
 proc tree_nets {root} {
     set pending [list $root]

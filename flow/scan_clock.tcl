@@ -142,7 +142,7 @@ proc scan_cell {master name x y input} {
 # Repeaters along a path of corner points, one at the start of each
 # segment, at most a segment apart
 set scan_segment [expr {1000 * $dbu}]
-proc scan_run {name input points} {
+proc scan_run {name input points {to_mux 0}} {
     set legs {}
     set total 0.0
     foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
@@ -163,6 +163,13 @@ proc scan_run {name input points} {
         set x [expr {[lindex $from 0] + $fraction * ([lindex $to 0] - [lindex $from 0])}]
         set y [expr {[lindex $from 1] + $fraction * ([lindex $to 1] - [lindex $from 1])}]
         set net [scan_cell sky130_fd_sc_hd__clkbuf_16 ${name}_$step $x $y $net]
+    }
+    # A run that ends on a mux input gets a repeater beside it when its last
+    # piece is long, since the mux input's small gate cannot carry that
+    # wire (r26: 4,947 on met4 against 3,872 on the 500 um rxa branch).
+    if {$to_mux && $total / $count > 300 * $::dbu} {
+        lassign [lindex $points end] x y
+        set net [scan_cell sky130_fd_sc_hd__clkbuf_16 ${name}_end $x $y $net]
     }
     return $net
 }
@@ -188,10 +195,10 @@ lassign [scan_location $scan_input(rxb)] rxb_x rxb_y
 lassign [scan_location $scan_input(tx)] tx_x tx_y
 set split_x [expr {($rxa_x + $rxb_x) / 2}]
 set west [scan_run scan_clock_west $scan_root [list [list $port_x $port_y] [list $port_x $edge_y] [list $split_x $edge_y]]]
-set scan_end(rxa) [scan_run scan_clock_rxa $west [list [list $split_x $edge_y] [list $rxa_x $rxa_y]]]
-set scan_end(rxb) [scan_run scan_clock_rxb $west [list [list $split_x $edge_y] [list $rxb_x $rxb_y]]]
+set scan_end(rxa) [scan_run scan_clock_rxa $west [list [list $split_x $edge_y] [list $rxa_x $rxa_y]] 1]
+set scan_end(rxb) [scan_run scan_clock_rxb $west [list [list $split_x $edge_y] [list $rxb_x $rxb_y]] 1]
 set scan_end(tx) [scan_run scan_clock_tx $scan_root \
-    [list [list $port_x $port_y] [list $port_x $edge_y] [list $tx_x $edge_y] [list $tx_x $tx_y]]]
+    [list [list $port_x $port_y] [list $port_x $edge_y] [list $tx_x $edge_y] [list $tx_x $tx_y]] 1]
 set scan_end(core) $scan_root
 set scan_end(cfg) $scan_root
 foreach name $scan_trees { $scan_input($name) connect $scan_end($name) }
