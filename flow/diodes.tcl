@@ -98,11 +98,15 @@ proc sink_diodes {report prefix max_diodes} {
     dict for {pin entry} [antenna_pins $report] {
         lassign $entry net_name violations
         if {![llength $violations]} continue
-        # A clock net takes no more than eight: trial eco10 put 24 on the
-        # clk_tx port net, which then read 1.65 ns of slew at ss against 1.5
+        # A clock port net takes no more than eight, and any other clock net
+        # sixteen: trial eco10 put 24 on the clk_tx port net, which then read
+        # 1.65 ns of slew at ss against 1.5. In r26 a core gate 1 mm from its
+        # clkbuf_16 needed nine.
         set limit $max_diodes
         set net [db_find Net $net_name]
-        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} { set limit [expr {min($max_diodes, 8)}] }
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+            set limit [expr {min($max_diodes, [llength [$net getBTerms]] ? 8 : 16)}]
+        }
         set count [diodes_needed $violations $limit]
         if {!$count} { incr skipped; continue }
         set slash [string last / $pin]
