@@ -84,6 +84,10 @@ $(eval $(call eco_repair,hold_shift,eco_hold_func))
 $(eval $(call eco_repair,hold_func_tt,eco_hold_shift))
 $(eval $(call eco_repair,hold_shift_tt,eco_hold_func_tt))
 
-$(EVB_BUILD)/eco.odb: $(EVB_BUILD)/eco_hold_shift_tt.odb $(ECO_SCRIPTS) $(FLOW_SETUP)
+$(EVB_BUILD)/eco_route.odb: $(EVB_BUILD)/eco_hold_shift_tt.odb $(ECO_SCRIPTS) $(FLOW_SETUP)
 	$(call ECO_EXTRACT,route)
 	$(call ECO_STEP,route,10800)
+
+$(EVB_BUILD)/eco.odb: $(EVB_BUILD)/eco_route.odb $(ECO_SCRIPTS) $(FLOW_SETUP)
+	$(call ECO_EXTRACT,electrical)
+	$(call ECO_STEP,electrical,$(STAGE_TIMEOUT))

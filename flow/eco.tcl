@@ -17,9 +17,10 @@
 # r23's final block lost them and broke the met3 minimum area 1,763 times.
 #
 # Steps: diodes (sink diodes and buffers on the routed block), setup and
-# setup_2 at ss, hold at ff and tt in both modes, then route (sink diodes
-# and buffers for what the repairs changed, and the final extraction and
-# reports).
+# setup_2 at ss, hold at ff and tt in both modes, route (sink diodes and
+# buffers for what the repairs changed), then electrical (a split of the
+# nets that the last route left over the slew or capacitance limit, and
+# the final extraction and reports).
 set eco_step $::env(EVB_ECO_STEP)
 set extract_only [expr {[info exists ::env(EVB_ECO_EXTRACT)] && $::env(EVB_ECO_EXTRACT)}]
 set stage_corners [dict get {
@@ -31,6 +32,7 @@ set stage_corners [dict get {
     hold_func_tt tt_025C_1v80
     hold_shift_tt tt_025C_1v80
     route ss_100C_1v60
+    electrical ss_100C_1v60
 } $eco_step]
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] stubs.tcl]
@@ -39,7 +41,7 @@ set_thread_count 8
 
 set input [dict get {diodes route setup eco_diodes setup_2 eco_setup hold_func eco_setup_2
     hold_shift eco_hold_func hold_func_tt eco_hold_shift hold_shift_tt eco_hold_func_tt
-    route eco_hold_shift_tt} $eco_step]
+    route eco_hold_shift_tt electrical eco_route} $eco_step]
 read_db $out/$input.odb
 set ::clock_tree_built 1
 if {[string match hold_shift* $eco_step]} {
@@ -93,24 +95,29 @@ proc report_eco {label delay} {
 # it changes on the estimate of its pins' tree. Each such signal net gets a
 # buf_4 halfway between its driver and its loads' centroid, which halves
 # the wire that each driver sees.
-proc split_slow_nets {prefix} {
+proc split_slow_nets {prefix {checks -max_slew}} {
     utl::teeStringBegin
-    try { report_check_types -max_slew -violators } finally { set text [utl::teeStringEnd] }
+    try { report_check_types {*}$checks -violators } finally { set text [utl::teeStringEnd] }
     set nets [dict create]
     foreach line [split $text \n] {
         if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
         set pin [get_pins -quiet $name]
         if {$pin eq ""} continue
-        set net [get_nets -quiet -of_objects $pin]
-        if {$net eq ""} continue
-        dict set nets [get_full_name $net] $net
+        set sta_net [get_nets -quiet -of_objects $pin]
+        if {$sta_net eq ""} continue
+        # The timer names a net after its hierarchical pins, so the block's
+        # net is found through the pin (r26b: u_crc_word.data[5] for the
+        # net of word_q[5]).
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        if {$net eq "NULL"} continue
+        dict set nets [$net getName] [list $net $sta_net]
     }
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set count 0
-    dict for {name sta_net} $nets {
-        set net [db_find Net $name]
-        if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [llength [$net getBTerms]]} continue
+    dict for {name entry} $nets {
+        lassign $entry net sta_net
+        if {[$net getSigType] eq "CLOCK" || [llength [$net getBTerms]]} continue
         set driver [$net getFirstOutput]
         if {$driver eq "NULL"} continue
         lassign [[$driver getInst] getLocation] dx dy
@@ -131,7 +138,7 @@ proc split_slow_nets {prefix} {
             -buffer_name ${prefix}_$count -net_name ${prefix}_net_$count
         incr count
     }
-    puts "nets over the slew limit after repair_design, split: $count"
+    puts "nets over the [join [lmap check $checks {string range $check 5 end}] { or }] limit, split: $count"
 }
 
 # Pins, masters and places of every signal net, to find what a repair changed
@@ -154,9 +161,9 @@ proc net_pins {} {
 if {$extract_only} {
     write_extraction eco_${eco_step}_$corners
     stage_done eco_${eco_step}_extract
-} elseif {[string match setup* $eco_step] || [string match hold* $eco_step]} {
+} elseif {[string match setup* $eco_step] || [string match hold* $eco_step] || $eco_step eq "electrical"} {
     read_spef $out/eco_${eco_step}_$corners.spef
-    set delay [expr {[string match setup* $eco_step] ? "max" : "min"}]
+    set delay [expr {[string match hold* $eco_step] ? "min" : "max"}]
     report_eco before $delay
 
     set masters [dict create]
@@ -196,6 +203,12 @@ if {$extract_only} {
         # there (GRT-0703: trial eco6 in its second setup step, and r25's
         # ECO on the flow's own route), so the ECO keeps every buffer.
         repair_timing -setup -setup_margin 0.3 -max_utilization 60 -skip_buffer_removal
+    } elseif {$eco_step eq "electrical"} {
+        # The route step's sink buffers reroute whole nets, and in r26b one
+        # (g_out[0].word_q[5]) came out at 0.25 pF and 1.96 ns of slew at
+        # ss with no repair after it. Such nets are split once more on the
+        # extraction itself.
+        split_slow_nets electrical_split {-max_slew -max_capacitance}
     } else {
         # The full reroute that followed the repairs until r24b moved r23's
         # hold slack by up to 22 ps (+0.020 to -0.0017 ns at ff), so the
@@ -243,8 +256,22 @@ if {$extract_only} {
     # A step that changed nothing leaves the routed block as it was
     if {$changed} { route_incremental eco_$eco_step }
 
-    write_db $out/eco_$eco_step.odb
-    stage_done eco_$eco_step
+    if {$eco_step ne "electrical"} {
+        write_db $out/eco_$eco_step.odb
+        stage_done eco_$eco_step
+    } else {
+        set violations [check_antennas -report_file $reports/eco_antennas.txt]
+        if {![string is integer -strict $violations]} { error "the antenna check returned no count: '$violations'" }
+        puts "antenna violations after the electrical step: $violations nets"
+        # The database is written before the extraction (see above)
+        write_db $out/eco.odb
+        read_extraction eco_$corners
+        report_eco routed max
+        report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} \
+            -format full_clock_expanded > $reports/eco_setup_paths.txt
+        report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_electrical.txt
+        stage_done eco_electrical
+    }
 } else {
     # Sink diodes where up to eight are enough and sink buffers where eight
     # are not, on the routed block before the timing steps and again on what
@@ -311,18 +338,6 @@ if {$extract_only} {
     }
     file copy -force $antenna_report $reports/eco_${eco_step}_antennas.txt
 
-    if {$eco_step eq "diodes"} {
-        write_db $out/eco_diodes.odb
-        stage_done eco_diodes
-    } else {
-        file copy -force $reports/eco_${eco_step}_antennas.txt $reports/eco_antennas.txt
-        # The database is written before the extraction (see above)
-        write_db $out/eco.odb
-        read_extraction eco_$corners
-        report_eco routed max
-        report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} \
-            -format full_clock_expanded > $reports/eco_setup_paths.txt
-        report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_electrical.txt
-        stage_done eco_route
-    }
+    write_db $out/eco_$eco_step.odb
+    stage_done eco_$eco_step
 }
