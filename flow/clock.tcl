@@ -242,7 +242,7 @@ proc edge_feed {sign k} {
 }
 
 # Chain to one region, returning the nets from the root to its end
-proc region_chain {name x y {end_piece 0}} {
+proc region_chain {name x y} {
     global root_x root_y edge_y segment far_length near_net root_net
     set run_x [expr {$x - $root_x}]
     set sign [expr {$run_x < 0 ? -1 : 1}]
@@ -270,11 +270,6 @@ proc region_chain {name x y {end_piece 0}} {
         }
         set net [trunk_buffer ${name}_$step $px $py $net]
         lappend chain $net
-    }
-    if {$end_piece && double($rest) / $count > $end_piece} {
-        set net [trunk_buffer ${name}_end $x $y $net]
-        lappend chain $net
-        incr count
     }
     puts [format "%s at (%.0f %.0f): %d shared, %d own repeaters over %.0f um" $name \
         [expr {$x / 1000.0}] [expr {$y / 1000.0}] $shared $count [expr {$length / 1000.0}]]
@@ -306,13 +301,10 @@ foreach pin $gate_pins {
 }
 set core_nets {}
 set index 0
-# A gate chain whose last piece is over 500 um gets a repeater at its
-# end, since a few gate clock inputs cannot carry that wire (r26: one gate
-# 977 um from its repeater, met4 side-area ratio 4,868 against 3,872).
 foreach group [bisect $gate_points 16 [expr {300 * $dbu}]] {
     lassign [centroid $group] x y
     lassign [clear_spot $x $y] x y
-    set chain [region_chain core_gates_$index $x $y [expr {500 * $dbu}]]
+    set chain [region_chain core_gates_$index $x $y]
     set net [lindex $chain end]
     foreach point $group {
         set pin [lindex $point 2]
