@@ -456,6 +456,16 @@ session's timing differs there is not known. In r26's sign-off run the port
 skew at ss was 0.254 ns on clk_rxa, 0.424 ns on clk_rxb and 0.234 ns on
 clk_tx, against 0.5.
 
+Placement puts the rxa and tx test muxes where their scan and select nets
+pull them, 1.27 and 2.30 mm from their clock pins in r26. The port wire then
+ends only on a mux input and reaches no diffusion, so r26 read met4
+side-area ratios of 11,763 and 6,049 against 400 on it, and 1.54 ns of slew
+on ``clk_tx`` at ss against 1.5. A link clock whose mux lies more than
+300 um from its pin therefore gets a clkbuf_16 at the pin, which drives the
+wire, and a second one beside the mux, whose input gate (0.85 um2) is five
+times a mux input's. On r26's placement (trial ck7) this left the rx and tx
+trees behind their muxes as they were (rxa mean 2.833 against 2.839 ns).
+
 The first attempt at these targets was the hand-built core trunk of r19
 (128 leaves, 32 region chains along the south edge, gates in groups of 16).
 It reached 3.73 to 5.08 ns extracted, because the output ports' and the
@@ -529,7 +539,11 @@ land between 2.5 and 3.0 ns after the ``scan_clk`` pin.
 The flow builds these trunks after the functional trees (``flow/scan_clock.tcl``):
 it measures each tree from its mux at ss, runs clkbuf_16 repeaters from the
 ``scan_clk`` pin to each mux, and adds delay cells until the mean sinks line
-up. The budget above is not met. In run fj (the revised floorplan, placement
+up. A branch that ends on a mux and whose last piece is longer than 300 um
+also gets a repeater beside the mux, since r26's 500 um rxa branch read a
+met4 ratio of 4,947 against 3,872 on the mux input. In trial ck7 this put
+the rxa mux input 0.30 ns later, which the delay cells absorb because the
+core tree lands last. The budget above is not met. In run fj (the revised floorplan, placement
 parasitics) the trunks took 1.31 ns to the core mux, 2.96 ns to the rxa mux,
 2.77 ns to the rxb mux, 2.57 ns to the tx mux and 2.98 ns to the cfg delay
 cell, the functional trees behind the muxes were 2.3 to 3.8 ns, and every
@@ -1004,7 +1018,16 @@ the scan enable tree with the test controls' case analysis lifted
 (``repair_design`` passes over nets that a mode holds constant). Hold is
 repaired with a margin of 0.04 ns. On r24's routed block (trial eco6) the
 first setup step went from -0.749 to -0.519 ns measured after its route,
-with 68 slew pins left of 890.
+with 68 slew pins left of 890. A net that ``repair_design`` leaves over the
+slew limit gets a buf_4 halfway between its driver and its loads. The last
+step repeats that split for the nets that the route step's own reroute left
+over the slew or capacitance limit, on its own extraction, and routes them.
+The split finds each net through its pin, because the timer names a net
+after its hierarchical pins (``u_crc_word.data[5]`` for the net of
+``word_q[5]``) and the lookup by that name had missed such nets. On r26b's
+ECO database (trial eco11) the step took the slew pins at ss from 6 to 2
+and the capacitance pins from 2 to 1, leaving only the ``clk_tx`` port,
+with setup (+0.108 ns) and the 8 antenna nets unchanged.
 
 Antennas are repaired in two places. On the global route, before detailed
 routing, the flow inserts jumpers only, with a margin of 30% on the ratio,
@@ -1028,7 +1051,10 @@ whole by the incremental global router, such nets came out up to four
 times longer in trial eco6), and a net that loses a load to a sink buffer
 is routed again. On r24's block one diode per pin took 1,038 nets to 618
 (trial eco6); up to eight and the sink buffers took them to 198 (trial
-eco7). The input port nets cross the west macros for about 500 um and a
+eco7). A clock net takes at most eight diodes a pin when a port drives it
+(24 on the ``clk_tx`` port wire put it over the slew limit, trial eco10)
+and up to sixteen when a cell does, since r26's last core gate net needed
+nine. The input port nets cross the west macros for about 500 um and a
 port brings no diffusion, so their buffers are buf_8, whose gate area
 brings them within one diode (113 of r24's port nets were over the ratio on
 buf_1 and clkbuf_2 inputs). Clock nets and macro pins get no sink buffer,
