@@ -40,7 +40,8 @@ proc db_find {kind name} {
     return $object
 }
 
-# Pins over the ratio with their violations {partial required}, by pin
+# Pins over the ratio with their violations {partial required layer}, by
+# pin
 proc antenna_pins {report} {
     set file [open $report]
     set lines [split [read $file] \n]
@@ -49,18 +50,21 @@ proc antenna_pins {report} {
     set net ""
     set pin ""
     set partial ""
+    set layer ""
     foreach line $lines {
         if {[regexp {^Net: (\S+)} $line -> name]} {
             set net $name
         } elseif {[regexp {^\s+Pin:\s+(\S+)} $line -> name]} {
             set pin $name
             dict set pins $pin [list $net {}]
+        } elseif {[regexp {^\s+Layer:\s+(\S+)} $line -> name]} {
+            set layer $name
         } elseif {[regexp {Partial area ratio:\s+([0-9.]+)} $line -> value]} {
             set partial $value
         } elseif {[regexp {Required ratio:\s+([0-9.]+) .*VIOLATED} $line -> value]} {
-            if {$pin eq "" || $partial eq ""} { error "$report: a violation outside a pin: $line" }
+            if {$pin eq "" || $partial eq "" || $layer eq ""} { error "$report: a violation outside a pin: $line" }
             lassign [dict get $pins $pin] pin_net list
-            lappend list [list $partial $value]
+            lappend list [list $partial $value $layer]
             dict set pins $pin [list $pin_net $list]
         }
     }
@@ -89,7 +93,7 @@ proc pin_spot {inst mterm} {
 
 # Diodes at the sink pins, named after prefix, for the legalizer
 # to place
-proc sink_diodes {report prefix max_diodes} {
+proc sink_diodes {report prefix max_diodes {skip {}}} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
     set added {}
@@ -97,7 +101,7 @@ proc sink_diodes {report prefix max_diodes} {
     set skipped 0
     dict for {pin entry} [antenna_pins $report] {
         lassign $entry net_name violations
-        if {![llength $violations]} continue
+        if {![llength $violations] || [dict exists $skip $pin]} continue
         # A clock port net takes no more than eight, and any other clock net
         # sixteen: trial eco10 put 24 on the clk_tx port net, which then read
         # 1.65 ns of slew at ss against 1.5. In r26 a core gate 1 mm from its
@@ -167,4 +171,58 @@ proc sink_buffers {report prefix max_diodes min_slack} {
     }
     puts "sink buffers: $count added, $held pins with less than $min_slack ns of slack, $skipped clock pins"
     return [lsort -unique $nets]
+}
+
+# Long met1 pieces that reach no diffusion
+# Where the router joins the driver and every diode to a gate's met1 trunk
+# through met2, the gate's met1 piece is held to a ratio of 400 however
+# many diodes the pin has. Diodes in the rows above and below are always
+# joined through met2 (r26b: _22481_, net12249 and clock_split_644_net kept
+# 414 to 516 against 400 on met1 with four diodes each). Such pins, by
+# name, with their nets:
+proc met1_pins {report} {
+    set found [dict create]
+    dict for {pin entry} [antenna_pins $report] {
+        lassign $entry net_name violations
+        foreach violation $violations {
+            lassign $violation partial required layer
+            if {$layer eq "met1" && $required == 400.0} { dict set found $pin $net_name }
+        }
+    }
+    return $found
+}
+
+# The nets' met1 guides longer than a gcell go to met2 and met3, where the
+# driver is seen, and their wires are taken off for the detailed router.
+# Pin gcells keep met1. Trial on r26b's final block: the three nets came
+# to 3 to 30 against 400 on met1 and at most 426 against 3,652 on met3,
+# with no router marker.
+proc lift_met1_guides {net_names} {
+    set block [ord::get_db_block]
+    set tech [ord::get_db_tech]
+    set xs [[$block getGCellGrid] getGridX]
+    set gcell [expr {[lindex $xs 1] - [lindex $xs 0]}]
+    set met1 [$tech findLayer met1]
+    set met2 [$tech findLayer met2]
+    set met3 [$tech findLayer met3]
+    set lifted 0
+    foreach name [lsort -unique $net_names] {
+        set net [db_find Net $name]
+        if {$net eq "NULL"} { error "no net $name to lift" }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        foreach guide [$net getGuides] {
+            set box [$guide getBox]
+            set rect [odb::new_Rect [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            if {[$guide getLayer] eq $met1 && max([$box dx], [$box dy]) > $gcell + 10} {
+                odb::dbGuide_destroy $guide
+                odb::dbGuide_create $net $met2 $met3 $rect 0
+                odb::dbGuide_create $net $met3 $met2 $rect 0
+            } elseif {[[$guide getLayer] getName] eq "li1"} {
+                odb::dbGuide_create $net $met1 $met2 $rect 0
+            }
+        }
+        incr lifted
+    }
+    puts "nets with met1 guides lifted: $lifted"
 }

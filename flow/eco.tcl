@@ -161,108 +161,183 @@ proc net_pins {} {
 if {$extract_only} {
     write_extraction eco_${eco_step}_$corners
     stage_done eco_${eco_step}_extract
-} elseif {[string match setup* $eco_step] || [string match hold* $eco_step] || $eco_step eq "electrical"} {
+} else {
+    # Each step reads its own extraction, the diode steps for the sink
+    # buffers' slack test
     read_spef $out/eco_${eco_step}_$corners.spef
-    set delay [expr {[string match hold* $eco_step] ? "min" : "max"}]
-    report_eco before $delay
 
-    set masters [dict create]
-    foreach inst [$block getInsts] {
-        dict set masters [$inst getName] [[$inst getMaster] getName]
-    }
-    set pins_before [net_pins]
+    if {[string match setup* $eco_step] || [string match hold* $eco_step] || $eco_step eq "electrical"} {
+        set delay [expr {[string match hold* $eco_step] ? "min" : "max"}]
+        report_eco before $delay
 
-    # Repair
-    # The nets that the repair changes lose their extracted parasitics and
-    # are timed on placement estimates; the others keep the extraction.
-    # Without an estimate source (r23) the repair reported -0.48 ns, TNS
-    # -55 ns and 400 slew pins at ss, and the reroute then measured -1.03 ns
-    # and 461. With placement estimates (trial eco5 on r23's routed block)
-    # the same repair reports -0.52 ns, TNS -168 ns and 313 slew pins.
-    # Estimates from the incremental global route stop the repair
-    # (RSZ-0074, a route that reaches one pin of two).
-    global_route -start_incremental
-    est::set_parasitics_src placement
-    if {[string match setup* $eco_step]} {
-        # The reroute makes some of the new nets much longer than their
-        # estimates: on r22b a clkbuf_1 put in for a long wire drove 0.20 pF
-        # after it (2.96 ns). Drive-1 buffers are kept out of this repair,
-        # and its margins are wider than the flow's.
-        set_dont_use [concat $dont_use {*__buf_1 *__clkbuf_1}]
-        # repair_design passes over nets that the functional mode holds
-        # constant, so the scan enable tree is repaired with the test
-        # controls' case analysis lifted, as at placement. Trial slew on
-        # r23's routed block: 313 slew pins left after the repair, 304 of
-        # them on scan enable leaf nets; 12 with the case analysis lifted.
-        unset_case_analysis [get_ports {scan_en test_mode}]
-        repair_design -slew_margin 25 -cap_margin 25
-        split_slow_nets ${eco_step}_split
-        set_case_analysis 0 [get_ports {scan_en test_mode}]
-        # Buffer removal merges the global routes of two nets at the
-        # buffer's pins, and on routed blocks it found no segment ending
-        # there (GRT-0703: trial eco6 in its second setup step, and r25's
-        # ECO on the flow's own route), so the ECO keeps every buffer.
-        repair_timing -setup -setup_margin 0.3 -max_utilization 60 -skip_buffer_removal
-    } elseif {$eco_step eq "electrical"} {
-        # The route step's sink buffers reroute whole nets, and in r26b one
-        # (g_out[0].word_q[5]) came out at 0.25 pF and 1.96 ns of slew at
-        # ss with no repair after it. Such nets are split once more on the
-        # extraction itself.
-        split_slow_nets electrical_split {-max_slew -max_capacitance}
-    } else {
-        # The full reroute that followed the repairs until r24b moved r23's
-        # hold slack by up to 22 ps (+0.020 to -0.0017 ns at ff), so the
-        # margin is twice that. The incremental route of the later steps
-        # moves only the nets near the ones that they change.
-        repair_timing -hold -hold_margin 0.04 -max_utilization 60
-    }
-    report_eco repaired $delay
-
-    # Legalize new and resized cells only
-    # Every other placed cell is locked for the legalizer and then freed,
-    # so the routes around it stay valid.
-    set locked {}
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] ne "PLACED"} continue
-        set name [$inst getName]
-        if {![dict exists $masters $name]} continue
-        if {[dict get $masters $name] ne [[$inst getMaster] getName]} continue
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-    legalize
-    foreach inst $locked { $inst setPlacementStatus PLACED }
-
-    # A block placed before and2_0 was padded (r19) fails the padding check
-    # on cells that the ECO never moves, so the check runs without padding.
-    # The legalizer has kept the padding around every cell that it moved.
-    set_placement_padding -masters $padded_masters -left 0 -right 0
-    check_placement -verbose
-
-    # Reroute changed nets
-    set destroyed 0
-    set changed 0
-    dict for {name list} [net_pins] {
-        if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $list} continue
-        incr changed
-        set wire [[$block findNet $name] getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-            incr destroyed
+        set masters [dict create]
+        foreach inst [$block getInsts] {
+            dict set masters [$inst getName] [[$inst getMaster] getName]
         }
+        set pins_before [net_pins]
+
+        # Repair
+        # The nets that the repair changes lose their extracted parasitics and
+        # are timed on placement estimates; the others keep the extraction.
+        # Without an estimate source (r23) the repair reported -0.48 ns, TNS
+        # -55 ns and 400 slew pins at ss, and the reroute then measured -1.03 ns
+        # and 461. With placement estimates (trial eco5 on r23's routed block)
+        # the same repair reports -0.52 ns, TNS -168 ns and 313 slew pins.
+        # Estimates from the incremental global route stop the repair
+        # (RSZ-0074, a route that reaches one pin of two).
+        global_route -start_incremental
+        est::set_parasitics_src placement
+        if {[string match setup* $eco_step]} {
+            # The reroute makes some of the new nets much longer than their
+            # estimates: on r22b a clkbuf_1 put in for a long wire drove 0.20 pF
+            # after it (2.96 ns). Drive-1 buffers are kept out of this repair,
+            # and its margins are wider than the flow's.
+            set_dont_use [concat $dont_use {*__buf_1 *__clkbuf_1}]
+            # repair_design passes over nets that the functional mode holds
+            # constant, so the scan enable tree is repaired with the test
+            # controls' case analysis lifted, as at placement. Trial slew on
+            # r23's routed block: 313 slew pins left after the repair, 304 of
+            # them on scan enable leaf nets; 12 with the case analysis lifted.
+            unset_case_analysis [get_ports {scan_en test_mode}]
+            repair_design -slew_margin 25 -cap_margin 25
+            split_slow_nets ${eco_step}_split
+            set_case_analysis 0 [get_ports {scan_en test_mode}]
+            # Buffer removal merges the global routes of two nets at the
+            # buffer's pins, and on routed blocks it found no segment ending
+            # there (GRT-0703: trial eco6 in its second setup step, and r25's
+            # ECO on the flow's own route), so the ECO keeps every buffer.
+            repair_timing -setup -setup_margin 0.3 -max_utilization 60 -skip_buffer_removal
+        } elseif {$eco_step eq "electrical"} {
+            # The route step's sink buffers reroute whole nets, and in r26b one
+            # (g_out[0].word_q[5]) came out at 0.25 pF and 1.96 ns of slew at
+            # ss with no repair after it. Such nets are split once more on the
+            # extraction itself.
+            split_slow_nets electrical_split {-max_slew -max_capacitance}
+        } else {
+            # The full reroute that followed the repairs until r24b moved r23's
+            # hold slack by up to 22 ps (+0.020 to -0.0017 ns at ff), so the
+            # margin is twice that. The incremental route of the later steps
+            # moves only the nets near the ones that they change.
+            repair_timing -hold -hold_margin 0.04 -max_utilization 60
+        }
+        report_eco repaired $delay
+
+        # Legalize new and resized cells only
+        # Every other placed cell is locked for the legalizer and then freed,
+        # so the routes around it stay valid.
+        set locked {}
+        foreach inst [$block getInsts] {
+            if {[$inst getPlacementStatus] ne "PLACED"} continue
+            set name [$inst getName]
+            if {![dict exists $masters $name]} continue
+            if {[dict get $masters $name] ne [[$inst getMaster] getName]} continue
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+        legalize
+        foreach inst $locked { $inst setPlacementStatus PLACED }
+
+        # A block placed before and2_0 was padded (r19) fails the padding check
+        # on cells that the ECO never moves, so the check runs without padding.
+        # The legalizer has kept the padding around every cell that it moved.
+        set_placement_padding -masters $padded_masters -left 0 -right 0
+        check_placement -verbose
+
+        # Reroute changed nets
+        set destroyed 0
+        set changed 0
+        dict for {name list} [net_pins] {
+            if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $list} continue
+            incr changed
+            set wire [[$block findNet $name] getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+                incr destroyed
+            }
+        }
+        puts "nets changed by the ECO: $changed, wires removed: $destroyed"
+        global_route -end_incremental
+        # A step that changed nothing leaves the routed block as it was
+        if {$changed} { route_incremental eco_$eco_step }
     }
-    puts "nets changed by the ECO: $changed, wires removed: $destroyed"
-    global_route -end_incremental
-    # A step that changed nothing leaves the routed block as it was
-    if {$changed} { route_incremental eco_$eco_step }
+
+    if {$eco_step in {diodes route electrical}} {
+        # Sink diodes where up to eight are enough and sink buffers where eight
+        # are not, on the routed block before the timing steps and again on what
+        # they changed, then a round of diodes alone for what is left, mostly
+        # the sink buffers' own inputs (136 of the 168 pins left by trial eco8's
+        # round, each within one diode).
+        set violations [check_antennas -report_file $reports/eco_${eco_step}_antennas_routed.txt]
+        if {![string is integer -strict $violations]} { error "the antenna check returned no count: '$violations'" }
+        puts "antenna violations before the $eco_step step: $violations nets"
+        set max_diodes [expr {[info exists ::env(ECO_MAX_DIODES)] ? $::env(ECO_MAX_DIODES) : 8}]
+        set antenna_report $reports/eco_${eco_step}_antennas_routed.txt
+        # The electrical step's own route gets the second round alone.
+        set rounds [expr {$eco_step eq "electrical" ? {2} : {1 2}}]
+        foreach round $rounds {
+            if {$violations == 0 || !([info exists ::env(ECO_SINK_DIODES)] ? $::env(ECO_SINK_DIODES) : 1)} break
+            set existing [$block getInsts]
+            global_route -start_incremental
+            # The second round takes up to 64 diodes a pin, for pins short of
+            # slack for a sink buffer; a clock net takes eight at most (r25b:
+            # clk_rxa's port net needed 61 on its mux input, clk_tx's 24).
+            set round_diodes [expr {$round == 1 ? $max_diodes : 64}]
+            # In the second round a pin whose met1 piece reaches no
+            # diffusion gets its net's met1 guides lifted instead.
+            set lift {}
+            if {$round == 2} { set lift [met1_pins $antenna_report] }
+            set diodes [sink_diodes $antenna_report ${eco_step}_diode_$round $round_diodes $lift]
+            # Pins beyond the diodes get a sink buffer in the first round. After
+            # the timing steps the slack test is all that guards setup; the
+            # buffer only adds delay, which hold can take.
+            set buffered {}
+            if {$round == 1} {
+                set buffered [sink_buffers $antenna_report ${eco_step}_sink_buffer $max_diodes 0.3]
+            }
+            set locked {}
+            foreach inst $existing {
+                if {[$inst getPlacementStatus] ne "PLACED"} continue
+                $inst setPlacementStatus LOCKED
+                lappend locked $inst
+            }
+            legalize
+            foreach inst $locked { $inst setPlacementStatus PLACED }
+            set_placement_padding -masters $padded_masters -left 0 -right 0
+            check_placement -verbose
+            global_connect
+            set destroyed 0
+            # A net that gets diodes keeps its wires and the router adds the
+            # diodes' pins. Rerouted whole by the incremental global router they
+            # came out up to four times longer (trial eco6: input 0's
+            # has_cell net from 0.069 to 0.293 pF, 3.84 ns of slew at ss). A net
+            # that loses a load to a sink buffer is routed again.
+            set rerouted $buffered
+            if {[info exists ::env(ECO_REROUTE_DIODE_NETS)] && $::env(ECO_REROUTE_DIODE_NETS)} {
+                set rerouted [concat [lmap diode $diodes {[$diode findITerm DIODE] getNet}] $buffered]
+            }
+            foreach net $rerouted {
+                set wire [$net getWire]
+                if {$wire ne "NULL"} {
+                    odb::dbWire_destroy $wire
+                    incr destroyed
+                }
+            }
+            puts "round $round: wires removed for sink buffers: $destroyed"
+            global_route -end_incremental
+            if {[dict size $lift]} { lift_met1_guides [dict values $lift] }
+            route_incremental eco_${eco_step}_$round
+            set antenna_report $reports/eco_${eco_step}_antennas_$round.txt
+            set violations [check_antennas -report_file $antenna_report]
+            puts "antenna violations after round $round ([llength $diodes] sink diodes, [llength $buffered] nets to sink buffers) and its route: $violations nets"
+        }
+        file copy -force $antenna_report $reports/eco_${eco_step}_antennas.txt
+    }
 
     if {$eco_step ne "electrical"} {
         write_db $out/eco_$eco_step.odb
         stage_done eco_$eco_step
     } else {
-        set violations [check_antennas -report_file $reports/eco_antennas.txt]
-        if {![string is integer -strict $violations]} { error "the antenna check returned no count: '$violations'" }
-        puts "antenna violations after the electrical step: $violations nets"
+        file copy -force $reports/eco_${eco_step}_antennas.txt $reports/eco_antennas.txt
         # The database is written before the extraction (see above)
         write_db $out/eco.odb
         read_extraction eco_$corners
@@ -272,72 +347,4 @@ if {$extract_only} {
         report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_electrical.txt
         stage_done eco_electrical
     }
-} else {
-    # Sink diodes where up to eight are enough and sink buffers where eight
-    # are not, on the routed block before the timing steps and again on what
-    # they changed, then a round of diodes alone for what is left, mostly
-    # the sink buffers' own inputs (136 of the 168 pins left by trial eco8's
-    # round, each within one diode).
-    # Each diode step reads its extraction for the sink buffers' slack test
-    read_spef $out/eco_${eco_step}_$corners.spef
-    set violations [check_antennas -report_file $reports/eco_${eco_step}_antennas_routed.txt]
-    if {![string is integer -strict $violations]} { error "the antenna check returned no count: '$violations'" }
-    puts "antenna violations before the $eco_step step: $violations nets"
-    set max_diodes [expr {[info exists ::env(ECO_MAX_DIODES)] ? $::env(ECO_MAX_DIODES) : 8}]
-    set antenna_report $reports/eco_${eco_step}_antennas_routed.txt
-    foreach round {1 2} {
-        if {$violations == 0 || !([info exists ::env(ECO_SINK_DIODES)] ? $::env(ECO_SINK_DIODES) : 1)} break
-        set existing [$block getInsts]
-        global_route -start_incremental
-        # The second round takes up to 64 diodes a pin, for pins short of
-        # slack for a sink buffer; a clock net takes eight at most (r25b:
-        # clk_rxa's port net needed 61 on its mux input, clk_tx's 24).
-        set round_diodes [expr {$round == 1 ? $max_diodes : 64}]
-        set diodes [sink_diodes $antenna_report ${eco_step}_diode_$round $round_diodes]
-        # Pins beyond the diodes get a sink buffer in the first round. After
-        # the timing steps the slack test is all that guards setup; the
-        # buffer only adds delay, which hold can take.
-        set buffered {}
-        if {$round == 1} {
-            set buffered [sink_buffers $antenna_report ${eco_step}_sink_buffer $max_diodes 0.3]
-        }
-        set locked {}
-        foreach inst $existing {
-            if {[$inst getPlacementStatus] ne "PLACED"} continue
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-        legalize
-        foreach inst $locked { $inst setPlacementStatus PLACED }
-        set_placement_padding -masters $padded_masters -left 0 -right 0
-        check_placement -verbose
-        global_connect
-        set destroyed 0
-        # A net that gets diodes keeps its wires and the router adds the
-        # diodes' pins. Rerouted whole by the incremental global router they
-        # came out up to four times longer (trial eco6: input 0's
-        # has_cell net from 0.069 to 0.293 pF, 3.84 ns of slew at ss). A net
-        # that loses a load to a sink buffer is routed again.
-        set rerouted $buffered
-        if {[info exists ::env(ECO_REROUTE_DIODE_NETS)] && $::env(ECO_REROUTE_DIODE_NETS)} {
-            set rerouted [concat [lmap diode $diodes {[$diode findITerm DIODE] getNet}] $buffered]
-        }
-        foreach net $rerouted {
-            set wire [$net getWire]
-            if {$wire ne "NULL"} {
-                odb::dbWire_destroy $wire
-                incr destroyed
-            }
-        }
-        puts "round $round: wires removed for sink buffers: $destroyed"
-        global_route -end_incremental
-        route_incremental eco_${eco_step}_$round
-        set antenna_report $reports/eco_${eco_step}_antennas_$round.txt
-        set violations [check_antennas -report_file $antenna_report]
-        puts "antenna violations after round $round ([llength $diodes] sink diodes, [llength $buffered] nets to sink buffers) and its route: $violations nets"
-    }
-    file copy -force $antenna_report $reports/eco_${eco_step}_antennas.txt
-
-    write_db $out/eco_$eco_step.odb
-    stage_done eco_$eco_step
 }
