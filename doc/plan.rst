@@ -1054,7 +1054,17 @@ is routed again. On r24's block one diode per pin took 1,038 nets to 618
 eco7). A clock net takes at most eight diodes a pin when a port drives it
 (24 on the ``clk_tx`` port wire put it over the slew limit, trial eco10)
 and up to sixteen when a cell does, since r26's last core gate net needed
-nine. The input port nets cross the west macros for about 500 um and a
+nine. A diode does not help where the router joins the driver and every
+diode to a gate's met1 trunk through met2, since the gate's met1 piece then
+sees no diffusion and keeps a limit of 400. Diodes in the rows above and
+below a pin are always joined that way, and three of r26b's last nets kept
+414 to 516 against 400 with four diodes each. In the second round such a
+net gets its met1 guides longer than a gcell moved to met2 and met3, where
+the driver is seen, and is routed again. The electrical step (above) ends
+with a second round too, because the route step's last reroute can leave a
+violation that no check follows. On r26b's ECO database (trial eco12) the
+electrical step with this round took the antenna nets from 8 to 2, the
+``clk_rxa`` and ``clk_tx`` port wires. The input port nets cross the west macros for about 500 um and a
 port brings no diffusion, so their buffers are buf_8, whose gate area
 brings them within one diode (113 of r24's port nets were over the ratio on
 buf_1 and clkbuf_2 inputs). Clock nets and macro pins get no sink buffer,
