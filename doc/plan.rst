@@ -472,6 +472,32 @@ It reached 3.73 to 5.08 ns extracted, because the output ports' and the
 tracker's gates drove 168 to 256 flops each behind one gate and the far
 west flops needed four trunk stages.
 
+The second attempt was the set of matched ``scan_clk`` trunks (below). The
+third was a copy of each core clock gate for every leaf group of its flops
+(at most 24 within 200 um), each copy at its group's centroid and driving
+one clkbuf_16 leaf, so that a gated flop sits behind a gate and a leaf
+instead of a gate, two builder levels and a split leaf (trial ck8, the
+clock stage alone on r26's placement, placement parasitics at ss). It made
+132 gates into 947 and took the core sinks from 4.74 to 5.35 ns to 4.31
+to 4.88 ns and clk_cfg from 3.80 to 5.57 to 3.84 to 5.08 ns, with setup
+after the stage at -0.008 ns against +0.105. It did not land, since it
+stays 1.4 ns over the target and its 815 new latches are not in the
+synthesized netlist.
+
+The extracted stage delays of r26 show where the time goes. The latest core
+sink (input 0's FIFO row 9, gated) spends 0.52 ns in the port and mux,
+0.40 in the root, 0.50 in the edge repeater and fan-out buffer, 0.81 in two
+trim stages, 1.43 in two chain repeaters, 0.54 in the gate, 0.66 in two
+builder levels and 0.26 in its leaf (5.12 ns). Repeaters with 8 to 15 loads
+cost 0.55 to 0.80 ns per mm, so with clkbuf_16 repeaters the farthest gated
+group (the tx FIFO rows, 3.3 mm from the pin) needs about 0.52 + 4 x 0.57
++ 0.74 = 3.5 ns even with a single gate and leaf below the chain. That is
+the floor of this die with these repeaters. Pairs of clkinv_16 would cost
+about 0.44 ns a stage instead of 0.62 (from the ss Liberty tables), which
+is not tried. ``clk_cfg`` spends 2.19 ns before its own root (core root,
+divider, output buffer and mux), and ``clk_tx`` runs 2.3 mm from its east
+pin to a mux in the middle of the die and 1.3 mm back east.
+
 Test muxes
 ~~~~~~~~~~
 
