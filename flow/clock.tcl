@@ -147,6 +147,22 @@ proc trunk_buffer {name x y input} {
     return $net
 }
 
+# Link clock muxes by their pins
+# Placement leaves the rxa and tx muxes where their scan and select nets
+# pull them, 1.27 and 2.30 mm from their pins in r26. The port wire then
+# ends on a mux input alone (met4 side-area ratios of 11,763 and 6,049
+# against 400), and the tx tree ran back east from the middle of the die.
+# Each mux goes beside its pin, and the scan_clk trunks follow the muxes.
+foreach mux [lrange $muxes 2 end] {
+    set port_box [[lindex [[lindex [[[$mux findITerm A0] getNet] getBTerms] 0] getBPins] 0] getBBox]
+    lassign [clear_spot [expr {([$port_box xMin] + [$port_box xMax]) / 2}] \
+        [expr {([$port_box yMin] + [$port_box yMax]) / 2}]] x y
+    $mux setPlacementStatus PLACED
+    $mux setLocation $x $y
+}
+legalize
+foreach mux $muxes { $mux setPlacementStatus FIRM }
+
 # Core root buffer
 lassign [$core_mux getLocation] mux_x mux_y
 set root_net [trunk_buffer core_clock_root $mux_x [expr {$mux_y + 2720}] $core_net]
@@ -368,26 +384,6 @@ foreach mux [lrange $muxes 1 end] {
     set tree_root($name) [[[net_buffer $net] findITerm X] getNet]
 }
 set_dont_use $dont_use
-
-# Port buffers of the link clocks
-# Placement puts the rxa and tx muxes 1.2 and 2.3 mm from their pins, and
-# the port wire then reaches only a mux input, with no diffusion (r26:
-# met4 side-area ratios of 11,763 and 6,049 against 400, and 1.54 ns of
-# slew on clk_tx at ss). A clkbuf_16 at the pin drives the wire, and a
-# second one at the mux takes it on a gate five times a mux input's.
-foreach mux [lrange $muxes 2 end] {
-    set port_net [[$mux findITerm A0] getNet]
-    set port_box [[lindex [[lindex [$port_net getBTerms] 0] getBPins] 0] getBBox]
-    set pin_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
-    set pin_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
-    lassign [$mux getLocation] x y
-    if {abs($x - $pin_x) + abs($y - $pin_y) < 300 * $dbu} continue
-    set name [regsub {^u_clock_reset\.u_(\w+)_mux\.u_mux$} [$mux getName] {\1}]
-    set wire_net [trunk_buffer ${name}_clock_port $pin_x $pin_y $port_net]
-    [$mux findITerm A0] disconnect
-    [$mux findITerm A0] connect [trunk_buffer ${name}_clock_input [expr {$x - 8 * $dbu}] $y $wire_net]
-    puts "[$port_net getName]: buffers at the pin and at the mux, [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / $dbu}] um apart"
-}
 
 proc tree_nets {root} {
     set pending [list $root]
