@@ -460,11 +460,16 @@ Placement puts the rxa and tx test muxes where their scan and select nets
 pull them, 1.27 and 2.30 mm from their clock pins in r26. The port wire then
 ends only on a mux input and reaches no diffusion, so r26 read met4
 side-area ratios of 11,763 and 6,049 against 400 on it, and 1.54 ns of slew
-on ``clk_tx`` at ss against 1.5. A link clock whose mux lies more than
-300 um from its pin therefore gets a clkbuf_16 at the pin, which drives the
-wire, and a second one beside the mux, whose input gate (0.85 um2) is five
-times a mux input's. On r26's placement (trial ck7) this left the rx and tx
-trees behind their muxes as they were (rxa mean 2.833 against 2.839 ns).
+on ``clk_tx`` at ss against 1.5. The tx tree also ran from the middle of
+the die back east to its flops. The clock stage therefore places each link
+clock mux beside its pin before the trees are built, and the ``scan_clk``
+trunks follow the muxes. At the end of the clock stage on r26's placement
+(ss, placement parasitics) this gave ``clk_rxa`` 2.97 to 3.37 ns and
+``clk_tx`` 3.31 to 3.76 ns (trial ck9). A clkbuf_16 at each pin and another
+at each mux, tried first (trial ck7, run r28), gave 4.09 to 4.49 and 4.88
+to 5.33 ns. The longer trunks to the rx and tx muxes move ``scan_clk`` in
+shift from 4.18 to 5.95 ns to 5.00 to 6.40 ns, since every tree is matched
+to the latest one.
 
 The first attempt at these targets was the hand-built core trunk of r19
 (128 leaves, 32 region chains along the south edge, gates in groups of 16).
