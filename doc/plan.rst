@@ -573,8 +573,7 @@ it measures each tree from its mux at ss, runs clkbuf_16 repeaters from the
 up. A branch that ends on a mux and whose last piece is longer than 300 um
 also gets a repeater beside the mux, since r26's 500 um rxa branch read a
 met4 ratio of 4,947 against 3,872 on the mux input. In trial ck7 this put
-the rxa mux input 0.30 ns later, which the delay cells absorb because the
-core tree lands last. The budget above is not met. In run fj (the revised floorplan, placement
+the rxa mux input 0.30 ns later. The budget above is not met. In run fj (the revised floorplan, placement
 parasitics) the trunks took 1.31 ns to the core mux, 2.96 ns to the rxa mux,
 2.77 ns to the rxb mux, 2.57 ns to the tx mux and 2.98 ns to the cfg delay
 cell, the functional trees behind the muxes were 2.3 to 3.8 ns, and every
