@@ -130,7 +130,7 @@ Other targets:
 | `bash .ci/run` | the landing checks: lock, bench with coverage and mutants, own checks, flow to global placement, early sign-off, floorplan check |
 | `make place` | synthesis, floorplan, scan, power grid, timing-driven placement and repair, placed timing reports |
 | `make final` | the clock trees with the matched scan_clk trunks, hold repair in both modes, global routing with two rounds of repair, jumpers against antennas, detailed routing (diode rounds after it with `ROUTE_ANTENNA_ROUNDS`), the timing ECO with its sink diodes, fill, the final database, netlist and GDS (`FINISH_INPUT=route` leaves the ECO out) |
-| `make eco` | the timing ECO on the routed database alone: sink diodes (up to eight a pin, then up to 64 in a second round; `ECO_SINK_DIODES=0` leaves them out, `ECO_MAX_DIODES` sets the first round's count) and a buf_12 beside each pin that eight do not cover, setup at ss twice (nets that repair_design leaves over the slew limit split in half), hold at ff and tt in each mode, one corner and mode a session, each step timed on its own extraction and routed incrementally, then the diode rounds again for what the steps changed |
+| `make eco` | the timing ECO on the routed database alone: sink diodes (up to eight a pin, then up to 64 in a second round; `ECO_SINK_DIODES=0` leaves them out, `ECO_MAX_DIODES` sets the first round's count) and a buf_12 beside each pin that eight do not cover, setup at ss twice (nets that repair_design leaves over the slew limit split in half), hold at ff and tt in each mode, one corner and mode a session, each step timed on its own extraction and routed incrementally, then the diode rounds again for what the steps changed, and last a split of the nets left over the slew or capacitance limit with one more diode round; in each second diode round a pin whose met1 piece reaches no diffusion gets its net's met1 guides lifted to met2 and met3 instead of diodes |
 | `make views` | the hand-off views: GDS, LEF, netlists with and without supplies, SPEF per corner, Liberty per mode and corner, SDC of both modes |
 | `make views-check` | the views loaded as the chip does: two slices abutted, supply pins across the seam, Liberty arcs against the block's timing at ss and ff |
 | `make clock-skew`, `make scan-shift` | own checks on the final database and netlist |
