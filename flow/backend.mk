@@ -69,13 +69,13 @@ ECO_EXTRACT = mkdir -p $(FLOW_LOGS) && EVB_ECO_STEP=$(1) EVB_ECO_EXTRACT=1 timeo
 
 $(EVB_BUILD)/eco_diodes.odb: $(EVB_BUILD)/route.odb $(ECO_SCRIPTS) $(FLOW_SETUP)
 	$(call ECO_EXTRACT,diodes)
-	$(call ECO_STEP,diodes,$(STAGE_TIMEOUT))
+	$(call ECO_STEP,diodes,10800)
 
 # One repair step: its extraction, then the repair and its route
 define eco_repair
 $(EVB_BUILD)/eco_$(1).odb: $(EVB_BUILD)/$(2).odb $(ECO_SCRIPTS) $(FLOW_SETUP)
 	$$(call ECO_EXTRACT,$(1))
-	$$(call ECO_STEP,$(1),$(STAGE_TIMEOUT))
+	$$(call ECO_STEP,$(1),10800)
 endef
 $(eval $(call eco_repair,setup,eco_diodes))
 $(eval $(call eco_repair,setup_2,eco_setup))
@@ -90,4 +90,4 @@ $(EVB_BUILD)/eco_route.odb: $(EVB_BUILD)/eco_hold_shift_tt.odb $(ECO_SCRIPTS) $(
 
 $(EVB_BUILD)/eco.odb: $(EVB_BUILD)/eco_route.odb $(ECO_SCRIPTS) $(FLOW_SETUP)
 	$(call ECO_EXTRACT,electrical)
-	$(call ECO_STEP,electrical,$(STAGE_TIMEOUT))
+	$(call ECO_STEP,electrical,10800)
