@@ -1022,42 +1022,43 @@ the second round is there because the route after one round gave back
 neighbours of the repaired nets in place, stopped with GRT-0228 in that
 repair.
 
-The last misses are repaired on the routed block's own extraction by the
-ECO stage (``flow/eco.tcl``), which ``make final`` runs after detailed routing.
-A first step puts in sink diodes (below). Then it repairs slew, capacitance
-and setup at ss twice, then hold at ff and at tt in each mode, one corner
-and mode a session. Each repair step times the routed block of the step
-before on an extraction made in a session of its own (the extraction drops
-the router's patch wires, which broke the met3 minimum area 1,763 times on
-r23's final block, so no database is written after it), repairs, and routes
-what it changed incrementally, so that the next step reads the router's own
-wires. Until r24b the steps left their nets unrouted and the block was
-routed again in full after them: on r22b the repair took setup from -5.47
-to -0.88 ns, and the route gave back setup to -1.73 ns through a drive-1
-buffer that the route made drive 0.20 pF; on r24b the full route moved the
-clock wires (the worst hold path's launch clock net went from 0.50 to
-0.25 pF) and left hold at -0.076 ns after a repair to +0.040 ns. The
-incremental route works once the wires that stop a new session's router
-are off (DRT-1231: 15 nets with a zero-extension end on a gcell line inside
-one of their own pins, ``flow/stubs.tcl``). The ECO's setup repair uses no
-drive-1 buffer and wider margins, keeps every buffer (a buffer removal on a
-routed block stopped on GRT-0703 in r25 and in trial eco6), times the nets that
-it changes on placement estimates with 1.35 times the wire capacitance
-(the ratio of extraction to estimate on r23's routed block), and repairs
-the scan enable tree with the test controls' case analysis lifted
-(``repair_design`` passes over nets that a mode holds constant). Hold is
-repaired with a margin of 0.04 ns. On r24's routed block (trial eco6) the
-first setup step went from -0.749 to -0.519 ns measured after its route,
-with 68 slew pins left of 890. A net that ``repair_design`` leaves over the
-slew limit gets a buf_4 halfway between its driver and its loads. The last
+The last misses are repaired on the routed block's own extraction by the ECO
+stage (``flow/eco.tcl``), which ``make final`` runs after detailed routing. A
+first step puts in sink diodes (below). Then it repairs slew, capacitance and
+setup at ss twice, then hold at ff and at tt in each mode, one corner and mode
+a session. Each repair step times the routed block of the step before on an
+extraction made in a session of its own (the extraction drops the router's
+patch wires, which broke the met3 minimum area 1,763 times on r23's final
+block, so no database is written after it), repairs, and routes what it
+changed incrementally, so that the next step reads the router's own wires.
+Until r24b the steps left their nets unrouted and the block was routed again
+in full after them: on r22b the repair took setup from -5.47 to -0.88 ns, and
+the route gave back setup to -1.73 ns through a drive-1 buffer that the route
+made drive 0.20 pF; on r24b the full route moved the clock wires (the worst
+hold path's launch clock net went from 0.50 to 0.25 pF) and left hold at
+-0.076 ns after a repair to +0.040 ns. The incremental route works once the
+wires that stop a new session's router are off (DRT-1231: 15 nets with a zero-
+extension end on a gcell line inside one of their own pins,
+``flow/stubs.tcl``). The ECO's setup repair uses no drive-1 buffer and wider
+margins, keeps every buffer (a buffer removal on a routed block stopped on
+GRT-0703 in r25 and in trial eco6), times the nets that it changes on
+placement estimates with 1.35 times the wire capacitance (the ratio of
+extraction to estimate on r23's routed block), and repairs the scan enable
+tree with the test controls' case analysis lifted (``repair_design`` passes
+over nets that a mode holds constant). Hold is repaired with a margin of 0.1
+ns (r29's worst shift hold endpoint at ff moved from +0.024 ns on the repair's
+estimate to -0.014 ns after the later routes). On r24's routed block (trial
+eco6) the first setup step went from -0.749 to -0.519 ns measured after its
+route, with 68 slew pins left of 890. A net that ``repair_design`` leaves over
+the slew limit gets a buf_4 halfway between its driver and its loads. The last
 step repeats that split for the nets that the route step's own reroute left
 over the slew or capacitance limit, on its own extraction, and routes them.
-The split finds each net through its pin, because the timer names a net
-after its hierarchical pins (``u_crc_word.data[5]`` for the net of
-``word_q[5]``) and the lookup by that name had missed such nets. On r26b's
-ECO database (trial eco11) the step took the slew pins at ss from 6 to 2
-and the capacitance pins from 2 to 1, leaving only the ``clk_tx`` port,
-with setup (+0.108 ns) and the 8 antenna nets unchanged.
+The split finds each net through its pin, because the timer names a net after
+its hierarchical pins (``u_crc_word.data[5]`` for the net of ``word_q[5]``)
+and the lookup by that name had missed such nets. On r26b's ECO database
+(trial eco11) the step took the slew pins at ss from 6 to 2 and the
+capacitance pins from 2 to 1, leaving only the ``clk_tx`` port, with setup
+(+0.108 ns) and the 8 antenna nets unchanged.
 
 Antennas are repaired in two places. On the global route, before detailed
 routing, the flow inserts jumpers only, with a margin of 30% on the ratio,

@@ -214,11 +214,11 @@ if {$extract_only} {
             # extraction itself.
             split_slow_nets electrical_split {-max_slew -max_capacitance}
         } else {
-            # The full reroute that followed the repairs until r24b moved r23's
-            # hold slack by up to 22 ps (+0.020 to -0.0017 ns at ff), so the
-            # margin is twice that. The incremental route of the later steps
-            # moves only the nets near the ones that they change.
-            repair_timing -hold -hold_margin 0.04 -max_utilization 60
+            # The routes after a repair move its hold slack: in r29 a shift
+            # synchronizer input at ff went from +0.024 ns on the repair's
+            # estimates to -0.014 ns in sign-off, so the margin is over twice
+            # that move.
+            repair_timing -hold -hold_margin 0.1 -max_utilization 60
         }
         report_eco repaired $delay
 
