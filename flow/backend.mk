@@ -83,8 +83,10 @@ $(eval $(call eco_repair,hold_func,eco_setup_2))
 $(eval $(call eco_repair,hold_shift,eco_hold_func))
 $(eval $(call eco_repair,hold_func_tt,eco_hold_shift))
 $(eval $(call eco_repair,hold_shift_tt,eco_hold_func_tt))
+$(eval $(call eco_repair,hold_func_2,eco_hold_shift_tt))
+$(eval $(call eco_repair,hold_shift_2,eco_hold_func_2))
 
-$(EVB_BUILD)/eco_route.odb: $(EVB_BUILD)/eco_hold_shift_tt.odb $(ECO_SCRIPTS) $(FLOW_SETUP)
+$(EVB_BUILD)/eco_route.odb: $(EVB_BUILD)/eco_hold_shift_2.odb $(ECO_SCRIPTS) $(FLOW_SETUP)
 	$(call ECO_EXTRACT,route)
 	$(call ECO_STEP,route,10800)
 

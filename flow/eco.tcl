@@ -17,7 +17,9 @@
 # r23's final block lost them and broke the met3 minimum area 1,763 times.
 #
 # Steps: diodes (sink diodes and buffers on the routed block), setup and
-# setup_2 at ss, hold at ff and tt in both modes, route (sink diodes and
+# setup_2 at ss, hold at ff and tt in both modes and once more at ff on
+# the routed repairs (r29 missed hold in shift at ff by 0.014 ns where the
+# first step's estimate read +0.039 ns), route (sink diodes and
 # buffers for what the repairs changed), then electrical (a split of the
 # nets that the last route left over the slew or capacitance limit, and
 # the final extraction and reports).
@@ -31,6 +33,8 @@ set stage_corners [dict get {
     hold_shift ff_n40C_1v95
     hold_func_tt tt_025C_1v80
     hold_shift_tt tt_025C_1v80
+    hold_func_2 ff_n40C_1v95
+    hold_shift_2 ff_n40C_1v95
     route ss_100C_1v60
     electrical ss_100C_1v60
 } $eco_step]
@@ -41,7 +45,8 @@ set_thread_count 8
 
 set input [dict get {diodes route setup eco_diodes setup_2 eco_setup hold_func eco_setup_2
     hold_shift eco_hold_func hold_func_tt eco_hold_shift hold_shift_tt eco_hold_func_tt
-    route eco_hold_shift_tt electrical eco_route} $eco_step]
+    hold_func_2 eco_hold_shift_tt hold_shift_2 eco_hold_func_2
+    route eco_hold_shift_2 electrical eco_route} $eco_step]
 read_db $out/$input.odb
 set ::clock_tree_built 1
 if {[string match hold_shift* $eco_step]} {
@@ -214,11 +219,12 @@ if {$extract_only} {
             # extraction itself.
             split_slow_nets electrical_split {-max_slew -max_capacitance}
         } else {
-            # The routes after a repair move its hold slack: in r29 a shift
-            # synchronizer input at ff went from +0.024 ns on the repair's
-            # estimates to -0.014 ns in sign-off, so the margin is over twice
-            # that move.
-            repair_timing -hold -hold_margin 0.1 -max_utilization 60
+            # The full reroute that followed the repairs until r24b moved r23's
+            # hold slack by up to 22 ps (+0.020 to -0.0017 ns at ff), so the
+            # margin is twice that. A margin of 0.1 ns put 1,536 endpoints
+            # under repair at ff in r29b and stopped the global route on
+            # congestion (GRT-0116).
+            repair_timing -hold -hold_margin 0.04 -max_utilization 60
         }
         report_eco repaired $delay
 
