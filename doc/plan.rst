@@ -1045,18 +1045,21 @@ GRT-0703 in r25 and in trial eco6), times the nets that it changes on
 placement estimates with 1.35 times the wire capacitance (the ratio of
 extraction to estimate on r23's routed block), and repairs the scan enable
 tree with the test controls' case analysis lifted (``repair_design`` passes
-over nets that a mode holds constant). Hold is repaired with a margin of 0.1
-ns (r29's worst shift hold endpoint at ff moved from +0.024 ns on the repair's
-estimate to -0.014 ns after the later routes). On r24's routed block (trial
-eco6) the first setup step went from -0.749 to -0.519 ns measured after its
-route, with 68 slew pins left of 890. A net that ``repair_design`` leaves over
-the slew limit gets a buf_4 halfway between its driver and its loads. The last
-step repeats that split for the nets that the route step's own reroute left
-over the slew or capacitance limit, on its own extraction, and routes them.
-The split finds each net through its pin, because the timer names a net after
-its hierarchical pins (``u_crc_word.data[5]`` for the net of ``word_q[5]``)
-and the lookup by that name had missed such nets. On r26b's ECO database
-(trial eco11) the step took the slew pins at ss from 6 to 2 and the
+over nets that a mode holds constant). Hold is repaired with a margin of 0.04
+ns at ff and tt in each mode, and then once more at ff in each mode on the
+extraction of the routed repairs: in r29 a shift synchronizer input at ff read
++0.039 ns on the repair's own estimate of its hold buffers' nets and -0.014 ns
+in sign-off. A margin of 0.1 ns instead (r29b) put 1,536 endpoints under
+repair at ff and stopped the global route on congestion. On r24's routed block
+(trial eco6) the first setup step went from -0.749 to -0.519 ns measured after
+its route, with 68 slew pins left of 890. A net that ``repair_design`` leaves
+over the slew limit gets a buf_4 halfway between its driver and its loads. The
+last step repeats that split for the nets that the route step's own reroute
+left over the slew or capacitance limit, on its own extraction, and routes
+them. The split finds each net through its pin, because the timer names a net
+after its hierarchical pins (``u_crc_word.data[5]`` for the net of
+``word_q[5]``) and the lookup by that name had missed such nets. On r26b's ECO
+database (trial eco11) the step took the slew pins at ss from 6 to 2 and the
 capacitance pins from 2 to 1, leaving only the ``clk_tx`` port, with setup
 (+0.108 ns) and the 8 antenna nets unchanged.
 
