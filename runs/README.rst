@@ -353,3 +353,48 @@ is an estimate.
      - 0
      - 0 router markers, DRC 0, LVS clean, 8 antenna nets
      - 6 slew and 2 capacitance pins at ss, none at tt
+   * - r27 whole run
+     - clean clone of ``23d817b``
+     - stopped in the ECO to free the cores for r29
+     -
+     -
+     -
+     -
+     -
+     -
+   * - r28 pin and mux buffers on the link clocks
+     - clean clone of ``ea32891``, ECO scripts at ``9ea73f4``
+     - stopped in the ECO's second setup step once r29 had passed it (the first took 3,323 s of 3,600)
+     - -0.322 at global route, -0.360 before the ECO
+     -
+     -
+     - 0
+     - 12 antenna nets after the diode step
+     -
+   * - r29 link clock muxes at their pins
+     - clean clone of ``f049945``, ``signoff/pending`` of ``4ea842d``
+     - GDS; ``make signoff``; ``SIGNOFF FAIL`` (slack: hold in shift at ff -0.014 ns on 5 endpoints; record)
+     - +0.257 extracted at ss (-0.515 at global route, -0.188 before the ECO)
+     - 0
+     - -0.014 in shift at ff, +0.027 in func at ff
+     - 0
+     - 0 router markers, DRC 0, LVS clean, 0 antenna nets
+     - 0 slew and capacitance pins; clk_rxa 2.69 to 3.26 ns and clk_tx 2.79 to 3.38 ns at ss (r26 3.59 to 4.12 and 4.80 to 5.29)
+   * - r29b hold margin 0.1 ns
+     - r29's databases to ``eco_setup_2.odb``, clone at ``afac9fe``
+     - stopped in the first hold step on GRT-0116 (1,536 endpoints within the margin)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - r29c second hold pass at ff
+     - r29's databases to ``eco_setup_2.odb``, clone at ``ebc4d16``
+     - GDS; sign-off command with ``--record`` and own checks; ``SIGNOFF PASS``; own checks pass but clock-skew (pending)
+     - +0.257 extracted at ss
+     - 0
+     - +0.027, met at every corner and mode
+     - 0
+     - 0 router markers, DRC 0, LVS clean, 0 antenna nets
+     - 0 slew and capacitance pins; 65,790 cells placed

@@ -8,42 +8,29 @@ event, packed into 64-bit words with a header and a CRC trailer, on one of two
 farm links. It has five clock domains (core, register, two input PHYs, one
 output PHY) that stop and restart on their own, and a scan mode.
 
-![Routed layout of run r26, met2 to met5](runs/r26_route.png)
+![Routed layout of run r29c, met2 to met5](runs/r29_route.png)
 
 **The block is not signed off.** Release 1.0 is commit `e2dfca2`, whose
 release run r22b is recorded in `runs/r22_release.rst`. The latest whole run
-is r26: a clean clone whose `make signoff` was stopped in the ECO's first
-step and brought to `ad72771` (ECO scripts and the plan only), the ECO run
-again from its first step with `make final` on the stages before it, then
-the sign-off command with `--record` and every own check, by hand (record
-`runs/r26_incremental_eco.rst`). The command said `SIGNOFF FAIL` on r26
-(25 checks passed; failed: slack, clocks; open: antenna, electrical; not
-applicable: lock, frozen, rebuilt, levels, record). slack and clocks failed
-only on their pending rows, which nothing failed under any more: setup,
-hold and port skew are met at every corner and mode, and the rows are
-gone since. Every own check passed but the skew and insertion check.
-r26b, the ECO of `979d8fe` (nets that repair_design leaves over the slew
-limit are split) run again on r26's first ECO database, left 8 antenna
-nets and 6 slew and 2 capacitance pins at ss, none at tt, with setup
-+0.108 ns; its command run is not whole (no synthesized netlist in its
-build folder), so r26 stays the recorded sign-off. What is open in r26:
+is r29, `make signoff` in a clean clone of `f049945` (record
+`runs/r29_clock_muxes.rst`). It said `SIGNOFF FAIL` on two items: hold in
+shift at ff missed by 0.014 ns on five tx FIFO synchronizer inputs, and the
+record check on r26's figures. Antenna, electrical, clocks, DRC, LVS and
+routing passed, and every own check passed but the skew and insertion check.
+r29c takes r29's databases up to the ECO's second setup step and runs the
+ECO of `ebc4d16` from its first hold step, with a second hold pass at ff in
+each mode, then the sign-off command with `--record` and every own check, by
+hand. The command said `SIGNOFF PASS evb_slice: 29 passed; not applicable:
+lock, frozen, rebuilt, levels, record` on r29c (the lock is compared by CI
+in the checkout, and record wrote r29c's figures to `runs/signoff.csv`).
+Every own check passed but the skew and insertion check.
 
-- 7 pins over the slew limit and 2 over capacitance at ss (2 and 1 at tt):
-  three nets in the west and south strips whose global routes run three to
-  thirteen times their half perimeter (an o21ai net of 171 um with 2,243 um
-  of guides, 0.31 pF, 3.34 ns), and the 2.8 mm clk_tx port wire at the
-  limit;
-- 10 nets over the antenna ratio (r24b 632): the clk_rxa and clk_tx port
-  wires on their test muxes, three clock tree nets and five signal nets;
-- every tree's insertion and skew target (own check).
+What is open:
 
-Checks that passed in the command's r26 run (no check counts as signed off
-until the whole run says `SIGNOFF PASS`): every bench run on the synthesized
-and the final netlist, coverage, mutants, equivalence, crossings, structure,
-size, placement, macros, power grid, parasitics, corners, constraints and
-exceptions, every slack item (setup +0.069 ns and hold +0.028 ns at worst),
-every clock item (port skew, clock slew), routing (0 markers), DRC (0), LVS
-(clean), static IR drop (0.62%), power (183.5 mW at tt) and the goals.
+- every tree's insertion target and most skew targets (own check); three
+  attempts at the insertion targets stand, listed in `signoff/pending`;
+- a whole `make signoff` of the current commit, since r29c reran only the
+  ECO's hold steps and those after them.
 
 The RTL froze at commit `ebf5a93`. From then on an RTL change needs a reason
 from a report, a review or a failing test. The first since is `49171fd`: the
@@ -70,42 +57,42 @@ die of 3,661.57 um by 2,288.48 um (1.6:1) around a core of 3,628.94 um by
 
 ## Targets and results
 
-From run r26 (see above) unless the row names another run. Timing is from
+From run r29c (see above) unless the row names another run. Timing is from
 the extracted block with 5% OCV.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| input rate | at least 7.92 Gb/s | 8.000 Gb/s | `signoff run`, r26 (bench `test=workload`) |
-| output rate | at least 7.92 Gb/s | 8.000 Gb/s | `signoff run`, r26 |
-| latency, edge to edge, output idle | at most 320 ns | 279.1 ns | `signoff run`, r26 (bench `test=latency`) |
-| latency, FIFO to FIFO, output idle | at most 12 core cycles | 11 | `make fifo-latency`, r26 |
-| restart after a link stop | within 64 own cycles | 21 (rx), 40 (tx), 22 with both rx links stopped; no word lost or duplicated elsewhere; equal on the RTL and the final netlist | `make stop-restart-report`, r26 |
-| reset timing | recovery and removal met, minimum lengths stated | pass in every session (worst removal +0.101 ns) | `make reset-timing`, r26 |
-| hand-off views | load as the chip does | pass | `make views-check`, r26 |
-| control outputs after reset | never unknown | 15 of 15 known | `make four-state`, r26 |
-| mutants | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | `signoff run`, r26 |
-| coverage | 90% of lines and branches | 99.4% of lines, 99.1% of branches | `signoff run`, r26 |
-| bench on the netlists | every run from random starts | 10 of 10 on the synthesized netlist and 10 of 10 on the final netlist, four starts each | `signoff run`, r26 |
-| cells | about 37,000 (ceiling 74,000) | 49,479 synthesized at `EVENTS` 8; 65,579 placed with the ECO's diodes and sink buffers, fill, decap and taps aside | `signoff run`, r26 |
-| setup, clk_core 12.8 ns at ss_100C_1v60 | slack not negative | +0.069 ns (-0.099 ns at global route, -0.416 ns before the ECO); +2.58 ns at tt, +3.65 ns at ff | `signoff run`, r26 |
-| setup, clk_cfg 25.6 ns, links 16 ns | slack not negative | met at every corner | `signoff run`, r26 |
-| hold at every corner | slack not negative | func and shift: ss +0.180, tt +0.059, ff +0.036 (func) and +0.028 (shift) | `signoff run`, r26 |
-| recovery and removal at ss and ff | met | met at every corner | `signoff run`, r26 |
-| slew and capacitance | within Liberty and the SDC | 7 slew and 2 capacitance pins over at ss (2 / 1 at tt) | `signoff run`, r26 |
-| port buffers | every port | 0 ports without a buffer | `signoff run`, r26 |
-| outline | 1.6:1, long side east-west | die 3,661.57 x 2,288.48 um (1.600) | `make check-floorplan`, r26 |
-| utilization | 45% | 46.6% (cells, taps and macros over the core, fill left out) | `make check-floorplan`, r26 |
-| scan chains | eight, within 5% of each other | eight of 2,064 flops | `make scan-shift`, r26 |
-| scan shift of the netlist | every chain flushes | 8 of 8 chains on the final netlist | `make scan-shift`, r26 |
-| skew and insertion per clock and mode | 0.6 / 3.5 ns core, 0.5 / 3.5 cfg, 0.5 / 3.0 others | func at ss: core 0.93 / 5.12, cfg 1.14 / 4.98, rxa 0.53 / 4.12, rxb 0.82 / 3.53, tx 0.49 / 5.29; shift scan_clk 1.39 / 5.68 | `make clock-skew`, r26 |
-| clock slew at the registers | 150 ps at tt | 121 ps, none of 16,544 pins over | `signoff run`, r26 |
-| port skew | per interface | at ss: clk_rxa 0.254, clk_rxb 0.424, clk_tx 0.234 of 0.5 ns, clk_cfg 0.207 of 0.768; every clock and mode within its limit (r24b: clk_rxa 0.509) | `signoff run`, r26 |
-| global route | no overflow | 0 | r26 |
-| detailed route | no marker | 0 after the flow's route, and 0 after each of the ECO's incremental routes | r26 |
-| static IR drop | 3% per rail | 0.62% | `signoff run`, r26 |
-| power | stated | 183.5 mW on the workload at tt | `signoff run`, r26 |
-| DRC, LVS | clean | DRC 0, LVS clean | `signoff run`, r26 |
-| antennas | clean | 10 nets over the ratio (r24b 632): 1,913 sink diodes and 367 sink buffers in the ECO | `signoff run`, r26 |
+| input rate | at least 7.92 Gb/s | 8.000 Gb/s | `signoff run`, r29c (bench `test=workload`) |
+| output rate | at least 7.92 Gb/s | 8.000 Gb/s | `signoff run`, r29c |
+| latency, edge to edge, output idle | at most 320 ns | 279.1 ns | `signoff run`, r29c (bench `test=latency`) |
+| latency, FIFO to FIFO, output idle | at most 12 core cycles | 11 | `make fifo-latency`, r29c |
+| restart after a link stop | within 64 own cycles | 21 (rx), 40 (tx), 22 with both rx links stopped; no word lost or duplicated elsewhere; equal on the RTL and the final netlist | `make stop-restart-report`, r29c |
+| reset timing | recovery and removal met, minimum lengths stated | pass in every session (worst removal +0.100 ns) | `make reset-timing`, r29c |
+| hand-off views | load as the chip does | pass | `make views-check`, r29c |
+| control outputs after reset | never unknown | 15 of 15 known | `make four-state`, r29c |
+| mutants | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | `signoff run`, r29c |
+| coverage | 90% of lines and branches | 99.4% of lines, 99.1% of branches | `signoff run`, r29c |
+| bench on the netlists | every run from random starts | 10 of 10 on the synthesized netlist and 10 of 10 on the final netlist, four starts each | `signoff run`, r29c |
+| cells | about 37,000 (ceiling 74,000) | 49,479 synthesized at `EVENTS` 8; 65,790 placed with the ECO's diodes and sink buffers, fill, decap and taps aside | `signoff run`, r29c |
+| setup, clk_core 12.8 ns at ss_100C_1v60 | slack not negative | +0.257 ns (-0.515 ns at global route, -0.188 ns before the ECO); +2.66 ns at tt, +3.68 ns at ff | `signoff run`, r29c |
+| setup, clk_cfg 25.6 ns, links 16 ns | slack not negative | met at every corner | `signoff run`, r29c |
+| hold at every corner | slack not negative | func and shift: ff +0.027, tt +0.069 (r29: -0.014 in shift at ff) | `signoff run`, r29c |
+| recovery and removal at ss and ff | met | met at every corner | `signoff run`, r29c |
+| slew and capacitance | within Liberty and the SDC | none over at any corner | `signoff run`, r29c |
+| port buffers | every port | 0 ports without a buffer | `signoff run`, r29c |
+| outline | 1.6:1, long side east-west | die 3,661.57 x 2,288.48 um (1.600) | `make check-floorplan`, r29c |
+| utilization | 45% | 46.6% (cells, taps and macros over the core, fill left out) | `make check-floorplan`, r29c |
+| scan chains | eight, within 5% of each other | eight of 2,064 flops | `make scan-shift`, r29c |
+| scan shift of the netlist | every chain flushes | 8 of 8 chains on the final netlist | `make scan-shift`, r29c |
+| skew and insertion per clock and mode | 0.6 / 3.5 ns core, 0.5 / 3.5 cfg, 0.5 / 3.0 others | func at ss: core 0.99 / 5.22, cfg 1.09 / 4.92, rxa 0.57 / 3.26, rxb 0.80 / 3.37, tx 0.59 / 3.38; shift scan_clk 1.72 / 6.44 | `make clock-skew`, r29c |
+| clock slew at the registers | 150 ps at tt | 119 ps | `signoff run`, r29c |
+| port skew | per interface | at ss: clk_rxa 0.309, clk_rxb 0.421, clk_tx 0.185 of 0.5 ns, clk_cfg 0.194 of 0.768; scan_clk 0.873 of 1.2 in shift | `signoff run`, r29c |
+| global route | no overflow | 0 | r29 |
+| detailed route | no marker | 0 after the flow's route, and 0 after each of the ECO's incremental routes | r29, r29c |
+| static IR drop | 3% per rail | 0.62% | `signoff run`, r29c |
+| power | stated | 183.3 mW on the workload at tt | `signoff run`, r29c |
+| DRC, LVS | clean | DRC 0, LVS clean | `signoff run`, r29c |
+| antennas | clean | 0 nets over the ratio (r26: 10) | `signoff run`, r29c |
 
 The SRAMs have only a typical timing view, so every timing and power figure
 through them is an estimate. Figures at global route use its parasitics.
@@ -130,7 +117,7 @@ Other targets:
 | `bash .ci/run` | the landing checks: lock, bench with coverage and mutants, own checks, flow to global placement, early sign-off, floorplan check |
 | `make place` | synthesis, floorplan, scan, power grid, timing-driven placement and repair, placed timing reports |
 | `make final` | the clock trees with the matched scan_clk trunks, hold repair in both modes, global routing with two rounds of repair, jumpers against antennas, detailed routing (diode rounds after it with `ROUTE_ANTENNA_ROUNDS`), the timing ECO with its sink diodes, fill, the final database, netlist and GDS (`FINISH_INPUT=route` leaves the ECO out) |
-| `make eco` | the timing ECO on the routed database alone: sink diodes (up to eight a pin, then up to 64 in a second round; `ECO_SINK_DIODES=0` leaves them out, `ECO_MAX_DIODES` sets the first round's count) and a buf_12 beside each pin that eight do not cover, setup at ss twice (nets that repair_design leaves over the slew limit split in half), hold at ff and tt in each mode, one corner and mode a session, each step timed on its own extraction and routed incrementally, then the diode rounds again for what the steps changed, and last a split of the nets left over the slew or capacitance limit with one more diode round; in each second diode round a pin whose met1 piece reaches no diffusion gets its net's met1 guides lifted to met2 and met3 instead of diodes |
+| `make eco` | the timing ECO on the routed database alone: sink diodes (up to eight a pin, then up to 64 in a second round; `ECO_SINK_DIODES=0` leaves them out, `ECO_MAX_DIODES` sets the first round's count) and a buf_12 beside each pin that eight do not cover, setup at ss twice (nets that repair_design leaves over the slew limit split in half), hold at ff and tt in each mode and once more at ff on the routed repairs, one corner and mode a session, each step timed on its own extraction and routed incrementally, then the diode rounds again for what the steps changed, and last a split of the nets left over the slew or capacitance limit with one more diode round; in each second diode round a pin whose met1 piece reaches no diffusion gets its net's met1 guides lifted to met2 and met3 instead of diodes |
 | `make views` | the hand-off views: GDS, LEF, netlists with and without supplies, SPEF per corner, Liberty per mode and corner, SDC of both modes |
 | `make views-check` | the views loaded as the chip does: two slices abutted, supply pins across the seam, Liberty arcs against the block's timing at ss and ff |
 | `make clock-skew`, `make scan-shift` | own checks on the final database and netlist |
