@@ -9,10 +9,11 @@ and budgets are derived in *evb_slice design plan*.
 
 The block is not signed off. Release 1.0 is commit ``e2dfca2`` (release run
 r22b, record *r22 and r22b: whole sign-off runs from clean clones*). The
-latest routed block with a whole sign-off run is r26, the ECO stage of
-commit ``ad72771`` on the routed block of commit ``c0992ad`` (record *r25
-and r26: the tracker cone cut routed, and an ECO that routes each step*),
-and the open items below carry its figures.
+latest routed block is r29c, the ECO stage of commit ``ebc4d16`` from its
+hold steps on the routed and setup-repaired block of commit ``f049945``
+(record *r27 to r29c: link clock muxes at their pins, and the ECO's last
+antennas and slew pins*). Its sign-off run said ``SIGNOFF PASS``, and the
+open items below carry its figures.
 Sections that still quote r19 (the clock table and the timing models)
 describe the views built from r19 and have not been redone except where
 they say so. Every timing figure through an SRAM is an estimate, because the
@@ -566,33 +567,25 @@ resumed one event ahead of sources 0 and 1. *evb_slice interface*, section
 Open items
 ----------
 
-Each of these is open in r26's sign-off run or our own checks on it. The
-r26 verdict was ``SIGNOFF FAIL`` only on the pending rows of slack and
-clocks, which nothing failed under any more; 25 checks passed, and only
-these are open.
+The sign-off command passed on r29c (29 checks). What stays open is our
+own skew and insertion check.
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - r26 figure
+     - r29c figure
    * - clock trees
-     - insertion and skew over the limits (clk_core 4.19 to 5.12 ns, clk_tx
-       to 5.29 ns, scan_clk to 5.68 ns in shift); clock slew met (121 ps at
-       tt); port skew met on every clock (clk_rxa 0.254 ns at ss)
-   * - slew and capacitance
-     - 7 pins over the slew limit and 2 over capacitance at ss (2 and 1 at
-       tt), among them the clk_tx port wire at the limit (1.50 ns); every
-       port has its buffer
-   * - antennas
-     - 10 nets over the ratio: the clk_rxa and clk_tx port wires, three
-       clock tree nets and five signal nets
+     - insertion and skew over the limits at ss (clk_core 4.24 to 5.22 ns,
+       clk_cfg to 4.92 ns, clk_rxa to 3.26 ns, clk_rxb to 3.37 ns, clk_tx
+       to 3.38 ns, scan_clk to 6.44 ns in shift); clock slew met (119 ps
+       at tt); port skew met on every clock (clk_rxb 0.421 ns at ss)
 
-Setup (+0.069 ns at ss) and hold (+0.028 ns at worst) are met at every
-corner and mode. Routing (0 markers), DRC (0), LVS (clean), gate-level
-simulation of every bench run, power (183.5 mW at tt), static IR drop
-(0.62%) and crossings passed in r26, and so did our views check. The final
-database takes the ECO stage.
+Setup (+0.257 ns at ss) and hold (+0.027 ns at worst) are met at every
+corner and mode. Slew, capacitance, antennas, routing (0 markers), DRC (0),
+LVS (clean), gate-level simulation of every bench run, power (183.3 mW at
+tt), static IR drop (0.62%) and crossings passed in r29c, and so did our
+views check. The final database takes the ECO stage.
 
 What the chip provides
 ----------------------

@@ -1,5 +1,5 @@
-r27 to r29b: link clock muxes at their pins, and the ECO's last antennas and slew pins
-=====================================================================================
+r27 to r29c: link clock muxes at their pins, and the ECO's last antennas and slew pins
+======================================================================================
 
 r26 left 10 antenna nets, 7 slew and 2 capacitance pins at ss, and every
 tree's insertion target. This record covers the fixes for those and the
