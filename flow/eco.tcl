@@ -262,7 +262,10 @@ if {$extract_only} {
             }
         }
         puts "nets changed by the ECO: $changed, wires removed: $destroyed"
-        global_route -end_incremental
+        # A congested incremental global route stopped r30's second shift
+        # hold step (GRT-0116, 44 nets changed), so its overflow is left to
+        # the detailed router and the sign-off routing check.
+        global_route -end_incremental -allow_congestion
         # A step that changed nothing leaves the routed block as it was
         if {$changed} { route_incremental eco_$eco_step }
     }
@@ -329,7 +332,7 @@ if {$extract_only} {
                 }
             }
             puts "round $round: wires removed for sink buffers: $destroyed"
-            global_route -end_incremental
+            global_route -end_incremental -allow_congestion
             if {[dict size $lift]} { lift_met1_guides [dict values $lift] }
             route_incremental eco_${eco_step}_$round
             set antenna_report $reports/eco_${eco_step}_antennas_$round.txt
