@@ -398,3 +398,12 @@ is an estimate.
      - 0
      - 0 router markers, DRC 0, LVS clean, 0 antenna nets
      - 0 slew and capacitance pins; 65,790 cells placed
+   * - r30 whole run
+     - clean clone of ``8051bf8``
+     - stopped in the ECO's second shift hold step on GRT-0116 (congestion in the incremental global route); ``SIGNOFF FAIL`` without a final database
+     - -0.506 at global route, -0.850 before the ECO
+     -
+     -
+     - 0
+     - 1,032 antenna nets after detailed routing, 15 after the diode step
+     -

@@ -186,6 +186,23 @@ r29c
     183.3 mW, 65,790 placed cells. Own checks: all passed but clock-skew,
     whose figures are r29's within 5 ps (``signoff/pending``).
 
+r30
+    ``make signoff`` in a clean clone of ``8051bf8``. The flow before the
+    ECO did not repeat r29 exactly (setup at global route -0.506 ns against
+    -0.515 ns, 1,032 antenna nets after detailed routing against 1,052).
+    The first shift hold step at ff stopped at -0.094 ns, and the second
+    took -0.059 to +0.040 ns on its estimate, then stopped in its global
+    route::
+
+        nets changed by the ECO: 44, wires removed: 0
+        [ERROR GRT-0116] Global routing finished with congestion.
+
+    The flow had no final database, so the command said ``SIGNOFF FAIL``
+    with 5 checks passed. ``e707edc`` lets the ECO's incremental global
+    routes end with congestion. The same step on r30's database then ended
+    with GRT-0115 (a warning) and 0 router markers after its detailed route
+    (trial gc). No whole run of that commit has run.
+
 Not checked
 -----------
 r29c is not one ``make signoff``: the stages up to the ECO's second setup

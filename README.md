@@ -30,7 +30,9 @@ What is open:
 - every tree's insertion target and most skew targets (own check); three
   attempts at the insertion targets stand, listed in `signoff/pending`;
 - a whole `make signoff` of the current commit, since r29c reran only the
-  ECO's hold steps and those after them.
+  ECO's hold steps and those after them. r30, a whole run of `8051bf8`,
+  stopped in the ECO's second shift hold step on congestion in its
+  incremental global route, which `e707edc` allows.
 
 The RTL froze at commit `ebf5a93`. From then on an RTL change needs a reason
 from a report, a review or a failing test. The first since is `49171fd`: the
