@@ -1061,7 +1061,10 @@ after its hierarchical pins (``u_crc_word.data[5]`` for the net of
 ``word_q[5]``) and the lookup by that name had missed such nets. On r26b's ECO
 database (trial eco11) the step took the slew pins at ss from 6 to 2 and the
 capacitance pins from 2 to 1, leaving only the ``clk_tx`` port, with setup
-(+0.108 ns) and the 8 antenna nets unchanged.
+(+0.108 ns) and the 8 antenna nets unchanged. The incremental global routes of
+the ECO may end with congestion, which the detailed router then resolves: in
+r30 a step that changed 44 nets stopped on it (GRT-0116), and the same step
+with congestion allowed ended at 0 router markers.
 
 Antennas are repaired in two places. On the global route, before detailed
 routing, the flow inserts jumpers only, with a margin of 30% on the ratio,
