@@ -87,6 +87,7 @@
     "plusargs": [
       "+test=workload",
       "+test=fixed",
+      "+test=rates",
       "+test=latency",
       "+test=stop_restart",
       "+test=stop_both",
@@ -94,7 +95,8 @@
       "+test=crc_errors",
       "+test=timeout",
       "+test=full",
-      "+test=registers"
+      "+test=registers",
+      "+test=held"
     ]
   },
   "spec": "doc/interface.rst",

@@ -130,6 +130,7 @@ package evb_model;
     logic [SOURCES-1:0] optional = '0;
     real t_open;
     real held_open;
+    real port_held_open;
     real t_close;
     real t_close_late;
     bit closed = 0;
@@ -155,18 +156,30 @@ package evb_model;
     bit late_valid[SOURCES] = '{default: 0};
     logic [31:0] late_number[SOURCES];
     bit down[SOURCES] = '{default: 0};
+
+    // newest event number of each source that reached the event table
+    bit ahead_valid[SOURCES] = '{default: 0};
+    logic [31:0] ahead_number[SOURCES];
     real loss_start[SOURCES][$];
     real loss_end[SOURCES][$];
     real tx_loss_end = -1.0;
     int tx_losses = 0;
 
-    // Time during which some input was held off. The slice may stop its
-    // timeout clock then, so that time counts only towards the upper bound of
-    // an event's age. With strict_hold set, a held input must stop it.
+    // Time during which some input was held off, at its port or behind a
+    // full event table while a closed event waits for its output. The slice
+    // may stop its timeout clock then, so that time counts only towards the
+    // upper bound of an event's age. With strict_hold set, an input held off
+    // at its port must stop it.
     bit strict_hold = 0;
     bit stalled = 0;
     real stalled_since;
     real held_total = 0.0;
+    bit port_stalled = 0;
+    real port_stalled_since;
+    real port_held_total = 0.0;
+
+    // closed events that an output has not sent yet
+    int waiting_events = 0;
 
     // A fragment whose last word was taken this soon before a loss may or may
     // not reach the core, so its fate is left open.
@@ -195,19 +208,36 @@ package evb_model;
       return 16.0 * core_ns;
     endfunction
 
-    function void set_stalled(bit value, real t);
+    function void set_stalled(bit at_port, bit value, real t);
       if (stalled) held_total += t - stalled_since;
+      if (port_stalled) port_held_total += t - port_stalled_since;
       stalled = value;
       stalled_since = t;
+      port_stalled = at_port;
+      port_stalled_since = t;
     endfunction
 
     function real held_at(real t);
       return held_total + (stalled ? t - stalled_since : 0.0);
     endfunction
 
+    function real port_held_at(real t);
+      return port_held_total + (port_stalled ? t - port_stalled_since : 0.0);
+    endfunction
+
+    // Every slot is taken and a closed event waits, so a new event's
+    // fragment would wait for a slot.
+    function bit table_held();
+      return waiting_events > 0 && open_events.size() + waiting_events >= EVENTS;
+    endfunction
+
     // age of an event without the time in which inputs were held off
     function real running_age(event_item e, real t);
       return (t - e.t_open) - (held_at(t) - e.held_open);
+    endfunction
+
+    function real port_running_age(event_item e, real t);
+      return (t - e.t_open) - (port_held_at(t) - e.port_held_open);
     endfunction
 
     function real timeout_limit();
@@ -221,6 +251,7 @@ package evb_model;
       for (int s = 0; s < SOURCES; s++) begin
         late_valid[s] = 0;
         down[s] = 0;
+        ahead_valid[s] = 0;
         loss_start[s].delete();
         loss_end[s].delete();
       end
@@ -231,6 +262,7 @@ package evb_model;
       for (int o = 0; o < OUTPUTS; o++) seen_events[o] = 0;
       seen_incomplete = 0;
       seen_timeouts = 0;
+      waiting_events = 0;
       tx_loss_end = -1.0;
       tx_losses = 0;
       strict_hold = 0;
@@ -258,6 +290,7 @@ package evb_model;
         $display("model %0.1f: close %08x mask %b optional %b timeout %0d known %0d", t, e.number, e.required,
                  e.optional, by_timeout, known);
       e.closed = 1;
+      if (!e.seen) waiting_events++;
       e.close_known = known;
       e.t_close = t;
       e.t_close_late = t_late;
@@ -279,11 +312,55 @@ package evb_model;
       closed_order[e.destination].push_back(e);
     endfunction
 
+    // A source that is down, or whose fragment of a later event has reached
+    // the table, has delivered.
     function bit covers(event_item e);
       logic [SOURCES-1:0] have;
       have = e.required | e.optional;
-      for (int s = 0; s < SOURCES; s++) if (down[s]) have[s] = 1'b1;
+      for (int s = 0; s < SOURCES; s++) begin
+        if (down[s]) have[s] = 1'b1;
+        if (ahead_valid[s] && ahead_number[s] != e.number && serial_le(e.number, ahead_number[s])) have[s] = 1'b1;
+      end
       return (have & src_en) == src_en;
+    endfunction
+
+    // A good fragment of an enabled source reached the table. Open events
+    // below it that now cover every source close without a timeout. When a
+    // late fragment closes them, or their timeout is near, the slice may
+    // also time them out.
+    function void deliver(int source, logic [31:0] number, bit late, real t);
+      event_item ready[$];
+      if (ahead_valid[source] && serial_le(number, ahead_number[source])) return;
+      ahead_valid[source] = 1;
+      ahead_number[source] = number;
+      foreach (open_events[i])
+        if (open_events[i].number != number && serial_le(open_events[i].number, number) && covers(open_events[i]))
+          ready.push_back(open_events[i]);
+      foreach (ready[i]) begin
+        bit racing;
+        racing = timeout != 0 && t - ready[i].t_open > timeout * tick_ns() - timeout_early &&
+                 (!strict_hold || port_running_age(ready[i], t) > timeout * tick_ns() - timeout_early);
+        if (late) begin
+          ready[i].may_timeout = 1;
+          close_event(ready[i], t, t + timeout_limit(), 0, 0);
+        end else if (racing) begin
+          ready[i].may_timeout = 1;
+          close_event(ready[i], ready[i].t_open + timeout * tick_ns() - timeout_early, t + close_delay, 0, 0);
+        end else begin
+          close_event(ready[i], t, t + close_delay, 0, !ready[i].may_timeout && ready[i].optional == 0);
+        end
+      end
+    endfunction
+
+    // The core reset ended with these sources' lock inputs low, so they are
+    // down as under a link loss.
+    function void reset_done(logic [SOURCES-1:0] sources, real t);
+      for (int s = 0; s < SOURCES; s++) begin
+        if (!sources[s]) continue;
+        loss_start[s].push_back(t);
+        loss_end[s].push_back(1.0e30);
+        down[s] = 1;
+      end
     endfunction
 
     // Close the events whose timeout has certainly expired by time t.
@@ -342,6 +419,7 @@ package evb_model;
       end
       if (events[number].dead) return;
       if (events[number].seen) note($sformatf("out%0d: event 0x%08x started a second time", output_index, number));
+      if (events[number].closed && !events[number].seen) waiting_events--;
       events[number].seen = 1;
     endfunction
 
@@ -424,6 +502,7 @@ package evb_model;
         count(CNT_LATE, uncertain ? 0 : 1, 1);
         count(CNT_DROPS + source, uncertain ? 0 : 1, 1);
         if (uncertain) count(CNT_TRUNCS, 0, 1);
+        else deliver(source, f.number, 1, t_last);
         return;
       end
       if (late_valid[source]) late_valid[source] = 0;
@@ -457,7 +536,7 @@ package evb_model;
         e.fragment[source] = f;
         down[source] = 0;
         if (timeout != 0 && t_last - e.t_open > timeout * tick_ns() - timeout_early &&
-            (!strict_hold || running_age(e, t_last) > timeout * tick_ns() - timeout_early)) begin
+            (!strict_hold || port_running_age(e, t_last) > timeout * tick_ns() - timeout_early)) begin
           // racing the timeout
           e.optional[source] = 1'b1;
           e.may_timeout = 1;
@@ -479,6 +558,7 @@ package evb_model;
         e.fragment[source] = f;
         e.t_open = t_last;
         e.held_open = held_at(t_last);
+        e.port_held_open = port_held_at(t_last);
         down[source] = 0;
         e.destination = f.number[dest_bit];
         if (uncertain) begin
@@ -494,6 +574,7 @@ package evb_model;
         open_events.push_back(e);
       end
 
+      if (!uncertain) deliver(source, f.number, 0, t_last);
       if (covers(e)) close_event(e, t_last, t_last + close_delay, 0, !e.may_timeout && e.optional == 0);
     endfunction
 
@@ -534,6 +615,7 @@ package evb_model;
         note($sformatf("out%0d: event 0x%08x sent twice", output_index, number));
         return 0;
       end
+      if (e.closed) waiting_events--;
       e.seen = 1;
       if (e.destination != output_index) begin
         note($sformatf("out%0d: event 0x%08x belongs to output %0d", output_index, number, e.destination));

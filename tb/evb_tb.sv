@@ -209,6 +209,7 @@ module evb_tb;
   longint rx_edges[4];
   real last_word_time[4];
   bit any_stalled = 1'b0;
+  bit any_held = 1'b0;
 
   // barrier after a link restart: live sources wait before this number
   bit barrier_on = 1'b0;
@@ -236,6 +237,10 @@ module evb_tb;
   int drain_target[2];
   int drain_done[2];
   real max_close_delay = 0.0;
+
+  // trailer and header time of each event sent, by event number
+  logic [63:0] sent_trailer[logic [31:0]];
+  real sent_header_time[logic [31:0]];
 
   // ---------------------------------------------------------------------
   // reporting
@@ -602,10 +607,14 @@ module evb_tb;
   // stall time for the model's timeout clock
   always @(posedge clk_core) begin
     bit stalled;
+    bit held_back;
     stalled = 1'b0;
     for (int i = 0; i < 4; i++) if (in_valid[i] && in_ready[i] !== 1'b1 && current[i] != null) stalled = 1'b1;
-    if (model != null && stalled != any_stalled) model.set_stalled(stalled, $realtime);
+    held_back = stalled;
+    if (model != null) held_back = stalled || model.table_held();
+    if (model != null && (stalled != any_stalled || held_back != any_held)) model.set_stalled(stalled, held_back, $realtime);
     any_stalled = stalled;
+    any_held = held_back;
   end
 
   // ---------------------------------------------------------------------
@@ -670,6 +679,8 @@ module evb_tb;
             lost_words[last_stop] += words;
           end
           note_incomplete(w[35:32]);
+          sent_trailer[event_words[o][0][31:0]] = w;
+          sent_header_time[event_words[o][0][31:0]] = header_time[o];
           if (measure_drain) begin
             drain_done[o]++;
             if (drain_done[o] == drain_target[o]) drain_end[o] = now;
@@ -1504,6 +1515,7 @@ module evb_tb;
     full_reset_state();
     #(length_ns);
     rst_n = 1'b1;
+    model.reset_done({~rxb_lock, ~rxb_lock, ~rxa_lock, ~rxa_lock}, $realtime);
   endtask
 
   // Wait until every port is ready after a reset.
@@ -1676,6 +1688,201 @@ module evb_tb;
     end
     drain(2000.0, 20000.0, "fixed: one word");
     final_checks("fixed");
+  endtask
+
+  // A one-word fragment takes one cell, so the one-word window opens only
+  // after more than 512 fragments, when every cell comes back through the
+  // free list. Discard windows are 20 us per length, so that all twelve fit
+  // well inside the watchdog.
+  localparam int BUFFER_CELLS = 512;
+  localparam real ONE_WORD_LEAD_NS = 20000.0;
+  localparam real ONE_WORD_WINDOW_NS = 100000.0;
+  localparam real DISCARD_LEAD_NS = 2000.0;
+  localparam real DISCARD_WINDOW_NS = 20000.0;
+  localparam real DISCARD_RATE = 0.99;
+
+  bit discard_on = 1'b0;
+  bit discard_bad = 1'b0;
+  int discard_words = 2;
+  real lowest_discard_rate = 1.0;
+
+  function automatic longint fragments_total();
+    return fragments_done[0] + fragments_done[1] + fragments_done[2] + fragments_done[3];
+  endfunction
+
+  // words taken over cycles with valid high, since the marks
+  function automatic real input_rate(int s, longint words_mark, longint stalls_mark);
+    longint words;
+    longint offered;
+    words = words_taken[s] - words_mark;
+    offered = words + stall_cycles[s] - stalls_mark;
+    if (offered == 0) return 0.0;
+    return real'(words) / real'(offered);
+  endfunction
+
+  task automatic rates_one_word();
+    longint fragments_mark;
+    longint words_mark[4];
+    longint stalls_mark[4];
+    real rate;
+    real lowest;
+
+    ready_mode[0] = 1;
+    ready_mode[1] = 1;
+    set_control(4'hF, 0);
+    fixed_lengths = '{1};
+    fixed_count = 1;
+    length_mode = 1;
+    feed_limit = 1'b1;
+    feed_last = base_number + 32'h0100_0000;
+    fragments_mark = fragments_total();
+    start_feed(base_number);
+
+    #(ONE_WORD_LEAD_NS);
+    if (fragments_total() - fragments_mark <= BUFFER_CELLS)
+      fail($sformatf("rates: only %0d one-word fragments taken before the window", fragments_total() - fragments_mark));
+    $display("rates: one word, window opens after %0d fragments", fragments_total() - fragments_mark);
+    for (int s = 0; s < 4; s++) begin
+      words_mark[s] = words_taken[s];
+      stalls_mark[s] = stall_cycles[s];
+    end
+    #(ONE_WORD_WINDOW_NS);
+
+    lowest = 1.0;
+    for (int s = 0; s < 4; s++) begin
+      rate = input_rate(s, words_mark[s], stalls_mark[s]);
+      $display("rates: one word, in%0d takes %0.4f of line rate (%0d words, %0d stall cycles)", s, rate,
+               words_taken[s] - words_mark[s], stall_cycles[s] - stalls_mark[s]);
+      if (rate < lowest) lowest = rate;
+    end
+    $display("FIGURE one_word_rate %0.4f", lowest);
+    if (lowest < ONE_WORD_RATE)
+      fail($sformatf("rates: one-word fragments taken at %0.4f of line rate, %0.2f expected", lowest, ONE_WORD_RATE));
+
+    // every source ends on the same event
+    feed_last = highest_started();
+    drain(2000.0, 20000.0, "rates: one word");
+    stop_feed();
+    final_checks("rates: one word");
+  endtask
+
+  // Keep two fragments queued at every source while discard_on is set.
+  task automatic discard_feed();
+    logic [31:0] number[4];
+    for (int s = 0; s < 4; s++) number[s] = base_number;
+    while (discard_on) begin
+      for (int s = 0; s < 4; s++)
+        while (queue[s].size() < 2) begin
+          link_fragment f;
+          int index;
+          f = new_fragment(number[s], discard_words, 0);
+          index = f.words.size() - 1;
+          if (discard_bad) f.words[index] ^= 32'h0000_0001;
+          push(s, f);
+          number[s]++;
+        end
+      #(LINK_NS);
+    end
+  endtask
+
+  task automatic rates_discard(bit bad);
+    int lengths[6] = '{2, 3, 4, 8, 16, 64};
+    string what;
+    int counter;
+    longint fragments_mark;
+    longint count_mark;
+    longint drops_mark[4];
+    longint done_mark[4];
+    logic [31:0] value;
+    real start;
+    real idle_time;
+
+    what = bad ? "bad CRC" : "disabled sources";
+    counter = bad ? CNT_BAD : CNT_OFF;
+    ready_mode[0] = 1;
+    ready_mode[1] = 1;
+    set_control(bad ? 4'hF : 4'h0, 0);
+    read_register(counter_address(counter), value);
+    count_mark = value;
+    for (int s = 0; s < 4; s++) begin
+      read_register(counter_address(CNT_DROPS + s), value);
+      drops_mark[s] = value;
+      done_mark[s] = fragments_done[s];
+    end
+    fragments_mark = fragments_total();
+
+    discard_bad = bad;
+    discard_words = lengths[0];
+    discard_on = 1'b1;
+    fork
+      discard_feed();
+    join_none
+    foreach (lengths[k]) begin
+      longint words_mark[4];
+      longint stalls_mark[4];
+      real rate[4];
+      real lowest;
+
+      // the queued fragments of the last length are dropped, the current ones end
+      discard_words = lengths[k];
+      for (int s = 0; s < 4; s++) queue[s].delete();
+      #(DISCARD_LEAD_NS);
+      for (int s = 0; s < 4; s++) begin
+        words_mark[s] = words_taken[s];
+        stalls_mark[s] = stall_cycles[s];
+      end
+      #(DISCARD_WINDOW_NS);
+
+      lowest = 1.0;
+      for (int s = 0; s < 4; s++) begin
+        rate[s] = input_rate(s, words_mark[s], stalls_mark[s]);
+        if (rate[s] < lowest) lowest = rate[s];
+      end
+      $display("rates: %s, %0d payload words, inputs take %0.4f %0.4f %0.4f %0.4f of line rate", what, lengths[k],
+               rate[0], rate[1], rate[2], rate[3]);
+      if (lowest < lowest_discard_rate) lowest_discard_rate = lowest;
+      if (lowest < DISCARD_RATE)
+        fail($sformatf("rates: %s with %0d payload words taken at %0.4f of line rate, %0.2f expected", what,
+                       lengths[k], lowest, DISCARD_RATE));
+    end
+
+    discard_on = 1'b0;
+    for (int s = 0; s < 4; s++) queue[s].delete();
+    start = $realtime;
+    while (!inputs_idle() && $realtime - start < 40000.0) #(100.0);
+    if (!inputs_idle()) fail($sformatf("rates: %s, inputs still busy 40 us after the last fragment", what));
+    idle_time = $realtime - start;
+
+    // every discarded cell returns to the free list
+    start = $realtime;
+    forever begin
+      read_register(ADDR_FREE, value);
+      if (value[9:0] == IDLE_FREE || $realtime - start > 20000.0) break;
+      #(200.0);
+    end
+    $display("rates: %s, %0d fragments discarded, inputs idle after %0.1f us, FREE %0d after %0.1f us more", what,
+             fragments_total() - fragments_mark, idle_time / 1000.0, value[9:0], ($realtime - start) / 1000.0);
+    if (value[9:0] != IDLE_FREE)
+      fail($sformatf("rates: %s, FREE reads %0d 20 us after the traffic, %0d when idle", what, value[9:0], IDLE_FREE));
+
+    read_register(counter_address(counter), value);
+    if (value - count_mark != fragments_total() - fragments_mark)
+      fail($sformatf("rates: %s, counter %0d grew by %0d for %0d fragments", what, counter, value - count_mark,
+                     fragments_total() - fragments_mark));
+    for (int s = 0; s < 4; s++) begin
+      read_register(counter_address(CNT_DROPS + s), value);
+      if (value - drops_mark[s] != fragments_done[s] - done_mark[s])
+        fail($sformatf("rates: %s, DROPS%0d grew by %0d for %0d fragments", what, s, value - drops_mark[s],
+                       fragments_done[s] - done_mark[s]));
+    end
+    final_checks({"rates: ", what});
+  endtask
+
+  task automatic run_rates();
+    rates_one_word();
+    rates_discard(1'b0);
+    rates_discard(1'b1);
+    $display("FIGURE discard_rate %0.4f", lowest_discard_rate);
   endtask
 
   task automatic run_latency();
@@ -2178,7 +2385,13 @@ module evb_tb;
     final_checks("crc_errors");
     expect_register(counter_address(CNT_BAD), 32'hFFFF_FFFF, 32'd9, "crc_errors: BAD_FRAGS");
     expect_register(counter_address(CNT_INCOMPLETE), 32'hFFFF_FFFF, 32'd9, "crc_errors: INCOMPLETE");
-    expect_register(counter_address(CNT_TIMEOUTS), 32'hFFFF_FFFF, 32'd9, "crc_errors: TIMEOUTS");
+    // An event that lacks a bad fragment closes when its source's next good
+    // fragment arrives, or by timeout if that comes first.
+    begin
+      logic [31:0] timeouts;
+      read_register(counter_address(CNT_TIMEOUTS), timeouts);
+      if (timeouts > 9) fail($sformatf("crc_errors: TIMEOUTS reads %0d, at most 9 expected", timeouts));
+    end
     for (int s = 0; s < 4; s++) begin
       int dropped;
       dropped = (s == 0) ? 2 : (s == 1) ? 3 : 2;
@@ -2528,6 +2741,260 @@ module evb_tb;
   endtask
 
   // ---------------------------------------------------------------------
+  // fragments held back by the slice
+
+  // Start a scenario from a core reset with every link up.
+  task automatic held_start(string what);
+    rxa_run = 1'b1;
+    rxb_run = 1'b1;
+    tx_run = 1'b1;
+    rxa_lock = 1'b1;
+    rxb_lock = 1'b1;
+    tx_lock = 1'b1;
+    ready_mode[0] = 1;
+    ready_mode[1] = 1;
+    #(10 * LINK_NS);
+    core_reset(RESET_MIN_NS);
+    wait_ports_ready(what);
+    #(200.0);
+    sent_trailer.delete();
+    sent_header_time.delete();
+    for (int s = 0; s < 4; s++) aligned_words[s] = 0;
+    $display("%s", what);
+  endtask
+
+  task automatic held_lose_rxa(bit clock_running);
+    rxa_lock = 1'b0;
+    reset_asserted(0);
+    hold_sources(4'b0011);
+    model.link_loss(4'b0011, $realtime, 1.0e30);
+    #(LINK_NS);
+    if (!clock_running) rxa_run = 1'b0;
+  endtask
+
+  task automatic held_return_rxa();
+    rxa_run = 1'b1;
+    #(3 * LINK_NS);
+    rxa_lock = 1'b1;
+    model.link_restart(4'b0011, $realtime);
+    for (int s = 0; s < 2; s++) resync[s] = 1'b0;
+  endtask
+
+  function automatic bit was_taken(int s, logic [31:0] number);
+    if (!model.events.exists(number)) return 1'b0;
+    if (model.events[number].dead) return 1'b0;
+    return model.events[number].fragment[s] != null;
+  endfunction
+
+  task automatic wait_taken(int s, logic [31:0] number, string what);
+    real start;
+    start = $realtime;
+    while (!was_taken(s, number)) begin
+      if ($realtime - start > 5000.0) begin
+        fail($sformatf("%s: source %0d fragment of event %0d not taken", what, s, number));
+        return;
+      end
+      #(20.0);
+    end
+  endtask
+
+  // An event must leave with this missing mask and without the timeout bit,
+  // its header at most limit_ns after the last fragment of the sources in
+  // from, or after since.
+  task automatic expect_sent(string what, logic [31:0] number, logic [3:0] from, logic [3:0] missing, real since,
+                             real limit_ns);
+    real reference;
+    real delay;
+    logic [63:0] trailer;
+    reference = since;
+    for (int s = 0; s < 4; s++)
+      if (from[s]) begin
+        wait_taken(s, number, what);
+        if (!was_taken(s, number)) return;
+        if (model.events[number].fragment[s].t_last > reference) reference = model.events[number].fragment[s].t_last;
+      end
+    while (!sent_trailer.exists(number) && $realtime < reference + limit_ns + 2000.0) #(20.0);
+    if (!sent_trailer.exists(number)) begin
+      fail($sformatf("%s: event %0d not sent %0.0f ns after its last fragment", what, number, $realtime - reference));
+      return;
+    end
+    trailer = sent_trailer[number];
+    delay = sent_header_time[number] - reference;
+    if (trailer[36]) fail($sformatf("%s: event %0d closed by timeout (trailer %016x)", what, number, trailer));
+    if (trailer[35:32] !== missing)
+      fail($sformatf("%s: event %0d sent with missing mask %b, expected %b", what, number, trailer[35:32], missing));
+    if (delay > limit_ns)
+      fail($sformatf("%s: event %0d sent %0.0f ns after its last fragment, limit %0.0f", what, number, delay, limit_ns));
+  endtask
+
+  task automatic expect_status(string what, logic [9:0] value);
+    logic [31:0] status;
+    read_register(ADDR_STATUS, status);
+    if (status[9:0] !== value)
+      fail($sformatf("%s: STATUS reads %08x, down mask %b and link bits %b expected", what, status, value[3:0],
+                     value[9:4]));
+  endtask
+
+  // Source 3's fragment of E waits in its input behind a fragment of D,
+  // which waits for a slot while output 0 is stopped.
+  task automatic held_pause();
+    string what;
+    logic [31:0] status;
+    real resume;
+    logic [31:0] number;
+    logic [31:0] blocked_number;
+    logic [31:0] held_number;
+    what = "held: timeout pause";
+    held_start(what);
+    set_control(4'hF, 20);
+    set_timeout(4);
+    ready_mode[0] = 0;
+
+    // complete events until seven wait in the table, as the output holds others
+    number = 0;
+    status = '0;
+    while (status[20:16] < 7 && number < 40) begin
+      number++;
+      push_event(number, 1, 4'hF);
+      for (int s = 0; s < 4; s++) wait_taken(s, number, what);
+      #(200.0);
+      read_register(ADDR_STATUS, status);
+    end
+    if (status[20:16] != 7) fail($sformatf("%s: STATUS shows %0d open events, 7 expected", what, status[20:16]));
+
+    // the blocked event comes from source 3 alone, and the held one opens in the last slot
+    blocked_number = number + 1;
+    held_number = number + 2;
+    for (int s = 0; s < 3; s++) push(s, new_fragment(held_number, 1, 0));
+    for (int s = 0; s < 3; s++) wait_taken(s, held_number, what);
+    #(100.0);
+    push(3, new_fragment(blocked_number, 1, 0));
+    push(3, new_fragment(held_number, 1, 0));
+    #(24 * 16 * core_ns);
+    resume = $realtime;
+    ready_mode[0] = 1;
+    expect_sent(what, held_number, 4'hF, 4'h0, resume, 2000.0);
+    drain(2000.0, 10000.0, what);
+    final_checks(what);
+    expect_register(counter_address(CNT_LATE), 32'hFFFF_FFFF, 32'd0, {what, ": LATE_DROPS"});
+  endtask
+
+  // rxa_lock is low when rst_n rises, so sources 0 and 1 are down.
+  task automatic held_lock_at_reset(bit clock_running, int ticks);
+    string what;
+    what = $sformatf("held: rxa_lock low at reset, clk_rxa %s, TIMEOUT %0d", clock_running ? "running" : "stopped",
+                     ticks);
+    held_start(what);
+    held_lose_rxa(clock_running);
+    #(200.0);
+    core_reset(RESET_MIN_NS);
+    hold_sources(4'b0011);
+    #(2000.0);
+    expect_status(what, 10'h3C3);
+    set_control(4'hF, 0);
+    set_timeout(ticks);
+    push(2, new_fragment(7, 3, 0));
+    push(3, new_fragment(7, 3, 0));
+    wait_taken(2, 7, what);
+    wait_taken(3, 7, what);
+    expect_sent(what, 7, 4'b1100, 4'h3, 0.0, 1000.0);
+    held_return_rxa();
+    drain(2000.0, 10000.0, what);
+    final_checks(what);
+  endtask
+
+  // Sources 0 and 1 restart with event 20, ahead of events 14 to 19 of
+  // sources 2 and 3, and the timeout is off.
+  task automatic held_restart_ahead();
+    string what;
+    what = "held: restart ahead with TIMEOUT 0";
+    held_start(what);
+    set_timeout(0);
+    held_lose_rxa(1'b0);
+    for (int n = 10; n <= 13; n++) push_event(n, 2, 4'b1100);
+    for (int n = 10; n <= 13; n++) expect_sent(what, n, 4'b1100, 4'h3, 0.0, 1000.0);
+
+    held_return_rxa();
+    for (int s = 0; s < 2; s++) push(s, new_fragment(20, 2, 0));
+    for (int s = 0; s < 2; s++) wait_taken(s, 20, what);
+    #(1000.0);
+    for (int s = 0; s < 4; s++) aligned_words[s] = 0;
+    for (int n = 14; n <= 20; n++) push_event(n, 2, 4'b1100);
+    for (int n = 14; n <= 19; n++) expect_sent(what, n, 4'b1100, 4'h3, 0.0, 1000.0);
+    expect_sent(what, 20, 4'hF, 4'h0, 0.0, 1000.0);
+    drain(2000.0, 10000.0, what);
+    final_checks(what);
+  endtask
+
+  // rxa_lock falls while the finished fragments of sources 0 and 1 wait for
+  // a slot, every slot holding an event that waits for sources 0, 1 and 3.
+  task automatic held_loss_in_wait(bit clock_running);
+    string what;
+    longint edges_at_up;
+    what = $sformatf("held: loss during a slot wait, clk_rxa %s", clock_running ? "running" : "stopped");
+    held_start(what);
+    set_timeout(0);
+    for (int n = 1; n <= 8; n++) push(2, new_fragment(n, 1, 0));
+    wait_taken(2, 8, what);
+    #(500.0);
+    for (int s = 0; s < 2; s++) push(s, new_fragment(9, 4, 0));
+    for (int s = 0; s < 2; s++) wait_taken(s, 9, what);
+    #(5000.0);
+
+    held_lose_rxa(clock_running);
+    #(100.0);
+    expect_status(what, 10'h3C3);
+    #(2000.0);
+    for (int n = 1; n <= 8; n++) push(3, new_fragment(n, 1, 0));
+    for (int n = 1; n <= 8; n++) expect_sent(what, n, 4'b1100, 4'h3, 0.0, 1000.0);
+
+    // both inputs offer their next fragment as the link returns
+    for (int s = 0; s < 2; s++) begin
+      resync[s] = 1'b0;
+      push(s, new_fragment(10, 2, 0));
+    end
+    first_take[0] = -1;
+    first_take[1] = -1;
+    held_return_rxa();
+    edges_at_up = rx_edges[0];
+    while ((first_take[0] < 0 || first_take[1] < 0) && rx_edges[0] - edges_at_up <= RESTART_CYCLES + 1) begin
+      @(posedge clk_rxa);
+      #(1.0);
+    end
+    for (int s = 0; s < 2; s++)
+      if (first_take[s] < 0 || first_take[s] - edges_at_up > RESTART_CYCLES)
+        fail($sformatf("%s: in%0d takes no word within %0d clk_rxa cycles of the return", what, s, RESTART_CYCLES));
+
+    // the fragments of event 9 that waited join it
+    for (int s = 2; s < 4; s++) push(s, new_fragment(9, 2, 0));
+    for (int s = 2; s < 4; s++) push(s, new_fragment(10, 2, 0));
+    expect_sent(what, 9, 4'hF, 4'h0, 0.0, 1000.0);
+    expect_sent(what, 10, 4'hF, 4'h0, 0.0, 1000.0);
+    drain(2000.0, 10000.0, what);
+    final_checks(what);
+  endtask
+
+  // One scenario with +scenario=N, and one of its cases with +part=N, else
+  // every case in turn.
+  task automatic run_held();
+    int scenario;
+    int part;
+    if (!$value$plusargs("scenario=%d", scenario)) scenario = 0;
+    if (!$value$plusargs("part=%d", part)) part = 0;
+    if (scenario == 0 || scenario == 1) held_pause();
+    if (scenario == 0 || scenario == 2) begin
+      if (part == 0 || part == 1) held_lock_at_reset(1'b0, 16);
+      if (part == 0 || part == 2) held_lock_at_reset(1'b1, 16);
+      if (part == 0 || part == 3) held_lock_at_reset(1'b1, 4095);
+    end
+    if (scenario == 0 || scenario == 3) held_restart_ahead();
+    if (scenario == 0 || scenario == 4) begin
+      if (part == 0 || part == 1) held_loss_in_wait(1'b0);
+      if (part == 0 || part == 2) held_loss_in_wait(1'b1);
+    end
+  endtask
+
+  // ---------------------------------------------------------------------
   // main
 
   initial begin : watchdog
@@ -2617,6 +3084,7 @@ module evb_tb;
     case (test_name)
       "workload": run_workload();
       "fixed": run_fixed();
+      "rates": run_rates();
       "latency": run_latency();
       "stop_restart": run_stop_restart();
       "stop_both": run_stop_both();
@@ -2625,6 +3093,7 @@ module evb_tb;
       "timeout": run_timeout();
       "full": run_full();
       "registers": run_registers();
+      "held": run_held();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
