@@ -13,6 +13,7 @@
     "rtl/crc32_word.sv",
     "rtl/event_tracker.sv",
     "rtl/in_port.sv",
+    "rtl/loss_sync.sv",
     "rtl/out_port.sv",
     "rtl/read_xbar.sv",
     "rtl/reset_sync.sv",

@@ -3,8 +3,9 @@
 // data only while it runs, which needs its own flag up and the peer's flag
 // seen up. A side that sees its peer's flag drop flushes its pointers and goes
 // down, and a side comes up again only after its wait count, with its hold
-// low and its peer seen not running, so a reset of either side restarts both
-// before any word moves again.
+// low and its peer seen not running, so a reset or clear of either side
+// restarts both before any word moves again. A side's clear acts like its
+// reset but on the side's clock, and leaves the side's synchronizers running.
 module cdc_fifo #(
   parameter int WIDTH = 32,
   parameter int DEPTH_LOG2 = 4
@@ -12,6 +13,7 @@ module cdc_fifo #(
   input  logic                scan_en,
   input  logic                wclk,
   input  logic                wrst_n,
+  input  logic                wclear,
   input  logic                whold,
   output logic                wlost,
   output logic                wup,
@@ -21,6 +23,7 @@ module cdc_fifo #(
   output logic [DEPTH_LOG2:0] wfree,
   input  logic                rclk,
   input  logic                rrst_n,
+  input  logic                rclear,
   input  logic                rhold,
   output logic                rlost,
   output logic                rup,
@@ -102,7 +105,10 @@ module cdc_fifo #(
     .q    (wgray_seen)
   );
 
-  // Reset seen by each side's user
+  // Reset or clear seen by each side's user
+
+  logic wreset_seen;
+  logic rreset_seen;
 
   sync_bits #(
     .WIDTH(1),
@@ -111,7 +117,7 @@ module cdc_fifo #(
     .clk  (wclk),
     .rst_n(wrst_n),
     .d    (1'b0),
-    .q    (wlost)
+    .q    (wreset_seen)
   );
 
   sync_bits #(
@@ -121,8 +127,11 @@ module cdc_fifo #(
     .clk  (rclk),
     .rst_n(rrst_n),
     .d    (1'b0),
-    .q    (rlost)
+    .q    (rreset_seen)
   );
+
+  assign wlost = wreset_seen | wclear;
+  assign rlost = rreset_seen | rclear;
 
   // Write side state
 
@@ -139,6 +148,10 @@ module cdc_fifo #(
 
   always_ff @(posedge wclk or negedge wrst_n) begin
     if (!wrst_n) begin
+      wflag_q <= 1'b0;
+      wrun_q <= 1'b0;
+      wwait_q <= '0;
+    end else if (wclear) begin
       wflag_q <= 1'b0;
       wrun_q <= 1'b0;
       wwait_q <= '0;
@@ -178,6 +191,12 @@ module cdc_fifo #(
   // jump.
   always_ff @(posedge wclk or negedge wrst_n) begin
     if (!wrst_n) begin
+      wbin_q <= '0;
+      wgray_q <= '0;
+      rbin_seen_q <= '0;
+      wready_q <= 1'b0;
+      wfree_q <= '0;
+    end else if (wclear) begin
       wbin_q <= '0;
       wgray_q <= '0;
       rbin_seen_q <= '0;
@@ -239,6 +258,10 @@ module cdc_fifo #(
       rflag_q <= 1'b0;
       rrun_q <= 1'b0;
       rwait_q <= '0;
+    end else if (rclear) begin
+      rflag_q <= 1'b0;
+      rrun_q <= 1'b0;
+      rwait_q <= '0;
     end else begin
       rrun_q <= rrun_next;
       if (rflush) begin
@@ -267,6 +290,11 @@ module cdc_fifo #(
 
   always_ff @(posedge rclk or negedge rrst_n) begin
     if (!rrst_n) begin
+      rbin_q <= '0;
+      rgray_q <= '0;
+      wbin_seen_q <= '0;
+      rvalid_q <= 1'b0;
+    end else if (rclear) begin
       rbin_q <= '0;
       rgray_q <= '0;
       wbin_seen_q <= '0;

@@ -1,10 +1,14 @@
 // Test clock muxes, the clk_cfg divider and the reset synchronizers of every
 // domain. Each reset asserts asynchronously and releases on its own clock, the
 // core reset through a registered tree with its leaves at one depth. Lock
-// losses reset the link domains and the core-side flush resets only. In test
-// mode every clock is scan_clk and every reset output follows rst_n alone.
+// losses reset the link domains and reach the core only through the loss
+// synchronizers. In test mode every clock is scan_clk, every reset output
+// follows rst_n alone and the lock inputs are ignored.
 module clock_reset #(
-  parameter int CORE_LEAVES = 11
+  parameter int CORE_LEAVES = 11,
+  parameter int RXA_LEAF = 0,
+  parameter int RXB_LEAF = 2,
+  parameter int TX_LEAF = 8
 ) (
   input  logic                   clk_core,
   input  logic                   clk_rxa,
@@ -27,9 +31,9 @@ module clock_reset #(
   output logic                   rxa_rst_n,
   output logic                   rxb_rst_n,
   output logic                   tx_rst_n,
-  output logic                   rxa_flush_n,
-  output logic                   rxb_flush_n,
-  output logic                   tx_flush_n
+  output logic                   rxa_loss,
+  output logic                   rxb_loss,
+  output logic                   tx_loss
 );
 
   // Test muxes
@@ -145,7 +149,7 @@ module clock_reset #(
     .rst_n_out (cfg_rst_n)
   );
 
-  // Link domains and core-side flushes
+  // Link domains
 
   logic rxa_arst_n;
   logic rxb_arst_n;
@@ -179,28 +183,29 @@ module clock_reset #(
     .rst_n_out (tx_rst_n)
   );
 
-  reset_sync u_rxa_flush_sync (
-    .clk       (core_clk),
-    .arst_n    (rxa_arst_n),
-    .test_mode (test_mode),
-    .test_rst_n(rst_n),
-    .rst_n_out (rxa_flush_n)
+  // Lock losses seen by the core
+
+  // The second stages take the reset leaf of the port that each one serves,
+  // so the loss level and the flops that it clears leave reset together.
+  loss_sync u_rxa_loss_sync (
+    .clk  (core_clk),
+    .set_n(rxa_arst_n),
+    .rst_n(core_rst_n[RXA_LEAF]),
+    .loss (rxa_loss)
   );
 
-  reset_sync u_rxb_flush_sync (
-    .clk       (core_clk),
-    .arst_n    (rxb_arst_n),
-    .test_mode (test_mode),
-    .test_rst_n(rst_n),
-    .rst_n_out (rxb_flush_n)
+  loss_sync u_rxb_loss_sync (
+    .clk  (core_clk),
+    .set_n(rxb_arst_n),
+    .rst_n(core_rst_n[RXB_LEAF]),
+    .loss (rxb_loss)
   );
 
-  reset_sync u_tx_flush_sync (
-    .clk       (core_clk),
-    .arst_n    (tx_arst_n),
-    .test_mode (test_mode),
-    .test_rst_n(rst_n),
-    .rst_n_out (tx_flush_n)
+  loss_sync u_tx_loss_sync (
+    .clk  (core_clk),
+    .set_n(tx_arst_n),
+    .rst_n(core_rst_n[TX_LEAF]),
+    .loss (tx_loss)
   );
 
 endmodule

@@ -47,6 +47,7 @@ package evb_pkg;
     logic [2:0] tail_bank;
     logic [COUNT_BITS-1:0] words;
     logic [1:0] kind;
+    logic stale;
   } frag_msg_t;
 
   typedef struct packed {

@@ -86,12 +86,15 @@ module evb_slice
   logic rxa_rst_n;
   logic rxb_rst_n;
   logic tx_rst_n;
-  logic rxa_flush_n;
-  logic rxb_flush_n;
-  logic tx_flush_n;
+  logic rxa_loss;
+  logic rxb_loss;
+  logic tx_loss;
 
   clock_reset #(
-    .CORE_LEAVES(CORE_LEAVES)
+    .CORE_LEAVES(CORE_LEAVES),
+    .RXA_LEAF   (0),
+    .RXB_LEAF   (2),
+    .TX_LEAF    (LEAF_OUT)
   ) u_clock_reset (
     .clk_core   (clk_core),
     .clk_rxa    (clk_rxa),
@@ -114,9 +117,9 @@ module evb_slice
     .rxa_rst_n  (rxa_rst_n),
     .rxb_rst_n  (rxb_rst_n),
     .tx_rst_n   (tx_rst_n),
-    .rxa_flush_n(rxa_flush_n),
-    .rxb_flush_n(rxb_flush_n),
-    .tx_flush_n (tx_flush_n)
+    .rxa_loss   (rxa_loss),
+    .rxb_loss   (rxb_loss),
+    .tx_loss    (tx_loss)
   );
 
   // Shared core signals
@@ -159,6 +162,9 @@ module evb_slice
   logic rcl_valid;
   logic rcl_ready;
   cell_t rcl_cell;
+  cell_t rcl_tail;
+  logic [COUNT_BITS-1:0] rcl_words;
+  logic [1:0] rcl_source;
   logic [OUTPUTS-1:0] out_rcl_valid;
   logic [OUTPUTS-1:0] out_rcl_ready;
   cell_t [OUTPUTS-1:0] out_rcl_cell;
@@ -186,7 +192,7 @@ module evb_slice
 
   logic [SOURCES-1:0] in_rx_clk;
   logic [SOURCES-1:0] in_rx_rst_n;
-  logic [SOURCES-1:0] in_flush_n;
+  logic [SOURCES-1:0] in_loss;
   logic [SOURCES-1:0][31:0] in_data;
   logic [SOURCES-1:0] in_valid;
   logic [SOURCES-1:0] in_last;
@@ -194,7 +200,7 @@ module evb_slice
 
   assign in_rx_clk = {rxb_clk, rxb_clk, rxa_clk, rxa_clk};
   assign in_rx_rst_n = {rxb_rst_n, rxb_rst_n, rxa_rst_n, rxa_rst_n};
-  assign in_flush_n = {rxb_flush_n, rxb_flush_n, rxa_flush_n, rxa_flush_n};
+  assign in_loss = {rxb_loss, rxb_loss, rxa_loss, rxa_loss};
   assign in_data = {in3_data, in2_data, in1_data, in0_data};
   assign in_valid = {in3_valid, in2_valid, in1_valid, in0_valid};
   assign in_last = {in3_last, in2_last, in1_last, in0_last};
@@ -215,7 +221,7 @@ module evb_slice
       .in_ready   (in_ready[i]),
       .core_clk   (core_clk),
       .core_rst_n (core_rst_n[i]),
-      .flush_rst_n(in_flush_n[i]),
+      .loss       (in_loss[i]),
       .scan_en    (scan_en),
       .phase      (phase),
       .cell_valid (cell_valid[i]),
@@ -329,6 +335,9 @@ module evb_slice
     .free_ready   (free_ready),
     .rcl_valid    (rcl_valid),
     .rcl_cell     (rcl_cell),
+    .rcl_tail     (rcl_tail),
+    .rcl_words    (rcl_words),
+    .rcl_source   (rcl_source),
     .rcl_ready    (rcl_ready),
     .out_rcl_valid(out_rcl_valid),
     .out_rcl_cell (out_rcl_cell),
@@ -375,6 +384,9 @@ module evb_slice
     .rcl_valid     (rcl_valid),
     .rcl_ready     (rcl_ready),
     .rcl_cell      (rcl_cell),
+    .rcl_tail      (rcl_tail),
+    .rcl_words     (rcl_words),
+    .rcl_source    (rcl_source),
     .down_mask     (down_mask),
     .open_count    (open_count),
     .cnt_frag      (cnt_inc[CNT_FRAGS +: SOURCES]),
@@ -408,7 +420,7 @@ module evb_slice
     ) u_out_port (
       .core_clk      (core_clk),
       .core_rst_n    (core_rst_n[LEAF_OUT+o]),
-      .flush_rst_n   (tx_flush_n),
+      .loss          (tx_loss),
       .scan_en       (scan_en),
       .phase         (phase),
       .evt_valid     (evt_valid[o]),

@@ -4,8 +4,9 @@
 // every slot and with its source's late record. In its own cycle it is then
 // matched, merged into the match or a free slot and tested for completion, so
 // a message always sees what the one before did.
-// A scanner closes timed-out events and those that the down mask completes,
-// and closed slots wait in their output's queue until the output pops them.
+// A scanner closes timed-out events and those that the down mask or the later
+// fragments of their missing sources complete, and closed slots wait in their
+// output's queue until the output pops them.
 module event_tracker
   import evb_pkg::*;
 #(
@@ -32,6 +33,9 @@ module event_tracker
   output logic                      rcl_valid,
   input  logic                      rcl_ready,
   output cell_t                     rcl_cell,
+  output cell_t                     rcl_tail,
+  output logic [COUNT_BITS-1:0]     rcl_words,
+  output logic [1:0]                rcl_source,
 
   output logic [SOURCES-1:0]        down_mask,
   output logic [4:0]                open_count,
@@ -57,6 +61,12 @@ module event_tracker
     return distance >= 0;
   endfunction
 
+  // Carry and equality only, to keep the sum bits of the subtraction off the
+  // path.
+  function automatic logic below(input logic [31:0] a, input logic [31:0] b);
+    return at_or_below(a, b) && a != b;
+  endfunction
+
   // Slot state
 
   logic [EVENTS-1:0] slot_valid;
@@ -65,6 +75,7 @@ module event_tracker
   logic [EVENTS-1:0][SOURCES-1:0] slot_missing;
   logic [EVENTS-1:0][31:0] slot_event;
   logic [EVENTS-1:0][SOURCES-1:0] slot_mask;
+  logic [EVENTS-1:0][SOURCES-1:0] slot_passed;
   logic [EVENTS-1:0][STAMP_BITS-1:0] slot_stamp;
   frag_list_t [EVENTS-1:0][SOURCES-1:0] slot_list;
 
@@ -82,8 +93,10 @@ module event_tracker
   // The input to serve is chosen one cycle ahead, so the update cycle starts
   // from a flip-flop grant. The input served in a cycle is left out of the
   // choice for the next one, whether it was taken or stalled. An input holds
-  // its message until it is taken, so the wide muxes are steered by the grant
-  // alone and msg_valid only qualifies the narrow decisions.
+  // its message until it is taken, and only a requesting input that was not
+  // served in the cycle before is granted, so a granted input always has a
+  // message. The grant alone therefore marks the served input, which keeps
+  // msg_valid, a long wire from the ports, off the message path.
   logic [SOURCES-1:0] grant;
   logic [SOURCES-1:0] served;
   logic [SOURCES-1:0] rr_after;
@@ -100,7 +113,7 @@ module event_tracker
     return bits & ~seen;
   endfunction
 
-  assign served = grant & msg_valid;
+  assign served = grant;
   assign any_grant = served != '0;
   assign request = msg_valid & ~grant;
   assign grant_next = (request & rr_after) != '0 ? lowest_one(request & rr_after) : lowest_one(request);
@@ -127,6 +140,7 @@ module event_tracker
   logic [SOURCES-1:0] in_below_pending;
   logic [SOURCES-1:0] in_dest;
   logic [SOURCES-1:0] in_stored;
+  logic [SOURCES-1:0] in_stale;
 
   always_comb begin
     for (int i = 0; i < SOURCES; i++) begin
@@ -137,6 +151,7 @@ module event_tracker
       in_below_pending[i] = at_or_below(msg[i].event_number, pending_event);
       in_dest[i] = msg[i].event_number[cfg_dest_bit];
       in_stored[i] = msg[i].words != '0;
+      in_stale[i] = msg[i].stale;
     end
   end
 
@@ -209,6 +224,54 @@ module event_tracker
     pick_event <= next_event;
   end
 
+  // Stale messages
+
+  // A fragment that waited in its port when the link went down still joins
+  // its event, so a down bit does not count for an open event whose number a
+  // stale message of that source holds. The compares start from flip-flops
+  // and are registered like the down bit that they qualify. For the next
+  // message the inputs' numbers are compared in pairs ahead of the grant.
+  logic [SOURCES-1:0] stale_live;
+  logic [SOURCES-1:0][SOURCES-1:0] number_equal;
+  logic [SOURCES-1:0] next_held;
+  logic [EVENTS-1:0][SOURCES-1:0] event_held;
+  logic [SOURCES-1:0] ahead_alloc_held;
+  logic [SOURCES-1:0] allocated_held;
+  logic [EVENTS-1:0][SOURCES-1:0] slot_held;
+
+  assign stale_live = msg_valid & in_stale & in_good;
+
+  always_comb begin
+    for (int s = 0; s < SOURCES; s++) begin
+      for (int i = 0; i < SOURCES; i++) begin
+        number_equal[s][i] = msg[i].event_number == msg[s].event_number;
+      end
+      next_held[s] = stale_live[s] && |(grant_next & number_equal[s]);
+    end
+  end
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      event_held <= '0;
+      ahead_alloc_held <= '0;
+      allocated_held <= '0;
+    end else begin
+      for (int s = 0; s < SOURCES; s++) begin
+        for (int k = 0; k < EVENTS; k++) begin
+          event_held[k][s] <= stale_live[s] && slot_event[k] == msg[s].event_number;
+        end
+        ahead_alloc_held[s] <= next_held[s];
+        allocated_held[s] <= stale_live[s] && pick_event == msg[s].event_number;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < EVENTS; k++) begin
+      slot_held[k] = slot_allocated[k] ? allocated_held : event_held[k];
+    end
+  end
+
   // Match against every open slot
 
   logic [EVENTS-1:0] slot_match;
@@ -220,14 +283,15 @@ module event_tracker
   logic [SOURCES-1:0] match_mask;
   logic alloc_complete;
 
-  assign alloc_complete = &(grant | down_mask | ~cfg_src_en);
+  assign alloc_complete = &(grant | (down_mask & ~ahead_alloc_held) | ~cfg_src_en);
 
   always_comb begin
     match_index = '0;
     match_mask = '0;
     for (int k = 0; k < EVENTS; k++) begin
       slot_match[k] = slot_valid[k] && !slot_closed[k] && (slot_allocated[k] ? allocated_equal : event_equal[k]);
-      slot_complete[k] = slot_valid[k] ? &(slot_mask[k] | grant | down_mask | ~cfg_src_en) : alloc_complete;
+      slot_complete[k] = slot_valid[k] ? &(slot_mask[k] | slot_passed[k] | grant | (down_mask & ~slot_held[k]) | ~cfg_src_en)
+                                       : alloc_complete;
       if (slot_match[k]) begin
         match_index = match_index | SLOT_BITS'(k);
         match_mask = match_mask | slot_mask[k];
@@ -311,20 +375,23 @@ module event_tracker
     end
   end
 
-  // The target is one-hot, so its mask is selected first and the grant joins
-  // the completion test last.
-  logic [SOURCES-1:0] target_mask;
+  // The target is one-hot, so the sources that it already covers are selected
+  // first and the grant joins the completion test last.
+  logic [SOURCES-1:0] target_cover;
+  logic [SOURCES-1:0] target_held;
 
   always_comb begin
-    target_mask = '0;
+    target_cover = '0;
+    target_held = '0;
     for (int k = 0; k < EVENTS; k++) begin
-      if (slot_target[k] && slot_valid[k]) begin
-        target_mask = target_mask | slot_mask[k];
+      if (slot_target[k]) begin
+        target_cover = target_cover | (slot_valid[k] ? slot_mask[k] | slot_passed[k] : '0);
+        target_held = target_held | (slot_valid[k] ? slot_held[k] : ahead_alloc_held);
       end
     end
   end
 
-  assign target_complete = |slot_target && &(target_mask | grant | down_mask | ~cfg_src_en);
+  assign target_complete = |slot_target && &(target_cover | grant | (down_mask & ~target_held) | ~cfg_src_en);
   assign slot_write = slot_target & {EVENTS{pick_good}};
   assign msg_close = pick_good && target_complete;
 
@@ -334,6 +401,7 @@ module event_tracker
   logic [EVENTS-1:0] scan_select;
   logic [31:0] scan_event;
   logic [SOURCES-1:0] scan_mask;
+  logic [SOURCES-1:0] scan_passed;
   logic [STAMP_BITS-1:0] scan_age;
   logic [SOURCES-1:0] down_after_message;
   logic scan_needs_served;
@@ -345,13 +413,16 @@ module event_tracker
 
   assign scan_event = slot_event[scan_slot];
   assign scan_mask = slot_mask[scan_slot];
+  assign scan_passed = slot_passed[scan_slot];
   // The scanner acts after the message of its cycle, so it already sees the
   // down bit that a good fragment clears. A late fragment clears it too,
   // because a source that restarts behind another would otherwise stay down
-  // and miss every event for as long as it trails.
-  assign down_after_message = down_mask & ~(served & {SOURCES{taken && pick_enabled}});
-  assign scan_needs_served = |(served & down_mask & ~scan_mask & cfg_src_en);
-  assign scan_complete = &(scan_mask | down_mask | ~cfg_src_en) && !(scan_needs_served && taken && pick_enabled);
+  // and miss every event for as long as it trails. A stale fragment was sent
+  // before its link went down, so it leaves the bit set.
+  assign down_after_message = down_mask & ~(served & ~in_stale & {SOURCES{taken && pick_enabled}});
+  assign scan_needs_served = |(served & ~in_stale & down_mask & ~scan_mask & ~scan_passed & cfg_src_en);
+  assign scan_complete = &(scan_mask | scan_passed | (down_mask & ~slot_held[scan_slot]) | ~cfg_src_en)
+                         && !(scan_needs_served && taken && pick_enabled);
   assign scan_expired = cfg_timeout != '0 && scan_age > STAMP_BITS'(cfg_timeout);
   assign scan_want = slot_valid[scan_slot] && !slot_closed[scan_slot] && (scan_complete || scan_expired);
 
@@ -567,14 +638,91 @@ module event_tracker
   assign pending_late = pending_close && |(grant & ~pending_mask) && (pending_from_msg ? ahead_below_pick : ahead_below_scan);
   assign pick_is_late = ahead_late_record || pending_late;
 
-  // Timeout clock. It stops only while an input waits for a cell and a closed
-  // event waits for its output, so that a blocked output cannot time out the
-  // fragments that the slice itself holds back, while events that lack a silent
-  // source still time out and free their cells.
+  // Sources past an open event
+
+  // A source sends in serial order, so once one of its good fragments has been
+  // taken it counts as delivered for every open event below that number. A
+  // taken fragment marks the open slots below it in the next cycle, where the
+  // compares start from flip-flops. The newest number taken from each source
+  // is kept until reset, through link losses and disabled periods, and marks
+  // a slot in the cycle after its allocation. The scanner closes a slot that
+  // these bits complete.
+  logic [SOURCES-1:0] latest_valid;
+  logic [SOURCES-1:0][31:0] latest_event;
+  logic [SOURCES-1:0] latest_update;
+  logic [SOURCES-1:0] passed_source;
+  logic [SOURCES-1:0] passed_fill;
+  logic [EVENTS-1:0] slot_before;
+
+  assign latest_update = served & {SOURCES{taken && pick_enabled}};
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      latest_valid <= '0;
+      passed_source <= '0;
+    end else begin
+      latest_valid <= latest_valid | latest_update;
+      passed_source <= latest_update;
+    end
+  end
+
+  // A slot allocated in this cycle still shows its old number here, and its
+  // result is dropped in the next cycle.
+  always_ff @(posedge core_clk) begin
+    for (int s = 0; s < SOURCES; s++) begin
+      if (latest_update[s]) begin
+        latest_event[s] <= pick_event;
+      end
+      passed_fill[s] <= latest_valid[s] && below(pick_event, latest_event[s]);
+    end
+    for (int k = 0; k < EVENTS; k++) begin
+      slot_before[k] <= below(slot_event[k], pick_event);
+    end
+  end
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      slot_passed <= '0;
+    end else begin
+      for (int k = 0; k < EVENTS; k++) begin
+        if (slot_write[k] && !slot_valid[k]) begin
+          slot_passed[k] <= '0;
+        end else if (slot_valid[k]) begin
+          slot_passed[k] <= slot_passed[k] | (slot_allocated[k] ? passed_fill : (slot_before[k] ? passed_source : '0));
+        end
+      end
+    end
+  end
+
+  // Inputs waiting for a slot
+
+  logic [SOURCES-1:0] slot_wait;
+  logic table_stall;
+
+  assign table_stall = joins && !any_match && !any_free;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      slot_wait <= '0;
+    end else begin
+      for (int s = 0; s < SOURCES; s++) begin
+        if (!msg_valid[s]) begin
+          slot_wait[s] <= 1'b0;
+        end else if (served[s]) begin
+          slot_wait[s] <= table_stall;
+        end
+      end
+    end
+  end
+
+  // Timeout clock. It stops while an input holds a fragment back, behind a
+  // wait for a cell or for a slot, and a closed event waits for its output.
+  // A blocked output then cannot time out what the slice itself holds, while
+  // events that lack a silent source still time out and free their cells.
 
   logic time_pause;
 
-  assign time_pause = time_hold && evt_valid != '0;
+  assign time_pause = (time_hold || slot_wait != '0) && evt_valid != '0;
   assign tick_step = !time_pause && &tick_phase;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
@@ -720,22 +868,45 @@ module event_tracker
 
   // Reclaim queue, shifting towards entry 0
 
+  typedef struct packed {
+    cell_t head;
+    cell_t tail;
+    logic [COUNT_BITS-1:0] words;
+    logic [1:0] source;
+  } reclaim_t;
+
+  reclaim_t rcl_new;
   logic [RECLAIM_DEPTH-1:0] rcl_used;
-  cell_t [RECLAIM_DEPTH-1:0] rcl_entry;
+  reclaim_t [RECLAIM_DEPTH-1:0] rcl_entry;
   logic rcl_push;
   logic rcl_pop;
   logic [RECLAIM_DEPTH-1:0] rcl_used_shifted;
-  cell_t [RECLAIM_DEPTH-1:0] rcl_entry_shifted;
+  reclaim_t [RECLAIM_DEPTH-1:0] rcl_entry_shifted;
   logic [RECLAIM_DEPTH-1:0] rcl_load;
   logic rcl_found;
+
+  always_comb begin
+    rcl_new.head = pick_list.head;
+    rcl_new.tail = pick_list.tail;
+    rcl_new.words = pick_list.words;
+    rcl_new.source = '0;
+    for (int i = 0; i < SOURCES; i++) begin
+      if (grant[i]) begin
+        rcl_new.source = rcl_new.source | 2'(i);
+      end
+    end
+  end
 
   assign rcl_full = rcl_used[RECLAIM_DEPTH-1];
   assign rcl_push = taken && need_reclaim;
   assign rcl_pop = rcl_valid && rcl_ready;
   assign rcl_valid = rcl_used[0];
-  assign rcl_cell = rcl_entry[0];
+  assign rcl_cell = rcl_entry[0].head;
+  assign rcl_tail = rcl_entry[0].tail;
+  assign rcl_words = rcl_entry[0].words;
+  assign rcl_source = rcl_entry[0].source;
   assign rcl_used_shifted = rcl_pop ? rcl_used >> 1 : rcl_used;
-  assign rcl_entry_shifted = rcl_pop ? rcl_entry >> CELL_BITS : rcl_entry;
+  assign rcl_entry_shifted = rcl_pop ? rcl_entry >> $bits(reclaim_t) : rcl_entry;
 
   always_comb begin
     rcl_load = '0;
@@ -759,7 +930,7 @@ module event_tracker
   always_ff @(posedge core_clk) begin
     for (int j = 0; j < RECLAIM_DEPTH; j++) begin
       if (rcl_load[j]) begin
-        rcl_entry[j] <= pick_list.head;
+        rcl_entry[j] <= rcl_new;
       end else if (rcl_pop) begin
         rcl_entry[j] <= rcl_entry_shifted[j];
       end

@@ -20,7 +20,7 @@ module in_port
 
   input  logic              core_clk,
   input  logic              core_rst_n,
-  input  logic              flush_rst_n,
+  input  logic              loss,
   input  logic              scan_en,
   input  logic [2:0]        phase,
 
@@ -122,10 +122,9 @@ module in_port
   logic                  fifo_rvalid;
   logic [FIFO_WIDTH-1:0] fifo_rdata;
   logic                  fifo_rready;
-  logic                  rhold;
 
-  // The rx side has no clean-up of its own, so it never holds its flag and
-  // does not need wlost.
+  // Neither side holds its flag. The rx side has no clean-up of its own, and
+  // words that arrive while the core side cleans up wait in the FIFO.
   /* verilator lint_off PINCONNECTEMPTY */
   cdc_fifo #(
     .WIDTH     (FIFO_WIDTH),
@@ -134,6 +133,7 @@ module in_port
     .scan_en(scan_en),
     .wclk   (rx_clk),
     .wrst_n (rx_rst_n),
+    .wclear (1'b0),
     .whold  (1'b0),
     .wlost  (),
     .wup    (fifo_wup),
@@ -142,8 +142,9 @@ module in_port
     .wready (),
     .wfree  (fifo_wfree),
     .rclk   (core_clk),
-    .rrst_n (flush_rst_n),
-    .rhold  (rhold),
+    .rrst_n (core_rst_n),
+    .rclear (loss),
+    .rhold  (1'b0),
     .rlost  (fifo_rlost),
     .rup    (fifo_rup),
     .rvalid (fifo_rvalid),
@@ -155,16 +156,20 @@ module in_port
   // ---------------------------------------------------------------------------
   // Core side registers
 
-  typedef enum logic [2:0] {
-    ST_WAIT,
+  typedef enum logic [1:0] {
+    ST_START,
     ST_RUN,
     ST_LOSS,
-    ST_DRAIN,
-    ST_DOWN
+    ST_WAIT
   } loss_state_t;
+
+  localparam int START_CYCLES = 4;
 
   loss_state_t state;
   loss_state_t state_d;
+  logic [1:0]  start_count;
+  logic        start_done;
+  logic        report;
 
   // read register
   logic        rr_valid;
@@ -306,12 +311,20 @@ module in_port
   // ---------------------------------------------------------------------------
   // Loss handling
 
+  // rlost stays high for two cycles after the core reset ends. If it is still
+  // high in cycle START_CYCLES - 1, the lock was low when the reset ended, and
+  // that is reported like any other loss.
+  assign start_done = start_count == 2'(START_CYCLES - 1);
+  assign report = fifo_rlost && (state == ST_RUN || (state == ST_START && start_done));
+
   always_comb begin
     state_d = state;
     case (state)
-      ST_WAIT: begin
+      ST_START: begin
         if (!fifo_rlost) begin
           state_d = ST_RUN;
+        end else if (start_done) begin
+          state_d = ST_WAIT;
         end
       end
       ST_RUN: begin
@@ -321,32 +334,31 @@ module in_port
       end
       ST_LOSS: begin
         if (loss_step) begin
-          state_d = ST_DRAIN;
-        end
-      end
-      ST_DRAIN: begin
-        if (!msg_valid) begin
-          state_d = ST_DOWN;
+          state_d = ST_WAIT;
         end
       end
       default: begin
-        state_d = ST_WAIT;
+        if (!fifo_rlost) begin
+          state_d = ST_RUN;
+        end
       end
     endcase
   end
 
-  // The reset state waits for rlost to fall, so the flush at a full reset is
-  // not reported as a link loss.
+  // The down bit is set as soon as the loss is seen, also while a message
+  // waits for the tracker.
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      state <= ST_WAIT;
-      rhold <= 1'b0;
+      state <= ST_START;
+      start_count <= '0;
       down_set <= 1'b0;
       link_up <= 1'b0;
     end else begin
       state <= state_d;
-      rhold <= (state_d == ST_LOSS) || (state_d == ST_DRAIN) || (state_d == ST_DOWN);
-      down_set <= (state_d == ST_DOWN);
+      if (state == ST_START) begin
+        start_count <= start_count + 2'd1;
+      end
+      down_set <= report;
       link_up <= fifo_rup;
     end
   end
@@ -428,8 +440,12 @@ module in_port
     end
   end
 
+  // A message still waiting when the loss is reported holds a fragment from
+  // before the loss, which must not clear the down bit when it joins.
   always_ff @(posedge core_clk) begin
-    if (loss_step && frag_active) begin
+    if (report && msg_valid && !msg_ready) begin
+      msg.stale <= 1'b1;
+    end else if (loss_step && frag_active) begin
       msg.event_number <= frag_event;
       msg.head <= head_cell;
       msg.head_bank <= head_bank;
@@ -437,6 +453,7 @@ module in_port
       msg.tail_bank <= last_bank;
       msg.words <= frag_words - COUNT_BITS'(fill);
       msg.kind <= FRAG_TRUNC;
+      msg.stale <= 1'b0;
     end else if (step && ends) begin
       msg.event_number <= rr_first ? rr_data : frag_event;
       msg.head <= has_cell ? head_cell : new_cell;
@@ -449,6 +466,7 @@ module in_port
       end else begin
         msg.kind <= FRAG_GOOD;
       end
+      msg.stale <= 1'b0;
     end
   end
 

@@ -12,7 +12,7 @@ module out_port
 ) (
   input  logic                          core_clk,
   input  logic                          core_rst_n,
-  input  logic                          flush_rst_n,
+  input  logic                          loss,
   input  logic                          scan_en,
   // verilator lint_off UNUSEDSIGNAL
   input  logic [2:0]                    phase,
@@ -732,7 +732,8 @@ module out_port
   ) u_tx_fifo (
     .scan_en(scan_en),
     .wclk   (core_clk),
-    .wrst_n (flush_rst_n),
+    .wrst_n (core_rst_n),
+    .wclear (loss),
     .whold  (whold),
     .wlost  (wlost),
     .wup    (wup),
@@ -742,6 +743,7 @@ module out_port
     .wfree  (wfree),
     .rclk   (tx_clk),
     .rrst_n (tx_rst_n),
+    .rclear (1'b0),
     .rhold  (1'b0),
     /* verilator lint_off PINCONNECTEMPTY */
     .rlost  (),

@@ -174,11 +174,14 @@ set starts {}
 dict for {port length} $reset_inputs {
     lappend starts [list $port $port $length 1]
 }
+# The loss synchronizers drive no reset pin. Their first stages are set by
+# the lock inputs and their second stages cleared by a core tree leaf, so
+# both are covered by the starts of those.
 foreach {sync length} {
     u_core_rst_sync 32 u_cfg_rst_sync 32
-    u_rxa_rst_sync 2 u_rxa_flush_sync 2
-    u_rxb_rst_sync 2 u_rxb_flush_sync 2
-    u_tx_rst_sync 2 u_tx_flush_sync 2
+    u_rxa_rst_sync 2
+    u_rxb_rst_sync 2
+    u_tx_rst_sync 2
 } {
     lappend starts [list $sync u_clock_reset.$sync.stage2_q/Q $length 0]
 }

@@ -117,8 +117,16 @@ reason = "the chip reset asserts every domain asynchronously and is released thr
 [[crossing]]
 scheme = "reset"
 from = ["rxa_lock", "rxb_lock", "tx_lock"]
+to = [
+    "u_clock_reset.u_rxa_rst_sync.stage1_q", "u_clock_reset.u_rxa_rst_sync.stage2_q",
+    "u_clock_reset.u_rxb_rst_sync.stage1_q", "u_clock_reset.u_rxb_rst_sync.stage2_q",
+    "u_clock_reset.u_tx_rst_sync.stage1_q", "u_clock_reset.u_tx_rst_sync.stage2_q",
+    "u_clock_reset.u_rxa_loss_sync.stage1_q",
+    "u_clock_reset.u_rxb_loss_sync.stage1_q",
+    "u_clock_reset.u_tx_loss_sync.stage1_q",
+]
 modes = ["func"]
-reason = "a low lock resets its link domain and sets the core's loss flag asynchronously, even while the PHY clock is stopped, and each is released through a reset synchronizer on its own clock"
+reason = "a low lock resets its link domain, which a reset synchronizer on the link clock releases, and sets only the first stage of the core's loss synchronizer, even while the PHY clock is stopped. The two later stages are cleared by the core reset alone, so core logic sees the loss as a level two core edges later"
 
 # A scan chain that ends on a synchronizer's first stage gives that stage a
 # second load, which the crossing entries above must reject.
