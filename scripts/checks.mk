@@ -3,6 +3,7 @@
 BUILD ?= build
 EVB_BUILD ?= $(BUILD)/evb_slice
 CHECKS_BUILD ?= $(BUILD)/checks
+STA ?= sta
 
 # The flow writes the stitched netlist and its chain report.
 SCAN_NETLIST ?= $(EVB_BUILD)/final.v
@@ -20,11 +21,15 @@ RESET_DB ?= $(EVB_BUILD)/final.odb
 RESET_SPEF ?= $(BUILD)/signoff/full/parasitics
 export RESET_DB RESET_SPEF
 
+# The lock reset walk reads a gate netlist.
+LOCK_NETLIST ?= $(EVB_BUILD)/synth.v
+
 # The stop-restart report runs the bench on the RTL and on this netlist.
 STOP_NETLIST ?= $(EVB_BUILD)/final.v
 
-.PHONY: four-state fifo-latency scan-shift clock-skew stop-restart-report reset-timing own-checks check-scripts-fail
-.PHONY: four-state-case fifo-latency-case scan-shift-case clock-skew-case stop-restart-case reset-timing-case
+.PHONY: four-state fifo-latency scan-shift clock-skew stop-restart-report reset-timing lock-resets own-checks
+.PHONY: check-scripts-fail four-state-case fifo-latency-case scan-shift-case clock-skew-case stop-restart-case
+.PHONY: reset-timing-case lock-resets-case
 
 four-state:
 	scripts/four_state_reset.sh --work $(CHECKS_BUILD)/four_state
@@ -41,6 +46,11 @@ clock-skew: $(SKEW_DB)
 reset-timing:
 	RESET_OUT=$(CHECKS_BUILD)/reset_timing.txt $(OPENROAD) -exit -no_init -threads 2 scripts/reset_timing.tcl
 
+lock-resets: $(LOCK_NETLIST)
+	mkdir -p $(CHECKS_BUILD)
+	LOCK_NETLIST=$(LOCK_NETLIST) $(STA) -exit -no_init scripts/lock_resets.tcl > $(CHECKS_BUILD)/lock_resets.log 2>&1; \
+	status=$$?; grep '^lock_resets' $(CHECKS_BUILD)/lock_resets.log; exit $$status
+
 stop-restart-report: $(STOP_NETLIST)
 	scripts/stop_restart_report.sh --netlist $(STOP_NETLIST) --work $(CHECKS_BUILD)/stop_restart \
 	    --report $(CHECKS_BUILD)/stop_restart.txt
@@ -49,7 +59,8 @@ stop-restart-report: $(STOP_NETLIST)
 # Each runs whatever failed before it, on what the flow has left. The flow
 # results are marked old, so that a stage that failed is not run again.
 SIGNOFF_LOGS ?= $(CHECKS_BUILD)/signoff
-SIGNOFF_CHECKS := clock-skew check-floorplan scan-shift four-state fifo-latency stop-restart-report reset-timing views-check
+SIGNOFF_CHECKS := clock-skew check-floorplan scan-shift four-state fifo-latency stop-restart-report reset-timing lock-resets \
+	views-check
 FINAL_DB := $(EVB_BUILD)/final.odb
 
 # A line of the summary from the exit status of the command before it
@@ -61,6 +72,7 @@ own-checks:
 	@status=0; \
 	for check in $(SIGNOFF_CHECKS); do \
 	    $(MAKE) --no-print-directory -o $(FINAL_DB) -o $(SCAN_NETLIST) $$check CHECK_DB=$(FINAL_DB) \
+	        LOCK_NETLIST=$(SCAN_NETLIST) \
 	        > $(SIGNOFF_LOGS)/$$check.log 2>&1; \
 	    $(call step_result,$$check); \
 	    case $$result in FAIL) status=1 ;; esac; \
@@ -69,7 +81,8 @@ own-checks:
 
 # Bad cases
 # Each script must fail on its bad input, and for the reason planted there.
-check-scripts-fail: four-state-case fifo-latency-case scan-shift-case clock-skew-case reset-timing-case stop-restart-case views-check-case
+check-scripts-fail: four-state-case fifo-latency-case scan-shift-case clock-skew-case reset-timing-case stop-restart-case \
+	views-check-case lock-resets-case
 
 four-state-case:
 	mkdir -p $(CHECKS_BUILD)
@@ -127,3 +140,16 @@ reset-timing-case:
 	    $(OPENROAD) -exit -no_init -threads 2 scripts/reset_timing.tcl > $(CHECKS_BUILD)/reset_timing_one_corner.log 2>&1; \
 	test $$? -eq 1 && grep -q '^reset_timing FAIL: missing .*/reset_timing_case/ff_n40C_1v95.spef$$' \
 	    $(CHECKS_BUILD)/reset_timing_one_corner.log
+
+# A core flop cleared by rxa_lock beside a proper loss synchronizer, and a
+# netlist that does not exist
+lock-resets-case:
+	mkdir -p $(CHECKS_BUILD)
+	LOCK_NETLIST=tests/cases/lock_reset_core_flop.v LOCK_TOP=lock_case $(STA) -exit -no_init scripts/lock_resets.tcl \
+	    > $(CHECKS_BUILD)/lock_resets_case.log 2>&1; \
+	test $$? -eq 1 && grep -q '^lock_resets miss: core register reset by a lock, not a first stage: core_flop ' \
+	    $(CHECKS_BUILD)/lock_resets_case.log && \
+	    grep -q '^lock_resets loss synchronizer first stages on clk_core: 1$$' $(CHECKS_BUILD)/lock_resets_case.log
+	LOCK_NETLIST=tests/cases/no_such.v $(STA) -exit -no_init scripts/lock_resets.tcl \
+	    > $(CHECKS_BUILD)/lock_resets_no_netlist.log 2>&1; \
+	test $$? -eq 1 && grep -q '^lock_resets: FAIL: missing tests/cases/no_such.v$$' $(CHECKS_BUILD)/lock_resets_no_netlist.log
