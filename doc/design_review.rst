@@ -58,24 +58,30 @@ Review of the plan
      - serious
      - A down mask completes events without the lost sources, and a late
        record per source discards, counts and reclaims fragments at or below
-       the newest event closed without it.
+       the newest event closed without it. A source whose later fragment the
+       table has taken counts as delivered for every open event below it.
      - ``test=stop_restart`` (no event number twice, live fragments join);
-       ``test=timeout`` (late fragments)
+       ``test=timeout`` (late fragments); ``test=held`` (a restarted source
+       ahead of the others)
    * - R5
      - ``tx_lock`` is low for 1 ns while ``clk_tx`` runs. The tx side leaves
        reset, sees the core side's stale up flag and reads old entries.
      - serious
-     - The low lock clears each FIFO side's up flag asynchronously, core side
-       included, and a side moves data only after it sees the other side's
-       flag rise again after the flush.
-     - ``test=resets`` (lock pulses shorter than a cycle, at several phases)
+     - The low lock resets the tx side at once and sets the first stage of a
+       loss synchronizer on ``clk_core``, which keeps even a short pulse until
+       a core edge. Its output clears the core side synchronously, and a side
+       moves data only after it sees the other side's flag rise again after
+       the clear.
+     - ``test=resets`` (lock pulses shorter than a cycle, at several phases);
+       ``make lock-resets``; the FIFO restart model
    * - R6
      - An event of 32 cells is abandoned just after its header. Freeing 28
        cells at one per 4 core cycles takes 1,434 ns, and the first word after
        restart leaves 91 tx cycles after the clock returns.
      - serious
-     - The output hands the rest of its lists to the reclaim walker, which
-       uses the link RAM's spare cycles, and pops its next event at once.
+     - The output hands the rest of its lists to the reclaim walkers, which
+       use the link RAM's spare cycles, and pops its next event as soon as
+       its link is up again.
      - ``test=stop_restart`` (``clk_tx`` stopped in large events, cycles to the
        next header)
    * - R7
@@ -168,10 +174,12 @@ Second reading of the plan
        discarded as late when they get through.
      - serious
      - Each source may hold 128 cells, a fragment at most 64 words, and the
-       timeout clock pauses while the free list is empty and an input waits
-       for a cell.
+       timeout clock pauses while an input waits for a cell, or holds a
+       fragment that waits for a free slot, and a closed event waits for its
+       output.
      - ``test=full`` with 64-word payloads and ``clk_tx`` stopped longer than
-       the timeout
+       the timeout; ``test=held`` (a fragment held behind a wait for a
+       slot)
    * - S4
      - The chip clocks one AXI fabric from the ``clk_cfg_out`` of two slices.
        Their dividers left reset on different core edges, so one slice sees

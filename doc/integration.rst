@@ -419,7 +419,17 @@ own and may release ``rst_n`` at any time. A pulse of the minimum length
 acts in full whether or not the clock runs. The lock inputs are high while
 the PHY clock runs cleanly. They must fall no later than their clock stops
 and rise only once it runs cleanly again. The specification sets no order
-between ``rst_n`` and the lock inputs.
+between ``rst_n`` and the lock inputs. A link whose lock is still low when the
+core reset ends counts as lost, so its sources are down from then on, and
+events close without them until each sends its first good fragment after the
+lock returns.
+
+``clk_core`` must run while a link restarts, from the fall of its lock input
+until the port takes or sends its first word again. The core learns of the
+loss and clears its side of the link's FIFOs on ``clk_core`` edges, and the
+link side, which waits 15 of its own cycles after its reset, relies on that
+clear having happened before it comes up. Otherwise a word from before the
+loss can be read after the restart.
 
 At power-up the chip holds ``rst_n`` low for at least 32 ns and then
 releases it. The domains then come out of reset as follows.
@@ -447,10 +457,10 @@ releases it. The domains then come out of reset as follows.
      - ``rst_n`` or ``tx_lock``
      - ``clk_tx``
      - ``outN_valid`` low, FIFO words lost
-   * - core-side flushes
-     - the lock input
+   * - core-side loss
+     - the lock input, through a three-stage synchronizer on ``clk_core``
      - ``clk_core``
-     - the core side of that link's FIFOs flushed
+     - the core side of that link's FIFOs cleared
 
 A domain leaves reset only on edges of its own clock, so after ``rst_n``
 with ``clk_core`` stopped the register port does not answer and
@@ -460,14 +470,15 @@ After ``rst_n`` rises, the links take or send their first word within 64
 cycles of their own clocks, and the register port answers within 16 cycles
 of ``clk_cfg_out``. After a lock loss the link comes back within the same
 64 cycles once the lock and the clock return. The stop-restart report on
-the RTL measured at most 21 rx and 40 tx cycles (*Verification*, section
-"Stop and restart").
+the RTL before the loss synchronizers measured at most 21 rx and 40 tx
+cycles (*Verification*, section "Stop and restart"), and on the current RTL
+``test=stop_restart`` and ``test=held`` check the 64-cycle limit.
 
-When a lock falls, that link's open fragments are cut off and counted, its
-sources are marked down, and open events close, flagged incomplete, as soon
-as every other enabled source has delivered. The other domains lose and
-duplicate no word. *evb_slice interface*, section "Link loss and restart",
-gives the full rules.
+When a lock falls, that link's sources are marked down within four core
+cycles and the fragments in progress at the core are cut off and counted. Open events close,
+flagged incomplete, as soon as every other enabled source has delivered. The
+other domains lose and duplicate no word. *evb_slice interface*, section
+"Link loss and restart", gives the full rules.
 
 In r19 recovery and removal passed on every reset at ss and ff in ``func``.
 The worst recovery was 3.037 ns at ss and the worst removal 0.108 ns at ff,
@@ -538,9 +549,10 @@ These hold by design and stay after sign-off.
      - An asynchronous crossing is needed between each bridge and the
        shared fabric.
    * - Fragments of one payload word
-     - They are taken at no less than 90% of line rate, because the event
-       table takes one fragment per core cycle. The bench's ``test=fixed``
-       on the RTL measured 91 to 92%.
+     - They are taken at no less than 90% of line rate. Four such links
+       bring 1.07 fragments per core cycle, and the event table, the free
+       list and the link RAM each take one per cycle. The bench's
+       ``test=rates`` measured 0.937 on every input.
    * - Both rx links restarting without coordination
      - Until a restarted source's first good fragment reaches the event
        table, events close without it. When front ends resume with the same
@@ -553,8 +565,7 @@ These hold by design and stay after sign-off.
        written, and no reader of the entry comes early enough to see it.
        Mutant 96 lets the core side of output 1's tx FIFO come up before
        its 15-cycle wait. That matters only with ``clk_tx`` faster than
-       ``clk_core`` or ``clk_core`` parked through a tx reset, and then the
-       first header only leaves sooner.
+       ``clk_core``, and then the first header only leaves sooner.
    * - SRAM with a typical view only
      - Every timing figure through a macro is an estimate, with a 10% derate
        on the macro arcs.
@@ -594,7 +605,8 @@ What the chip provides
   pins listed above, with jitter inside the block's uncertainty and
   external delays within the port budgets.
 - Lock inputs that fall no later than their PHY clock stops and rise only
-  once it runs cleanly, and a ``rst_n`` pulse of at least 32 ns.
+  once it runs cleanly, ``clk_core`` running while a link restarts, and a
+  ``rst_n`` pulse of at least 32 ns.
 - An asynchronous crossing between each slice's register bridge, clocked
   from that slice's ``clk_cfg_out``, and the shared register fabric.
 - ``VPWR`` and ``VGND`` at the met5 strap ends on both the east and the west

@@ -164,7 +164,8 @@ A good fragment from an enabled source is handled in this order:
 3. If an open event has the fragment's event number, the fragment joins it.
    Otherwise a new event is opened, when a slot is free. While every slot is in
    use, the fragment waits, and its input stops taking words once its buffers
-   are full.
+   are full. A closed event keeps its slot until its output takes it, so
+   ``EVENTS`` events waiting for one output stop new events for both.
 
 Each source must send each event number at most once and in serial order. A
 fragment that repeats the number of an event that has already closed with that
@@ -177,9 +178,16 @@ is discarded and counted in ``LATE_DROPS``.
 
 An event closes when the first of these holds:
 
-- complete: its arrival mask ORed with the down mask covers ``SRC_EN``;
+- complete: every source in ``SRC_EN`` is in its arrival mask, is down, or
+  has passed the event;
 - timeout: ``TIMEOUT`` is not zero and the event has been open for more than
   ``TIMEOUT`` ticks of 16 core cycles (204.8 ns).
+
+A source has passed an event once the event table has taken a good fragment
+of that source with a later event number (in serial order), whether the
+fragment joined an event or was late. The newest such number of each source is
+kept until reset. An event that closes because a source has passed it is
+incomplete, with that source in its missing mask, and has no timeout flag.
 
 An event that closes with an enabled source missing is incomplete. Each event
 that closes without some source (enabled or not) becomes that source's late
@@ -187,12 +195,13 @@ record, unless the record holds a newer event number. A record is kept with a
 valid bit, so it has no effect after reset, and it is cleared by step 2 above.
 
 The timeout clock does not advance in a core cycle in which an input holds a
-word that waits for a cell while a closed event waits for its output, so that
-an event is never timed out because the slice itself holds a fragment back
-behind a blocked output. A timed-out event closes between ``TIMEOUT`` and
-``TIMEOUT`` + 2 ticks after it opened, not counting paused cycles. Each source may
-hold at most 128 of the 512 cells at a time, which together with the 64-word
-limit lets every source store its fragment of every open event.
+word that waits for a cell, or a fragment that waits for a slot, while a
+closed event waits for its output, so that an event is never timed out
+because the slice itself holds a fragment back behind a blocked output. A
+timed-out event closes between ``TIMEOUT`` and ``TIMEOUT`` + 2 ticks after it
+opened, not counting paused cycles. Each source may hold at most 128 of the
+512 cells at a time, which together with the 64-word limit lets every source
+store its fragment of every open event.
 
 A closed event is sent on output ``event_number[CONTROL.DEST_BIT]``: bit 0
 sends it to output 0 and bit 1 to output 1. Each output sends its events in the
@@ -256,21 +265,27 @@ Rates and latency
 
 Every input takes one word per ``clk_rx`` cycle at line rate, and every output
 sends one word per ``clk_tx`` cycle while it has events, for fragments of 2 to
-64 payload words. Fragments of one payload word are accepted at no less
-than 90% of line rate (the bench's ``test=fixed`` measured 91 to 92%),
-because the event table takes one fragment per core cycle. With an idle output, the header of an event appears at its
-output at most 320 ns after the last word of the event's final fragment was
-taken at its input.
+64 payload words. An event may have idle cycles (``outN_valid`` low) between
+its words, and a backlog of events drains at one word per ``clk_tx`` cycle.
+Fragments that are discarded (disabled source, bad CRC, late) are taken at
+line rate like those that join an event. Fragments of one payload word are
+accepted at no less than 90% of line rate, because the event table takes one
+fragment per core cycle. With an idle output and a slot free for the event,
+the header of an event appears at its output at most 320 ns after the last
+word of the event's final fragment was taken at its input.
 
 Registers
 ---------
 
-Registers are 32 bits wide at word-aligned addresses. Every access gets an OKAY
-response. A read of an address that is not listed returns zero, and a write to
-it is ignored. Writes honour ``s_axi_wstrb``. The slave accepts a write when
-both its address and its data are valid, and it takes one read and one write at
-a time. If a read and a write of one register are accepted in the same cycle,
-the read returns the value before the write.
+Registers are 32 bits wide at word-aligned addresses. Address bits [1:0] are
+ignored. Every access gets an OKAY response. A read of an address that is not
+listed returns zero, and a write to it is ignored. Writes honour
+``s_axi_wstrb``. Bits outside the listed fields read as zero, and writes to
+them are ignored. The slave accepts a write when both its address and its
+data are valid, and it takes one read and one write at a time. If a read and a
+write of one register are accepted in the same cycle, the read returns the
+value before the write. A read accepted in a later cycle than a write returns
+the written value, also before the write's response.
 
 .. list-table::
    :header-rows: 1
@@ -299,12 +314,17 @@ the read returns the value before the write.
      - ``STATUS``
      - RO
      -
-     - [3:0] down mask; [7:4] input link up; [9:8] output link up; [20:16] open events
+     - [3:0] down mask; [7:4] input link up, bit 4 + n high while input n runs
+       (its lock high and its reset ended); [9:8] output link up, bit 8 + o
+       likewise for output o and ``tx_lock``; [20:16] events holding a slot
+       (open, or closed and waiting for their output)
    * - 0x010
      - ``FREE``
      - RO
      - 500
-     - [9:0] cells on the free list; each input takes three free cells within a few cycles of the core reset and keeps them ready, and these are not counted, so an idle slice reads 500
+     - [9:0] cells on the free list; each input takes three free cells within
+       a few cycles of the core reset and keeps them ready, also while its link
+       is down. These are not counted, so an idle slice reads 500
    * - 0x040 + 4k
      - counters
      - RO
@@ -325,7 +345,8 @@ the read returns the value before the write.
      - fragments of source k - 4 that were discarded, for any reason
    * - 8
      - ``BAD_FRAGS``
-     - fragments discarded as bad (CRC, length)
+     - fragments discarded as bad (CRC, length), whether or not the source is
+       enabled
    * - 9
      - ``TRUNCS``
      - fragments cut off by a link loss
@@ -375,11 +396,20 @@ Loss of ``rxa_lock`` (inputs 0 and 1) or ``rxb_lock`` (inputs 2 and 3):
 - the input ports of that PHY hold ``inN_ready`` low at once;
 - the words in their FIFOs are dropped;
 - a fragment that was in progress at the core is discarded and counted in
-  ``TRUNCS`` and ``DROPSs``;
-- the source's down bit is then set; open events close, flagged incomplete,
-  as soon as every other enabled source has delivered;
+  ``TRUNCS`` and ``DROPSs``. A fragment none of whose words had left the FIFO
+  is dropped and not counted. One whose CRC word the core had already taken
+  joins as usual;
+- the source's down bit is set within four core cycles of the lock falling.
+  Open events close, flagged incomplete, as soon as every other enabled
+  source has delivered;
+- a finished fragment of the source that still waits for the event table when
+  the loss is seen (for example for a free slot) joins its event as usual but
+  leaves the down bit set. While it waits, the down bit does not count for an
+  open event with the same number, so that event waits for the fragment
+  instead of closing without it;
 - the down bit is cleared by the next good fragment of that source that
-  reaches the event table, whether it joins an event or is late.
+  reaches the event table, whether it joins an event or is late;
+- a fragment of a disabled source does not clear its down bit.
 
 Loss of ``tx_lock`` (both outputs):
 
@@ -398,8 +428,8 @@ Front ends may restart in any order, together or apart, without any
 coordination with each other or with the slice. Until the first good fragment
 of a restarted source reaches the event table, the slice cannot tell that
 source from one that stays down, so events keep closing without it. Once that
-fragment has cleared the down bit, every later event waits for the source
-again.
+fragment has cleared the down bit, only events numbered above it wait for the
+source again, because the source has passed every lower number.
 
 A restarted source therefore loses its fragments numbered at or below the
 newest event that closed without it before its first fragment arrived. They
@@ -449,7 +479,9 @@ or not the clock runs. While any reset acts, no port behind it takes or sends a
 transfer: ``inN_ready``, ``outN_valid``, ``s_axi_awready``, ``s_axi_wready``,
 ``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid`` are low. After
 ``rst_n`` rises, the input and output ports are ready within 64 cycles of their
-clocks, and the register port within 16 cycles of ``clk_cfg_out``.
+clocks, and the register port within 16 rising edges of ``clk_cfg_out``. A
+source whose lock is low when the core reset ends, and still low two core
+cycles later, is down from then on, as under a link loss.
 
 In test mode (``test_mode`` high) every clock is ``scan_clk``, the lock inputs
 are ignored and every flip-flop is reset by ``rst_n`` alone.
@@ -462,13 +494,14 @@ Order where requests meet
   left. The order of sources within an event is fixed by the format, so the
   arrival order does not show at the output.
 - A late fragment racing a timeout: a fragment that reaches the event table in
-  the cycle in which its event times out joins the event; one that arrives
-  later is late.
+  the cycle in which its event times out joins the event, and an event that it
+  completes closes complete, without the timeout flag. One that arrives later
+  is late.
 - A discard and a close on one event: each discarded fragment's cells return
   to the free list; no cell is ever sent after it was freed.
 - Restarted sources and one event: the first fragment to reach the event
-  table closes the event when every other enabled source has delivered or is
-  still down. Fragments of that event from sources that restarted with it but
+  table closes the event when every other enabled source has delivered, has
+  passed the event or is still down. Fragments of that event from sources that restarted with it but
   arrive later are late.
 - A read and a write of one register in one cycle: the read returns the old
   value.

@@ -92,7 +92,7 @@ A read takes all eight banks at one cell address, 256 bits. Output 0 owns the
 read cycles with t mod 4 = 0 (main) and 1 (spare), output 1 those with
 t mod 4 = 2 (main) and 3 (spare). In its main slot an output reads a cell
 together with its link entry, which names the next cell. In its spare slot the
-link RAM belongs to the reclaim walker, so the output may read only a cell
+link RAM belongs to a reclaim walker, so the output may read only a cell
 whose number it already holds, which is every head and tail copied from the
 slot.
 
@@ -158,13 +158,54 @@ One-word payloads are the exception. A fragment then takes 3 link words
 (48 ns, 3.75 core cycles), so the four inputs make 4 / 3.75 = 1.07 fragment
 messages, cell grants and link writes per core cycle, while the tracker, the
 free list and the link RAM write port each take one per cycle. The inputs are
-then held to at most 15/16 of line rate (94%), and the bench measures 91 to
-92%, since the round robin also loses a few cycles. An output needs 8 read
-cycles per event against 7.5. Every payload of two words or more is inside the budget.
+then held to at most 15/16 of line rate (93.75%), against the 90% of the
+specification. An output needs 8 read cycles per event against 7.5. Every
+payload of two words or more is inside the budget.
 
 The bench checks the rates with the workload run (payloads drawn from 8 to 64
 words) and the fixed-payload run at 9, 10, 11, 17 and 64 words. Each must
 reach 7.92 Gb/s on both sides, the limit of the specification.
+
+Free list and reclaim
+~~~~~~~~~~~~~~~~~~~~~
+
+Once the counter's 512 cells are handed out, every grant is a pop of
+``u_free_ram``, and in a steady run of one-word fragments the free list must
+grant one cell per core cycle. The four inputs would need 1.07, and the event
+table already holds them to one. A pop request in cycle t takes a place in
+the prefetch buffer. The three-cycle read of ``u_free_ram`` delivers the cell
+in cycle t + 3, the registered count shows it in cycle t + 4, and the grant
+in that cycle frees the place for a request in cycle t + 5. Each place is
+therefore held for five cycles, and P places give at most P / 5 grants per
+cycle. The buffer has five places (``PREFETCH``), which give one grant a
+cycle. With four it would grant 0.8 cells per cycle and hold every input to
+0.8 x 3.75 / 4 = 75% of line rate. The bench's ``test=rates`` measures once
+the first 512 cells are used and reads 0.937 of line rate on every input.
+
+Discarded fragments (disabled source, bad CRC, late, truncated) return their
+cells through the reclaim path, which must keep up with four inputs that
+discard at line rate. A fragment of n payload words, 2 to 64, takes
+(n + 2) x 1.25 core cycles on its link and holds ceil(n / 8) cells. The four
+inputs therefore bring at most 0.8 cells per cycle (n = 2), which fits the free
+RAM's one push per cycle. At one payload word the tracker's one message per
+cycle holds them to one cell per cycle.
+
+The tracker's message names the head, tail and word count of each list, so
+the tail of a list, or its only cell, goes back without a link RAM read. In a
+list of two or more cells a walker pushes the other cells. It reads a cell's
+link entry only to find the next cell, and pushes the cell before the tail
+without a read, so a list of c cells needs c - 2 reads and a list of two cells
+none. The worst case is n = 57 (8 cells), where each input brings 6 reads per
+73.75 cycles, 0.33 per cycle for the four. One walker reads at most once per
+four cycles (0.25 per cycle), so two walkers share the work in the walker
+phases of the link RAM (phase mod 4 = 1 and 3), at most one read in each, for
+0.5 per cycle. Every push waits until no input lists the cell as pending, and
+a cell whose entry a walker reads goes back only after the read. The queues in
+front of the walkers cover those waits, so a discarding input does not stall
+on them in a steady run, and ``test=rates`` took discarded fragments of 2 to
+64 payload words at line rate on every input. A list that an output abandons
+at a loss of ``tx_lock`` has only its head and is walked to the entry marked
+last.
 
 Latency budget
 --------------
@@ -323,13 +364,16 @@ closes between ``TIMEOUT`` and ``TIMEOUT`` + 1 ticks after it opened, plus up
 to ``EVENTS`` core cycles until the scanner reaches its slot. The bench allows
 that window.
 
-The tick prescaler does not advance in a core cycle in which an input waits
-for a cell (``time_hold``) while a closed event waits for its output. Without
-this, a stopped output that fills the buffer, or holds a source at its quota,
-would let events time out while their last fragments sit in the slice's own
-inputs, and those fragments would then be discarded as late. The pause needs
-both conditions, because an input can also wait behind events that lack a
-silent source, and those events must still time out to free its cells.
+The tick prescaler does not advance in a core cycle in which a closed event
+waits for its output while an input waits for a cell (``time_hold``) or an
+input's fragment message waits for a free slot. A closed event keeps its
+cells until it is sent and its slot until its output takes it, so a stopped
+or busy output can hold a source at its quota, fill the buffer or fill the
+table. Without the pause, events would then time out while their last
+fragments sit in the slice's own inputs, and those fragments would be
+discarded as late. The pause also needs the closed event, because an input
+can wait behind events that lack a silent source, and those events must still
+time out to free their cells and slots.
 
 Clocking
 --------
@@ -613,9 +657,10 @@ Every domain asserts its reset asynchronously and releases it through its own
      - ``rst_n`` low or ``tx_lock`` low
      - ``reset_sync`` on ``clk_tx``
      - 2 ns on the lock input
-   * - core-side flushes
-     - lock low (``rxa_flush_n``, ``rxb_flush_n``, ``tx_flush_n``)
-     - ``reset_sync`` on ``clk_core``
+   * - core-side loss
+     - lock low, on the first synchronizer stage only
+     - three-stage ``loss_sync`` on ``clk_core``, its second and third stages
+       reset by a core reset leaf alone
      - 2 ns on the lock input
 
 The core reset leaves its synchronizer through a registered tree of
@@ -630,16 +675,31 @@ buffered reset or lock net and still meet the flops' minimum pulse width, which
 is 0.37 ns for ``sky130_fd_sc_hd__dfrtp_1`` at ss, 1.60 V, 100 C. A 2 ns lock
 pulse leaves more than 1.5 ns for narrowing on the short lock nets at the
 west and east edges, and 32 ns on ``rst_n`` covers its longer net across the
-die many times over. A lock loss must act even while the PHY clock is stopped,
-so the synchronizer on the core side that reports it has its first stage set
-asynchronously by the low lock and cleared only after the core has acted.
+die many times over.
 
-After the reset ends, each FIFO side raises its up flag at least four cycles
-after its own release, and a side moves data only while its own flag and the
-other side's synchronized flag are high. An input thus takes its first word
-about 12 rx cycles after ``rst_n`` rises or the lock returns (2 for the
-synchronizer, 4 before the flag, 3 for the flag to cross, and a few for the
-core side's clean-up), inside the 64 allowed.
+A lock loss must act even while the PHY clock is stopped, and the core must
+learn of it at one clock edge for all its flops. A low lock therefore sets
+only the first stage of a three-stage synchronizer (``loss_sync``) on
+``clk_core`` asynchronously, and that stage holds the loss until a core edge
+takes it, so a 2 ns pulse is always seen. The second and third stages are
+reset only by a core reset leaf of the ports they serve, and resolve the
+asynchronous rise before the core uses it. The third stage is the loss level
+in the core domain, which the core therefore sees two core edges after the
+first stage is set. It clears the core side of the link's FIFOs synchronously
+and is the ``rlost`` or ``wlost`` that the ports act on, so the FIFO's core
+side and its users change state at the same edges, under the core reset. The
+lock inputs reach no other core flop, which our lock reset check confirms on
+the netlist (*Verification*, section "Own checks").
+
+After the reset or the clear ends, each FIFO side raises its up flag at least
+15 cycles later, and a side moves data only while its own flag and the other
+side's synchronized flag are high. An input thus takes its first word about
+21 rx cycles after the lock returns (2 for the reset synchronizer, 16 before
+the flag, and about 3 for the flags to cross and ``inN_ready`` to rise),
+inside the 64 allowed. The link side's wait of 15 of its own cycles also
+outlasts the three core edges in which a loss reaches and clears the core
+side, which the restart needs (*Protocol models*, section "FIFO restart"), so
+the core clock must run while a link restarts.
 
 In test mode every asynchronous reset and set pin is driven by ``rst_n``
 alone. The lock inputs are gated off, and a bypass sits at every leaf of the
@@ -1289,12 +1349,18 @@ At the end of each fragment the port sends one ``frag_msg_t`` to the tracker
 number of payload words stored (0 to 64) and the kind (good, bad, truncated).
 The message may be sent before the fragment's last cells are committed.
 
-``flush_rst_n`` (loss of the PHY lock) resets the FIFO's core side. When the
-FIFO reports ``rlost``, the port holds the flag low with ``rhold``, discards what it has staged for the fragment in progress,
-commits the cells it has written, sends that fragment's message with kind
-truncated (or, if no payload word was stored, a message with zero words), then
-pulses ``down_set`` for one cycle, and only then lets the FIFO raise its flag
-again. ``link_up`` is the FIFO's core-side up flag.
+When the FIFO reports ``rlost``, the port stops reading it and pulses
+``down_set`` in the next cycle. A fragment message that still waits for the
+tracker at that moment is marked ``stale``, and the tracker never lets a stale
+message clear a down bit. Once that message has gone, the port discards what
+it has staged for the fragment in progress, gives its last full cell a last
+entry, commits the cells it has written and sends the fragment's message with
+kind truncated (with zero words if no payload word was stored). It then reads
+again once ``rlost`` has fallen. The port never holds the FIFO's flag, so
+words that arrive after the link restarts wait in the FIFO until then. A port
+that still sees ``rlost`` in the fourth core cycle after the core reset ends
+reports a loss in the same way (``START_CYCLES``). ``link_up`` is the FIFO's
+core-side up flag.
 
 Event tracker
 ~~~~~~~~~~~~~
@@ -1305,35 +1371,54 @@ events and places them in the queue of their output, which holds slot numbers.
 Output o sees the queue head as ``evt_valid[o]`` and ``evt[o]`` and pops it
 with ``evt_ready[o]``. The slot is free from the cycle after the pop. An event
 that closes while its queue is empty is presented in the next cycle. The
-cells of every discarded fragment with at least one stored word go to the
-buffer manager's reclaim queue (``rcl_valid``, ``rcl_cell``, ``rcl_ready``).
-The counter outputs are one-cycle pulses, and at most one event closes per
-cycle. The timeout clock stops in a cycle in which ``time_hold`` is
-high and a closed event waits in a queue or descriptor register.
+list of every discarded fragment with at least one stored word goes through
+the tracker's reclaim queue (four entries) to the buffer manager with its
+head, tail, word count and source (``rcl_valid``, ``rcl_cell``, ``rcl_tail``,
+``rcl_words``, ``rcl_source``, ``rcl_ready``). The counter outputs are
+one-cycle pulses, and at most one event closes per cycle. The timeout pause
+takes ``time_hold`` from the buffer manager and the tracker's own flag for
+each input whose message waits for a free slot, and a closed event counts as
+waiting for its output while it is in a descriptor register (``evt_valid``).
+
+A taken good fragment of an enabled source, also a late one, marks every open
+slot below its number as passed for its source in the next cycle. The newest
+number taken from each source is kept until reset and marks a new slot in the
+cycle after its allocation. The completion test counts a passed source as
+delivered. A new slot has no marks yet, so an event that they complete is
+closed by the scanner, or by a fragment that joins it first. While an input holds a
+stale good message, its source's down bit does not count for an open slot
+with the message's event number.
 
 Buffer manager
 ~~~~~~~~~~~~~~
 
 The free list hands out cells 0 to 511 from a counter after reset and then
 pops ``u_free_ram``, used as a circular FIFO: pushes write port 0, pops read
-port 1. Freed cells come from the outputs (``free_valid``, ``free_cell``,
-``free_source``, ``free_ready``) and from the reclaim walker. Each source may
-hold at most ``SOURCE_QUOTA`` cells; a cell counts against its source from the
-grant until it is pushed back. ``time_hold`` is high while some input asserts
-``cell_wait``; the tracker stops its timeout clock only while this holds and a
-closed event waits for an output.
+port 1. Pops run ahead into the prefetch buffer, which offers one cell per
+cycle to the inputs in round robin. Freed cells come from the outputs
+(``free_valid``, ``free_cell``, ``free_source``, ``free_ready``) and from the
+reclaim path. Each source may hold at most ``SOURCE_QUOTA`` cells; a cell
+counts against its source from the grant until it is pushed back.
+``time_hold`` is high while some input asserts ``cell_wait``.
 
 Link entries are written into ``u_link_ram`` through port 0, one per cycle, in
 round robin over the inputs. Port 1 of the link RAM reads for output 0 in
 cycles with phase mod 4 = 0, for output 1 with phase mod 4 = 2, and for the
-reclaim walker in the others. Output o presents ``lrd_valid[o]`` and
-``lrd_cell[o]`` in its cycle t, and ``lrd_entry`` holds the entry in cycle
-t + 2.
+two reclaim walkers in the others, at most one read in each. Output o presents
+``lrd_valid[o]`` and ``lrd_cell[o]`` in its cycle t, and ``lrd_entry`` holds
+the entry in cycle t + 2.
 
-The reclaim walker takes list heads from the tracker and from both outputs
-(``rcl_*`` and ``out_rcl_*``), follows each list with link reads until the
-entry marked last, and pushes every cell to the free list. It waits while its
-next cell is listed in ``pend_cell``.
+The reclaim path takes discarded lists from the tracker (``rcl_*``) and the
+heads of abandoned lists from both outputs (``out_rcl_*``, one holding
+register each) into a list queue of four entries. From there the direct
+pusher (two entries) takes the tail of a discarded list, or its only cell, and
+one of the two walkers takes the rest of a list of two or more cells and every
+abandoned list. A walker reads a cell's link entry only to find the next cell
+and pushes a cell whose entry it reads only after the read. On a discarded
+list it pushes the cell before the tail without a read, and an abandoned list
+it walks to its last entry. No cell is pushed while it is listed in
+``pend_cell``. The free RAM takes one push per cycle, in round robin over five
+holding registers: one for each output, the direct pusher and each walker.
 
 Read crossbar
 ~~~~~~~~~~~~~
@@ -1364,12 +1449,12 @@ descriptor or a link entry, which it registers at least two clock edges
 after the input lists the cell (the argument is written at the compare in
 ``out_port``).
 
-``flush_rst_n`` (loss of ``tx_lock``) resets the FIFO's core side. When the
-FIFO reports ``wlost``, the output holds the flag low with ``whold``, gives the rest of the event in progress to the reclaim
-walker (each remaining list head; a list already partly read is handed over
-from its next unread cell), counts it in ``cnt_abandoned`` if its header was
-written, and only then lets the FIFO raise its flag again. Events still queued
-in the tracker are kept.
+When the FIFO reports ``wlost`` (loss of ``tx_lock``), the output holds the
+flag low with ``whold``, gives the rest of the event in progress to the
+reclaim path (each remaining list head; a list already partly read is handed
+over from its next unread cell), counts it in ``cnt_abandoned`` if its header
+was written, and only then lets the FIFO raise its flag again. Events still
+queued in the tracker are kept.
 
 Registers
 ~~~~~~~~~
@@ -1386,24 +1471,28 @@ Clocks and resets
 (``clock_divider``) and the reset synchronizers (``reset_sync``). Its outputs
 are the five muxed clocks, ``clk_cfg_out``, a registered core reset tree with
 ``CORE_LEAVES`` leaves at one depth, the domain resets ``cfg_rst_n``,
-``rxa_rst_n``, ``rxb_rst_n`` and ``tx_rst_n``, and the core-clock flush resets
-``rxa_flush_n``, ``rxb_flush_n`` and ``tx_flush_n``, which assert at once on
-``rst_n`` low or the lock low and release through a ``reset_sync`` on
-``core_clk``. In test mode every reset output follows ``rst_n`` alone.
+``rxa_rst_n``, ``rxb_rst_n`` and ``tx_rst_n``, and one core-side loss level
+for each lock input, from the synchronizer described under Resets. In test
+mode every reset output follows ``rst_n`` alone, and the lock inputs are
+ignored.
 
 Clock-domain FIFO
 ~~~~~~~~~~~~~~~~~
 
 ``cdc_fifo`` is the asynchronous FIFO of every link, 16 entries with Gray
-pointers. Each side has its own reset (``wrst_n``, ``rrst_n``), asserted at once
-and released on that side's clock, which clears the side's pointers and its up
-flag. ``wlost`` and ``rlost`` are that reset level passed through a two-stage
-synchronizer on the side's clock: they rise within two cycles of the reset's
-assertion, however short it is, and fall two cycles after its end. A side
-raises its flag no earlier than four cycles after its reset ends, and only
-while its user does not hold it low (``whold``, ``rhold``). Each side moves
-data only while its own flag and its synchronized copy of the other side's flag
-are both high (``wup``, ``rup``). A glitch on one side's reset therefore
-flushes both sides before any word moves, and the user can finish its own
-clean-up before the flag rises again. ``wfree`` counts the free entries as the
-write side sees them.
+pointers. The link side has its link domain's reset, asserted at once and
+released on the link clock, which clears the side's pointers and its up flag.
+Its lost output is that reset level passed through a two-stage synchronizer
+on the link clock, so it rises within two cycles of the reset's assertion,
+however short it is, and falls two cycles after its end. The core side is
+reset only by the core reset. The core-side loss level (see Resets) flushes
+it synchronously, clearing its pointers and up flag at a core edge, and is
+its lost output (``rlost`` of an rx FIFO, ``wlost`` of the tx FIFO). A side
+raises its flag no earlier than 15 cycles after its reset or clear ends, and
+only while its user does not hold it low. Only the tx FIFO's core side is
+held, by its output with ``whold``, and the input ports tie ``rhold`` low. Each side
+moves data only while its own flag and its synchronized copy of the other
+side's flag are both high (``wup``, ``rup``). A glitch on one side's reset or
+a flush of the core side therefore restarts both sides before any word moves,
+and the user can finish its own clean-up before the flag rises again.
+``wfree`` counts the free entries as the write side sees them.

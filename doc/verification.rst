@@ -25,11 +25,14 @@ final netlist, each from three random starts and from all ones.
 Runs
 ----
 
-The first nine runs together take about 6 s of simulation on the RTL
-(Verilator), and ``test=stop_both`` under 1 s more. The figures are from
-``signoff run signoff/evb_slice.toml --only lock,design,bench`` on commit
-``e6ef2bb``, except for the two stop runs, whose figures are from the
-stop-restart report below.
+On the current RTL all twelve runs pass in ``signoff run
+signoff/evb_slice.toml --only design,bench`` (19 of 19 bench items), which
+gave the figures of ``test=fixed``, ``test=rates`` and ``test=held`` below.
+The other figures are from ``signoff run signoff/evb_slice.toml --only
+lock,design,bench`` on commit ``e6ef2bb``, except for the two stop runs,
+whose figures are from the stop-restart report below. There the first nine
+runs together took about 6 s of simulation on the RTL (Verilator), and
+``test=stop_both`` under 1 s more.
 
 .. list-table::
    :header-rows: 1
@@ -45,7 +48,22 @@ stop-restart report below.
    * - ``test=fixed``
      - fixed payloads of 9, 10, 11 and 17 words at line rate (review R1, R2,
        R11), then one-word payloads on every input
-     - pass, no input stall; one-word payloads at 0.916 of line rate
+     - pass, no input stall; one-word payloads at 0.956 of line rate
+   * - ``test=rates``
+     - one-word payloads on every input at line rate with events alternating
+       between the outputs, measured over 100 us from the 20th us, when more
+       than 512 fragments of one cell each have been taken and the cells come
+       from the free list (bar 0.90); then fragments of 2, 3, 4, 8, 16 and 64
+       payload words discarded at line rate, with every source disabled and
+       again with a wrong CRC word, over 20 us per length (bar 0.99, as for
+       ``in_gbps``), and the drop counters and ``FREE`` checked after each;
+       430 us of simulation, 3 s on the RTL
+     - pass, one-word payloads at 0.937 of line rate on every input
+       (``one_word_rate`` 0.9374), discarded fragments at line rate
+       (``discard_rate`` 1). It fails on the RTL of commit ``0843499``, with
+       one-word payloads at 0.750 on every input and discarded fragments at
+       0.000 (inputs 0 and 2, 2 to 4 payload words) to 0.940, the same
+       figures disabled and with a bad CRC
    * - ``test=latency``
      - single events with idle outputs and all four fragments ending together
        (R10); single-source events whose last cell an idle output reaches
@@ -72,7 +90,11 @@ stop-restart report below.
        first clock edge; a test-mode phase on ``scan_clk`` alone
      - pass
    * - ``test=crc_errors``
-     - corrupted payload and header words, no payload, more than 64 words
+     - corrupted payload and header words, no payload, more than 64 words.
+       ``TIMEOUTS`` may reach 9, since an event that lacks a bad fragment
+       closes when its source's next good fragment arrives, or by timeout if
+       that comes first. The final checks compare the exact count with the
+       model
      - pass
    * - ``test=timeout``
      - timeouts, late fragments, a record cleared by a newer fragment, a
@@ -89,17 +111,51 @@ stop-restart report below.
        and a write of one register in one cycle, counters read while they
        count, after several core resets (R3)
      - pass
+   * - ``test=held``
+     - four directed cases, each from a core reset: a fragment held in
+       input 3 behind another fragment that waits for a slot, with output 0
+       stopped and ``TIMEOUT`` at 4; ``rxa_lock`` low as ``rst_n`` rises, with
+       ``clk_rxa`` stopped and running; sources 0 and 1 back from a loss
+       with event 20 before sources 2 and 3 send events 14 to 19, with
+       ``TIMEOUT`` at 0; ``rxa_lock`` lost while the finished fragments of
+       sources 0 and 1 wait for a slot, with ``clk_rxa`` stopped and running.
+       ``+scenario=N`` runs case N alone and ``+part=N`` one clock or
+       timeout setting of it
+     - pass in all four cases. It fails in all four on the RTL of commit
+       ``0843499``
+
+In ``test=held`` each case checks its own figures besides the model. The
+held event must leave complete and without the timeout bit, and no
+fragment may be late. With the lock low at reset, ``STATUS`` must show down
+bits 0 and 1 after the reset, and event 7 of sources 2 and 3 must leave
+within 1 us of its last fragment with missing mask 0x3 and without the
+timeout bit, at ``TIMEOUT`` 16 and 4095. After the restart ahead, events 14
+to 19 must leave within 1 us with missing mask 0x3 and event 20 complete.
+After the loss in a slot wait, ``STATUS`` must show down bits 0 and 1 100 ns
+after the lock falls, events 1 to 8 must leave within 1 us of source 3's
+fragment with missing mask 0x3, inputs 0 and 1 must take a word within 64
+``clk_rxa`` cycles of the lock rising, and event 9 must leave complete with
+the fragments that waited.
+
+The model closes an event as soon as every enabled source has joined it, is
+down, or has a fragment of a later event number at the event table. A late
+fragment counts as well, but the model then also accepts a timeout. A
+source whose lock input is low when ``rst_n`` rises is down from then on.
+The model stops an event's timeout clock only for its upper bound, while an
+input is held off at its port or while every slot is taken and a closed
+event waits for its output.
 
 With ``EVENTS`` at 8 the buffer cannot fill before the event table does, so
 ``test=full`` checks that the inputs are held off with the table full and
 ``FREE`` at most 384, not a full buffer.
 
 With one-word payloads the event table, which takes one fragment per core
-cycle, limits each input to 15 of 16 link cycles at these clocks. The
-slowest input measured 0.911 to 0.922 of line rate over eight seeds, so the
-interface document gives 90% as the bound, the bench requires 0.90 and
-prints the figure. The check was seen to fail with a bar of 0.92. The one-word
-figure is from the bench run of 2026-12-24.
+cycle, limits each input to 15 of 16 link cycles at these clocks (0.9375).
+``test=rates`` measures once the first 512 cells are used, so that every
+grant is a pop of the free list's SRAM, and read 0.937 on every input.
+``test=fixed`` measures 50 events, partly while the cells still come from the
+reset counter, and read 0.956 on its slowest input. The interface document
+gives 90% as the bound, and both runs require 0.90 and print the figure.
 
 Stop and restart
 ----------------
@@ -214,15 +270,15 @@ can catch them:
   over at least two link cycles before the fragment's message, and the walker
   starts on a discarded list several cycles after its message.
 - ``cdc_fifo`` ``wwait_done`` of the tx FIFO of output 1 stuck at 1. The core
-  side then raises its flag as soon as the output releases its hold, a few
-  cycles after its reset, instead of after 15 cycles. Both sides are reset by
-  the same ``tx_lock`` or ``rst_n``, and the tx side waits 15 cycles of the
-  slower ``clk_tx``, so at the specified clocks the FIFO starts at the same
-  edge either way. Only a ``clk_tx`` faster than ``clk_core``, or a
-  ``clk_core`` parked through a tx reset, would let the core side come up
-  first, and then the first header would only leave sooner, which
-  "Link loss and restart" in *evb_slice interface* allows. We derived this
-  from the RTL and did not simulate it.
+  side then raises its flag as soon as the output releases its hold, instead
+  of 15 cycles after its reset or clear. The tx side is reset by ``tx_lock``
+  or ``rst_n`` and then waits 15 cycles of the slower ``clk_tx``, longer than
+  the core side needs to clear and count, so at the specified clocks the FIFO
+  starts at the same edge either way. Only a ``clk_tx`` faster than
+  ``clk_core`` would let the core side's count decide, and then the first
+  header would only leave sooner, which "Link loss and restart" in
+  *evb_slice interface* allows. We derived this from the RTL and did not
+  simulate it.
 
 We rebuilt both mutants by hand, each in a patched copy of the RTL, and ran
 the nine runs of the bench of commit ``a2f913b`` on each with sign-off's
@@ -257,7 +313,9 @@ Coverage
 --------
 
 ``signoff run signoff/evb_slice.toml --only coverage`` measured the nine runs
-on 2026-12-24 against the specification's 90%:
+on 2026-12-24 against the specification's 90%, on the RTL before the loss
+synchronizers, the five-place free list and the two reclaim walkers. The
+figures, line numbers and reasons below are those of that RTL:
 
 .. list-table::
    :header-rows: 1
@@ -289,10 +347,12 @@ The branches that no run reaches are these:
      - reason
    * - ``cdc_fifo.sv`` lines 147 and 172 (write side), 244 and 266 (read side)
      - flush of a running side that sees its peer go down
-     - Not reachable from the ports. Both sides of every FIFO take their
+     - Not reachable from the ports. Both sides of every FIFO took their
        reset from one asynchronous source (``rst_n`` with the lock input),
-       which asserts both at once, so a side is never running while its peer
-       restarts. The flush is kept as a guard.
+       which asserted both at once, so a side was never running while its
+       peer restarted. On the current RTL the core side is cleared two core
+       edges after the link side is reset, so this reason does not carry
+       over.
    * - ``in_port.sv`` line 323
      - a lost link that waits before it cuts off the fragment at the core
      - Reached only when a link is lost while the port's last finished
@@ -335,10 +395,26 @@ under ``tests/cases`` by ``make check-scripts-fail`` and must fail there.
      - ``make clock-skew``
      - fail on r22b, extracted: clk_core skew 1.10 ns and insertion 4.75 ns
        at ss (r19: 1.35 and 5.08 ns; r18: 4.55 and 9.95 ns)
+   * - lock inputs reach core flops only through loss synchronizer first
+       stages (OpenSTA, gate netlist)
+     - ``make lock-resets``
+     - pass on the synthesized netlist of the RTL with the loss
+       synchronizers, with 3 first stages and no miss. The synthesized
+       netlist of commit ``0843499`` gave 232 misses
 
 ``make signoff`` builds the flow to GDS from a clean build folder, runs the
 sign-off command and then every script above on the final database, and
-fails if any of them fails.
+fails if any of them fails. CI runs the lock reset check on the synthesized
+netlist, and ``make signoff`` on the final netlist.
+
+The lock reset check (``scripts/lock_resets.tcl``) walks the gate netlist
+from ``rxa_lock``, ``rxb_lock`` and ``tx_lock`` through logic and through the
+set and reset pins of the registers that they change. It fails on every
+``clk_core`` register so reached other than a loss synchronizer first stage
+whose one functional load (scan data pins aside) is the D pin of a core flop
+that no lock reaches. Its bad case (``make lock-resets-case``,
+``tests/cases/lock_reset_core_flop.v``) is a core flop cleared by
+``rxa_lock`` beside a proper synchronizer.
 
 The skew script times the built trees in one OpenROAD session for each mode
 and corner, because the latency of the generated ``clk_cfg`` mixes corners
@@ -433,6 +509,12 @@ the r19 sign-off parasitics, and every one of the four sessions (``func`` and
      - 11
      - 7.245 / 10.810 (setup)
      - 1.354 / 0.346 (hold)
+
+The table is from r19, on the RTL before the loss synchronizers. The
+core-side flush synchronizers are gone from the current RTL. A lock input there reaches the reset synchronizer of its
+link domain and the first stage of its loss synchronizer, which drives no
+reset pin, and the later stages of the loss synchronizer are cleared by a core
+reset leaf.
 
 Each leaf drives one unit: leaves 0 to 3 the core sides of the four inputs,
 4 the write crossbar, 5 the buffer manager, 6 the event tracker, 7 the read
