@@ -112,16 +112,17 @@ runs together took about 6 s of simulation on the RTL (Verilator), and
        count, after several core resets (R3)
      - pass
    * - ``test=held``
-     - four directed cases, each from a core reset: a fragment held in
+     - five directed cases, each from a core reset: a fragment held in
        input 3 behind another fragment that waits for a slot, with output 0
        stopped and ``TIMEOUT`` at 4; ``rxa_lock`` low as ``rst_n`` rises, with
        ``clk_rxa`` stopped and running; sources 0 and 1 back from a loss
        with event 20 before sources 2 and 3 send events 14 to 19, with
        ``TIMEOUT`` at 0; ``rxa_lock`` lost while the finished fragments of
-       sources 0 and 1 wait for a slot, with ``clk_rxa`` stopped and running.
-       ``+scenario=N`` runs case N alone and ``+part=N`` one clock or
+       sources 0 and 1 wait for a slot, with ``clk_rxa`` stopped and running;
+       each source sending the last fragment of an event in every slot in
+       turn. ``+scenario=N`` runs case N alone and ``+part=N`` one clock or
        timeout setting of it
-     - pass in all four cases. It fails in all four on the RTL of commit
+     - pass in all five cases. The first four fail on the RTL of commit
        ``0843499``
 
 In ``test=held`` each case checks its own figures besides the model. The
@@ -135,7 +136,10 @@ After the loss in a slot wait, ``STATUS`` must show down bits 0 and 1 100 ns
 after the lock falls, events 1 to 8 must leave within 1 us of source 3's
 fragment with missing mask 0x3, inputs 0 and 1 must take a word within 64
 ``clk_rxa`` cycles of the lock rising, and event 9 must leave complete with
-the fragments that waited.
+the fragments that waited. In the last case, long complete events held at a
+stopped output 0 take one more slot at each step, and an event for output 1
+whose last fragment comes 200 ns after the others must leave complete, for
+each source as the last one.
 
 The model closes an event as soon as every enabled source has joined it, is
 down, or has a fragment of a later event number at the event table. A late
@@ -255,11 +259,18 @@ netlist.
 Mutants
 -------
 
-``signoff run ... --only mutants`` caught 30 of 30 mutants over all modules
-and 18 of 20 in control logic (bars 26 of 30 and 14 of 20), on the bench of
-commit ``e6ef2bb``. Two control mutants survive (92 and 96 in
-``mutants/mutants.csv``), and no port shows either change, so no bench run
-can catch them:
+On the mended RTL and the bench of commit ``fb0401b``, ``signoff run ...
+--only lock,design,bench,coverage,mutants`` passed both bars (26 of 30 and 14
+of 20) with three survivors. One was new: in the event tracker's completion
+test of one slot, source 0 counted as arrived (``slot_mask[k] |
+slot_passed[k]`` bit 0 stuck at 1, mutant 30). No run had sent source 0's
+fragment last into that slot. The fifth scenario of ``test=held`` now sends
+each source's fragment last into every slot in turn. Rebuilt by hand with
+that bench and sign-off's mutant build, mutant 30 fails the scenario (event
+19 is never sent), and the scenario passes without it.
+
+The other two survivors are older (92 and 96 in ``mutants/mutants.csv``), and
+no port shows either change, so no bench run can catch them:
 
 - ``in_port`` ``slot_linked`` of slot 2 of input 2 inverted. The flag then
   toggles every cycle, so a cell leaves the pending list about two cycles
@@ -268,7 +279,11 @@ can catch them:
   entries, and both reach a cell later than the port can hold an entry back.
   An output needs an entry only for its next pointer, which the input hands
   over at least two link cycles before the fragment's message, and the walker
-  starts on a discarded list several cycles after its message.
+  starts on a discarded list several cycles after its message. The direct
+  pusher returns a tail cell without reading its entry, but the free list is
+  a FIFO of up to 512 cells, so a returned cell is handed out again long
+  after its entry was written. We reasoned this from the RTL and did not
+  simulate the mutant on the mended RTL.
 - ``cdc_fifo`` ``wwait_done`` of the tx FIFO of output 1 stuck at 1. The core
   side then raises its flag as soon as the output releases its hold, instead
   of 15 cycles after its reset or clear. The tx side is reset by ``tx_lock``

@@ -2974,6 +2974,44 @@ module evb_tb;
     final_checks(what);
   endtask
 
+  // Each source in turn sends the last fragment of an event, while events
+  // held at a stopped output 0 take more and more slots, so that the event
+  // opens in every slot in turn. The held events are long enough that the
+  // output takes few of them into its FIFO.
+  task automatic held_last_source();
+    string what;
+    logic [31:0] number;
+    logic [31:0] status;
+    what = "held: each source last";
+    held_start(what);
+    set_control(4'hF, 0);
+    set_timeout(0);
+    number = 0;
+    for (int last = 0; last < 4; last++) begin
+      ready_mode[0] = 0;
+      for (int step = 0; step < EVENTS + 4; step++) begin
+        read_register(ADDR_STATUS, status);
+        number = number + 2;
+        if (status[20:16] < EVENTS - 1) begin
+          push_event(number, 16, 4'hF);
+          for (int s = 0; s < 4; s++) wait_taken(s, number, what);
+          #(200.0);
+        end
+        push_event(number + 1, 1, 4'hF & ~(4'b0001 << last));
+        for (int s = 0; s < 4; s++) if (s != last) wait_taken(s, number + 1, what);
+        #(200.0);
+        push(last, new_fragment(number + 1, 1, 0));
+        expect_sent(what, number + 1, 4'hF, 4'h0, 0.0, 1000.0);
+        if (status[20:16] >= EVENTS - 1) break;
+      end
+      if (status[20:16] < EVENTS - 1)
+        fail($sformatf("%s: STATUS shows %0d events holding slots, %0d expected", what, status[20:16], EVENTS - 1));
+      ready_mode[0] = 1;
+      drain(2000.0, 10000.0, what);
+    end
+    final_checks(what);
+  endtask
+
   // One scenario with +scenario=N, and one of its cases with +part=N, else
   // every case in turn.
   task automatic run_held();
@@ -2992,6 +3030,7 @@ module evb_tb;
       if (part == 0 || part == 1) held_loss_in_wait(1'b0);
       if (part == 0 || part == 2) held_loss_in_wait(1'b1);
     end
+    if (scenario == 0 || scenario == 5) held_last_source();
   endtask
 
   // ---------------------------------------------------------------------
