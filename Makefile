@@ -26,9 +26,11 @@ bench:
 ci-bench:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci-bench
 
-# CI stops the flow after global placement, without timing-driven placement
+# CI stops the flow after global placement, timing-driven as in make signoff.
+# Without timing, the legalizer crashed (segfault in the group pass of
+# detailed_placement) on three attempts with the RTL of fb0401b.
 ci-flow:
-	$(MAKE) global GPL_TIMING_DRIVEN=0
+	$(MAKE) global
 
 ci-early: ci-flow
 	signoff run $(CONFIG) --early $(BUILD)/$(DESIGN)/global.odb --out $(SIGNOFF_OUT)/early

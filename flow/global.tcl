@@ -15,8 +15,8 @@ set_dont_use $dont_use
 
 # The block is mostly SRAM, so the free rows are at about 12%. A target
 # density of 0.5 keeps the logic of each unit together near its pins.
-# Timing-driven placement triples the run time, so CI may turn it off
-# with GPL_TIMING_DRIVEN=0.
+# Timing-driven placement triples the run time. GPL_TIMING_DRIVEN=0 turns
+# it off for trials.
 source [file join [file dirname [info script]] fences.tcl]
 
 set timing_driven [expr {[info exists ::env(GPL_TIMING_DRIVEN)] ? $::env(GPL_TIMING_DRIVEN) : 1}]
