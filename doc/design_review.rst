@@ -8,7 +8,8 @@ plan. The bench runs are named by their ``test=`` argument. Every bench run
 named here has been run on the RTL and passes (see the verification notes).
 The covering runs on the layout (timing after the clock tree, the skew and
 insertion script, the routed congestion map, the utilization of the routed
-block and the scan shift simulation) have not been made yet.
+block and the scan shift simulation) are recorded with each layout run in
+the run records.
 
 Review of the plan
 ------------------

@@ -13,7 +13,10 @@ latest routed block is r29c, the ECO stage of commit ``ebc4d16`` from its
 hold steps on the routed and setup-repaired block of commit ``f049945``
 (record *r27 to r29c: link clock muxes at their pins, and the ECO's last
 antennas and slew pins*). Its sign-off run said ``SIGNOFF PASS``, and the
-open items below carry its figures.
+open items below carry its figures. r29c is of the RTL before the port
+mends of commit ``40135fe``. The first layout run of the mended RTL, r32
+(record *r31 and r32: the seven port mends laid out*), has no routed block
+yet, so no view of the current RTL exists.
 Sections that still quote r19 (the clock table and the timing models)
 describe the views built from r19 and have not been redone except where
 they say so. Every timing figure through an SRAM is an estimate, because the

@@ -10,10 +10,10 @@ the ports and registers is specified in the interface specification, and this
 plan covers how the block is built: data flow, rates and latency, buffer
 sizes, clocks, resets, floorplan, constraints and scan.
 
-No synthesis, layout or simulation has been run on this design yet. Every
-figure below is therefore a budget or an estimate, and figures that rest on
-the SRAM's timing model are estimates in any case, since the macro has only a
-typical Liberty view (tt, 1.8 V, 25 C).
+The figures below are budgets or estimates unless they name the run that
+measured them, and figures that rest on the SRAM's timing model are
+estimates in any case, since the macro has only a typical Liberty view (tt,
+1.8 V, 25 C).
 
 Data flow
 ---------

@@ -407,3 +407,30 @@ is an estimate.
      - 0
      - 1,032 antenna nets after detailed routing, 15 after the diode step
      -
+   * - r31 whole run
+     - clean clone of ``0843499``
+     - stopped in the ECO's diode step to free the cores for r32; no figure used
+     - -0.519 at global route
+     -
+     -
+     - 0
+     -
+     - 49,489 cells synthesized
+   * - p1 to p4 placement of the mended RTL
+     - integration clones between ``40135fe``'s parts
+     - placement
+     - p1 -0.915, p2 -0.210, p3 -0.963, p4 +0.092 (``runs/r32_port_mends.rst``)
+     - p1 -13.5, p2 -0.27, p3 -24.3, p4 0
+     -
+     -
+     -
+     - 53,302 to 55,612 cells synthesized
+   * - r32 whole run of the mended RTL
+     - clean clone of ``fb0401b``
+     - detailed route, 121 violations after 15 iterations (not finished when recorded)
+     - +0.082 after the trees, -0.427 at global route
+     -
+     -
+     - 0
+     - 92,929 violations after the router's first pass
+     - 55,612 cells synthesized

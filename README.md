@@ -11,28 +11,30 @@ output PHY) that stop and restart on their own, and a scan mode.
 ![Routed layout of run r29c, met2 to met5](runs/r29_route.png)
 
 **The block is not signed off.** Release 1.0 is commit `e2dfca2`, whose
-release run r22b is recorded in `runs/r22_release.rst`. The latest whole run
-is r29, `make signoff` in a clean clone of `f049945` (record
-`runs/r29_clock_muxes.rst`). It said `SIGNOFF FAIL` on two items: hold in
-shift at ff missed by 0.014 ns on five tx FIFO synchronizer inputs, and the
-record check on r26's figures. Antenna, electrical, clocks, DRC, LVS and
-routing passed, and every own check passed but the skew and insertion check.
-r29c takes r29's databases up to the ECO's second setup step and runs the
-ECO of `ebc4d16` from its first hold step, with a second hold pass at ff in
-each mode, then the sign-off command with `--record` and every own check, by
-hand. The command said `SIGNOFF PASS evb_slice: 29 passed; not applicable:
-lock, frozen, rebuilt, levels, record` on r29c (the lock is compared by CI
-in the checkout, and record wrote r29c's figures to `runs/signoff.csv`).
-Every own check passed but the skew and insertion check.
+release run r22b is recorded in `runs/r22_release.rst`. Since then seven
+defects seen at the ports of `0843499` have been mended in the RTL (see
+below), so no layout of the current RTL has been signed off yet. r32, a
+whole `make signoff` of `fb0401b`, is the first layout run of the mended
+RTL (record `runs/r32_port_mends.rst`). It had not finished when this
+README was written: after the trees setup read +0.082 ns at ss and global
+route -0.427 ns with no overflow, but its detailed route still held 121
+violations after 15 iterations (r31, of the RTL before the mend: 0 after
+14), 108 of them in the tracker strip at x 1,000 to 1,300 um and y 100
+to 300 um, where the tracker's cells grew from 122,067 to 164,091 um2
+(22.5% to 30.2% of the strip, at placement).
+
+The last sign-off result is that of the RTL before the mend: r29c, r29's
+databases of `f049945` with the ECO of `ebc4d16` rerun from its first hold
+step, gave `SIGNOFF PASS evb_slice: 29 passed; not applicable: lock,
+frozen, rebuilt, levels, record` (`runs/r29_clock_muxes.rst`), and every own
+check passed but the skew and insertion check. Rows of the table below that
+name r29 or r29c are of that RTL.
 
 What is open:
 
+- a whole `make signoff` of the mended RTL that passes (r32, above);
 - every tree's insertion target and most skew targets (own check); three
-  attempts at the insertion targets stand, listed in `signoff/pending`;
-- a whole `make signoff` of the current commit, since r29c reran only the
-  ECO's hold steps and those after them. r30, a whole run of `8051bf8`,
-  stopped in the ECO's second shift hold step on congestion in its
-  incremental global route, which `e707edc` allows.
+  attempts at the insertion targets stand, listed in `signoff/pending`.
 
 The RTL froze at commit `ebf5a93`. From then on an RTL change needs a reason
 from a report, a review or a failing test. The first since is `49171fd`: the
@@ -52,30 +54,45 @@ cone from its grant registers to its queue is cut (registered slot source
 flags, the pick event from the registered next event, completion tests
 reordered), since 30 of r24's 32 failing endpoints ran through it. r25,
 the first routed run with it, read -0.044 ns at ss before its ECO (r24
--0.757 ns). The outline was derived at freeze from the
+-0.757 ns). The fifth is `40135fe`, which mends seven defects at the ports,
+since the bench runs `test=held` and `test=rates` failed on `0843499` and
+the lock reset walk (`make lock-resets`) found 232 core flops that a lock
+cleared asynchronously. The timeout clock also pauses while a fragment
+waits for a slot, a source that has passed an event counts as delivered, a
+lock low when the core reset ends marks its sources down, the down bit is
+set at once on a loss and a fragment that waited then still joins its
+event, the free list prefetches into five places, discarded lists go back
+through a direct pusher and two walkers, and a low lock reaches the core
+only through the first stage of a three-stage loss synchronizer. Its
+tracker takes the grant alone as the served input, which took placement at
+ss from -0.963 to +0.092 ns. The outline was derived at freeze from the
 placed and tapped netlist (the design plan, section "Area and outline"): a
 die of 3,661.57 um by 2,288.48 um (1.6:1) around a core of 3,628.94 um by
 2,265.76 um.
 
 ## Targets and results
 
-From run r29c (see above) unless the row names another run. Timing is from
-the extracted block with 5% OCV.
+From run r29c (see above), of the RTL before the mend, unless the row names
+another run. CI on `5e10afd` ran the bench, coverage and mutants of the
+mended RTL. Timing is from the extracted block with 5% OCV.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| input rate | at least 7.92 Gb/s | 8.000 Gb/s | `signoff run`, r29c (bench `test=workload`) |
-| output rate | at least 7.92 Gb/s | 8.000 Gb/s | `signoff run`, r29c |
-| latency, edge to edge, output idle | at most 320 ns | 279.1 ns | `signoff run`, r29c (bench `test=latency`) |
+| input rate | at least 7.92 Gb/s | 8.000 Gb/s | CI, `5e10afd` (bench `test=workload`) |
+| output rate | at least 7.92 Gb/s | 8.000 Gb/s | CI, `5e10afd` |
+| one-word fragments | at least 90% of line rate | 0.937 on every input, in a steady window after the first 512 cells | CI, `5e10afd` (bench `test=rates`) |
+| discarded fragments, 2 to 64 payload words | line rate | 1.000 on every input, disabled sources and bad CRC | CI, `5e10afd` (bench `test=rates`) |
+| latency, edge to edge, output idle | at most 320 ns | 279.1 ns | CI, `5e10afd` (bench `test=latency`) |
 | latency, FIFO to FIFO, output idle | at most 12 core cycles | 11 | `make fifo-latency`, r29c |
 | restart after a link stop | within 64 own cycles | 21 (rx), 40 (tx), 22 with both rx links stopped; no word lost or duplicated elsewhere; equal on the RTL and the final netlist | `make stop-restart-report`, r29c |
 | reset timing | recovery and removal met, minimum lengths stated | pass in every session (worst removal +0.100 ns) | `make reset-timing`, r29c |
 | hand-off views | load as the chip does | pass | `make views-check`, r29c |
 | control outputs after reset | never unknown | 15 of 15 known | `make four-state`, r29c |
-| mutants | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | `signoff run`, r29c |
-| coverage | 90% of lines and branches | 99.4% of lines, 99.1% of branches | `signoff run`, r29c |
+| mutants | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | CI, `5e10afd` |
+| coverage | 90% of lines and branches | 99.4% of lines, 99.5% of branches | CI, `5e10afd` |
+| lock inputs into the core | a lock sets only a loss synchronizer's first stage | 3 first stages, no other core flop (0843499: 232) | `make lock-resets` in CI, `5e10afd` |
 | bench on the netlists | every run from random starts | 10 of 10 on the synthesized netlist and 10 of 10 on the final netlist, four starts each | `signoff run`, r29c |
-| cells | about 37,000 (ceiling 74,000) | 49,479 synthesized at `EVENTS` 8; 65,790 placed with the ECO's diodes and sink buffers, fill, decap and taps aside | `signoff run`, r29c |
+| cells | about 37,000 (ceiling 74,000) | 55,612 synthesized at `EVENTS` 8 (r32); before the mend 49,479 synthesized and 65,790 placed with the ECO's diodes and sink buffers, fill, decap and taps aside (r29c) | r32 synthesis, `signoff run` r29c |
 | setup, clk_core 12.8 ns at ss_100C_1v60 | slack not negative | +0.257 ns (-0.515 ns at global route, -0.188 ns before the ECO); +2.66 ns at tt, +3.68 ns at ff | `signoff run`, r29c |
 | setup, clk_cfg 25.6 ns, links 16 ns | slack not negative | met at every corner | `signoff run`, r29c |
 | hold at every corner | slack not negative | func and shift: ff +0.027, tt +0.069 (r29: -0.014 in shift at ff) | `signoff run`, r29c |
@@ -116,7 +133,7 @@ Other targets:
 
 | command | what it does |
 | --- | --- |
-| `bash .ci/run` | the landing checks: lock, bench with coverage and mutants, own checks, flow to global placement, early sign-off, floorplan check |
+| `bash .ci/run` | the landing checks: lock, bench with coverage and mutants, own checks, flow to global placement, lock reset walk, early sign-off, floorplan check |
 | `make place` | synthesis, floorplan, scan, power grid, timing-driven placement and repair, placed timing reports |
 | `make final` | the clock trees with the matched scan_clk trunks, hold repair in both modes, global routing with two rounds of repair, jumpers against antennas, detailed routing (diode rounds after it with `ROUTE_ANTENNA_ROUNDS`), the timing ECO with its sink diodes, fill, the final database, netlist and GDS (`FINISH_INPUT=route` leaves the ECO out) |
 | `make eco` | the timing ECO on the routed database alone: sink diodes (up to eight a pin, then up to 64 in a second round; `ECO_SINK_DIODES=0` leaves them out, `ECO_MAX_DIODES` sets the first round's count) and a buf_12 beside each pin that eight do not cover, setup at ss twice (nets that repair_design leaves over the slew limit split in half), hold at ff and tt in each mode and once more at ff on the routed repairs, one corner and mode a session, each step timed on its own extraction and routed incrementally, then the diode rounds again for what the steps changed, and last a split of the nets left over the slew or capacitance limit with one more diode round; in each second diode round a pin whose met1 piece reaches no diffusion gets its net's met1 guides lifted to met2 and met3 instead of diodes |
@@ -127,6 +144,7 @@ Other targets:
 | `make stop-restart-report` | the directed stop run of every link clock on the RTL and the final netlist, as a table per link |
 | `make picture` | the layout picture of the placed block |
 | `make four-state`, `make fifo-latency` | own checks on the RTL |
+| `make lock-resets` | the lock inputs walked through a gate netlist (the synthesized one by default): on clk_core they may only set a loss synchronizer's first stage |
 | `make check-floorplan` | outline, utilization, pins, macros, layers and chains of the placed database |
 | `make check-scripts-fail` | each own check on its bad input under `tests/cases`, where it must fail |
 | `make model` | the Murphi models of cell ownership and FIFO restart (outside CI) |
