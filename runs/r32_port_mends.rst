@@ -116,13 +116,22 @@ met2 spacings and one mcon cut spacing. The tracker's cells there grew with the 
     tracker_strip  r31  11,150 cells  122,067 um2 of 542,754 (22.5%)
                    r32  16,780 cells  164,091 um2 of 542,754 (30.2%)
 
-The run had not finished when this was recorded, and no sign-off figure of
+The router was at 98 violations after the seventeenth iteration. The run
+had not finished when this was recorded, and no sign-off figure of
 the mended RTL's layout exists yet. The tracker's new compares are the
 place to cut: the stale hold compares every slot's number with every
 input's (32 compares at ``EVENTS`` 8) where the scanned slot, the target and
 the allocation would do, and the passed marks keep a bit per slot and
 source where the scanner could compare the scanned slot with the four
 newest numbers a cycle ahead. A deeper tracker strip is the other lever.
+
+A trial of that cut (not landed) synthesized to 52,681 cells (r32: 55,612)
+and passed the bench (19 of 19 items), but its timing-driven global
+placement stopped on divergence::
+
+    [WARNING GPL-0323] Divergence detected between consecutive iterations
+    [ERROR GPL-0307] RePlAce divergence detected: Current overflow is low and
+    increasing relative to minimum,and the HPWL has significantly worsened.
 
 CI
 --
