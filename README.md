@@ -122,7 +122,7 @@ something.
 
 Tools the project needs: the machine's `signoff` command (the project's
 sign-off; only its `SIGNOFF PASS` counts as signed off), Yosys with
-read_slang, OpenROAD, Verilator, Icarus Verilog, KLayout, and rumur for the
+read_slang, OpenROAD, OpenSTA (`sta`, for the lock reset walk), Verilator, Icarus Verilog, KLayout, and rumur for the
 protocol models. The PDK is sky130A in `$PDK_ROOT`.
 
 The test command, which CI runs through `.ci/run`:
