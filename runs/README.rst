@@ -427,7 +427,7 @@ is an estimate.
      - 53,302 to 55,612 cells synthesized
    * - r32 whole run of the mended RTL
      - clean clone of ``fb0401b``
-     - detailed route, 121 violations after 15 iterations (not finished when recorded)
+     - detailed route to 0 violations after 31 iterations (121 after 15); in the ECO when recorded
      - +0.082 after the trees, -0.427 at global route
      -
      -

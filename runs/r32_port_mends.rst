@@ -116,8 +116,11 @@ met2 spacings and one mcon cut spacing. The tracker's cells there grew with the 
     tracker_strip  r31  11,150 cells  122,067 um2 of 542,754 (22.5%)
                    r32  16,780 cells  164,091 um2 of 542,754 (30.2%)
 
-The router was at 98 violations after the seventeenth iteration. The run
-had not finished when this was recorded, and no sign-off figure of
+The router then went on to 0 after 31 iterations::
+
+    ... 119 119 119 98 67 46 12 12 12 12 12 12 3 3 1 0
+
+and the run went into its ECO. It had not finished when this was recorded, and no sign-off figure of
 the mended RTL's layout exists yet. The tracker's new compares are the
 place to cut: the stale hold compares every slot's number with every
 input's (32 compares at ``EVENTS`` 8) where the scanned slot, the target and

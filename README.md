@@ -17,9 +17,9 @@ below), so no layout of the current RTL has been signed off yet. r32, a
 whole `make signoff` of `fb0401b`, is the first layout run of the mended
 RTL (record `runs/r32_port_mends.rst`). It had not finished when this
 README was written: after the trees setup read +0.082 ns at ss and global
-route -0.427 ns with no overflow, but its detailed route still held 121
-violations after 15 iterations (r31, of the RTL before the mend: 0 after
-14), 108 of them in the tracker strip at x 1,000 to 1,300 um and y 100
+route -0.427 ns with no overflow. Its detailed route reached 0 violations
+only after 31 iterations (r31, of the RTL before the mend: 14), and still
+held 121 after 15, 108 of them in the tracker strip at x 1,000 to 1,300 um and y 100
 to 300 um, where the tracker's cells grew from 122,067 to 164,091 um2
 (22.5% to 30.2% of the strip, at placement).
 
