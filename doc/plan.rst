@@ -984,15 +984,21 @@ east: input ports, write channel, banks, read strips, output ports.
    * - tracker
      - inclusive
      - the event tracker and the input ports' message registers
-     - south strip under columns 0 and 1, from 120 um to 500 um below the
-       banks
+     - south strip under columns 0 and 1, from 120 um below the banks
+       down to the core's south edge (468 um)
    * - west strip
      - inclusive
      - the input ports and the buffer manager
      - west of the field
 
 The 120 um under each bank row are left to the capture registers and the read
-buses. Gates have no unit in their names after flat synthesis, so each gate
+buses. The tracker strip first ended 500 um below the banks. The port mends
+grew the tracker's cells there from 22.5% to 30.2% of the strip, the
+limit of the first rule, and r32's detailed router needed 31 iterations
+instead of 14, its last markers in the strip's middle band, where the
+global route put 21 to 28 guides a gcell on met1 (r31: 16 to 20) while
+the 88 um under the strip was nearly empty. The strip therefore reaches
+the core's edge, which leaves the tracker at about 25% of it. Gates have no unit in their names after flat synthesis, so each gate
 takes the unit of most of its neighbours, over nets of at most 24 pins, in
 rounds outward from the named registers, and the message registers count as
 the tracker's so that the compare logic behind them stays with it. Repair

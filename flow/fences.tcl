@@ -169,17 +169,20 @@ make_fence write_channel EXCLUSIVE $channel_box $crossbar
 # output ports (r19), so it sits in the south strip between them, under the
 # two west columns, and the output ports take the south strip under the east
 # half, nearest the clk_core pin. It keeps 120 um from the banks for the capture
-# registers and the read buses, and the register file stays free below it by
-# the AXI pins. In the north strip (r15) its configuration and counter nets
-# to the register file crossed both bank rows.
+# registers and the read buses. In the north strip (r15) its configuration
+# and counter nets to the register file crossed both bank rows.
+# The strip reaches down to the core's south edge. At 380 um deep (r32) the
+# tracker of the port mends filled it at 30% of its area, its global route
+# put 21 to 28 guides a gcell on met1 in the band 200 to 300 um up, against
+# 16 to 20 in r31, and the detailed router needed 31 iterations, with the
+# last markers in that band, while the 88 um below it was nearly empty.
 set strip_gap [expr {round(120.0 * $dbu)}]
-set tracker_depth [expr {round(380.0 * $dbu)}]
 set margin [expr {round(20.0 * $dbu)}]
 set columns [expr {[info exists ::env(TRACKER_COLUMNS)] ? $::env(TRACKER_COLUMNS) : {4 5}}]
 set tracker_west [lindex [macro_box $banks_by_number([lindex $columns 0])] 0]
 set tracker_east [lindex [macro_box $banks_by_number([lindex $columns 1])] 2]
 set tracker_top [expr {$south_bottom - $strip_gap}]
-set tracker_bottom [expr {$tracker_top - $tracker_depth}]
+set tracker_bottom [$core yMin]
 make_fence tracker_strip INCLUSIVE [list $tracker_west $tracker_bottom $tracker_east $tracker_top] $tracker
 
 # West strip
