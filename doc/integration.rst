@@ -472,9 +472,9 @@ with ``clk_core`` stopped the register port does not answer and
 After ``rst_n`` rises, the links take or send their first word within 64
 cycles of their own clocks, and the register port answers within 16 cycles
 of ``clk_cfg_out``. After a lock loss the link comes back within the same
-64 cycles once the lock and the clock return. The stop-restart report on
-the RTL before the loss synchronizers measured at most 21 rx and 40 tx
-cycles (*Verification*, section "Stop and restart"), and on the current RTL
+64 cycles once the lock and the clock return. The stop-restart report
+measured at most 21 rx and 43 tx cycles on the current RTL, and 22 with
+both rx links stopped (*Verification*, section "Stop and restart"), and
 ``test=stop_restart`` and ``test=held`` check the 64-cycle limit.
 
 When a lock falls, that link's sources are marked down within four core

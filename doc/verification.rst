@@ -73,7 +73,7 @@ runs together took about 6 s of simulation on the RTL (Verilator), and
      - each link clock stopped twenty times under full load, fifteen times
        inside a fragment or event and five times idle, ``clk_tx`` also during
        64-word events (R4, R5, R6); restarted sources rejoin one at a time
-     - pass, first word 21 rx and 40 tx cycles after the restart at worst
+     - pass, first word 21 rx and 43 tx cycles after the restart at worst
        (limit 64)
    * - ``test=stop_both``
      - ``clk_rxa`` and ``clk_rxb`` stopped together twelve times with every
@@ -255,6 +255,34 @@ and on the final netlist and passed both: each link stopped 20 times, 0 words
 lost or duplicated in other domains, restart in 21 (rx) and 40 (tx) cycles at
 worst and 22 with both rx links stopped, with equal tables for RTL and
 netlist.
+
+On ``1a4f906``, which carries the port mends, ``scripts/stop_restart_report.sh``
+ran on the RTL and on r33's synthesized netlist (no final netlist of the
+mended RTL existed yet) and passed all four runs with equal tables:
+
+.. list-table::
+   :header-rows: 1
+
+   * - link
+     - stops (mid-event, idle)
+     - words lost or duplicated elsewhere
+     - restart worst / mean (cycles)
+   * - ``clk_rxa``
+     - 20 (15, 5)
+     - 0
+     - 21 / 21.0
+   * - ``clk_rxb``
+     - 20 (15, 5)
+     - 0
+     - 21 / 21.0
+   * - ``clk_tx``
+     - 20 (17, 3)
+     - 0
+     - 43 / 28.5
+   * - ``clk_rxa`` and ``clk_rxb`` together
+     - 12 (12, 0)
+     - 0
+     - 22 / 22.0
 
 Mutants
 -------

@@ -427,10 +427,37 @@ is an estimate.
      - 53,302 to 55,612 cells synthesized
    * - r32 whole run of the mended RTL
      - clean clone of ``fb0401b``
-     - detailed route to 0 violations after 31 iterations (121 after 15); in the ECO when recorded
+     - detailed route to 0 violations after 31 iterations (121 after 15); stopped in the ECO's first incremental route at 4,374 violations after seven iterations
      - +0.082 after the trees, -0.427 at global route
      -
      -
      - 0
      - 92,929 violations after the router's first pass
      - 55,612 cells synthesized
+   * - c1, c2 tracker compare cut (not landed)
+     - clones of ``fb0401b`` and ``1a4f906`` with the cut
+     - timing-driven global placement stopped on GPL-0307 in both
+     -
+     -
+     -
+     -
+     -
+     - 52,681 cells synthesized
+   * - r33 whole run, tracker strip to the core's edge
+     - clean clone of ``1a4f906``
+     - detailed route to 0 violations after 20 iterations (6,191 s); in the ECO when recorded
+     - +0.053 after the trees, -0.849 at global route
+     - -24.5 at global route
+     -
+     - 0
+     - 96,073 violations after the router's first pass; 1,221 antenna nets after detailed routing
+     - 55,612 cells synthesized
+   * - r33b tracker strip reserve
+     - r33's ``hold.odb``, clone of ``1a4f906`` with a region adjustment
+     - global route stopped after 50 minutes in its congestion rounds
+     -
+     -
+     -
+     -
+     -
+     -

@@ -1,5 +1,5 @@
-r31 and r32: the seven port mends laid out
-==========================================
+r31 to r33: the seven port mends laid out
+=========================================
 
 Seven defects were seen at the ports of ``0843499``, in the delivered build
 and at ``EVENTS`` 16: the timeout ran while the slice held a fragment behind
@@ -120,9 +120,17 @@ The router then went on to 0 after 31 iterations::
 
     ... 119 119 119 98 67 46 12 12 12 12 12 12 3 3 1 0
 
-and the run went into its ECO. It had not finished when this was recorded, and no sign-off figure of
-the mended RTL's layout exists yet. The tracker's new compares are the
-place to cut: the stale hold compares every slot's number with every
+and the run went into its ECO. Its first step put 2,129 sink diodes on
+1,227 pins, and the incremental route that followed converged slowly,
+with most markers in the same band::
+
+    r31  16432 4044 3397 464 94 16 10 10 0
+    r32  29859 11703 10604 6604 5630 4983 4374
+
+r32 was stopped there, in its eighth incremental iteration, to give the
+cores to r33 and CI. No sign-off figure of it exists.
+
+The tracker's new compares are the place to cut: the stale hold compares every slot's number with every
 input's (32 compares at ``EVENTS`` 8) where the scanned slot, the target and
 the allocation would do, and the passed marks keep a bit per slot and
 source where the scanner could compare the scanned slot with the four
@@ -135,6 +143,79 @@ placement stopped on divergence::
     [WARNING GPL-0323] Divergence detected between consecutive iterations
     [ERROR GPL-0307] RePlAce divergence detected: Current overflow is low and
     increasing relative to minimum,and the HPWL has significantly worsened.
+
+The same cut on ``1a4f906`` (the deeper strip below) stopped on GPL-0307
+again, so the divergence does not come from the strip's size. It is not
+landed.
+
+r33
+---
+
+``make signoff`` in a clean clone of ``1a4f906``, whose tracker strip reaches
+down to the core's south edge (1,428 um by 468 um instead of 380 um). The
+88 um under the old strip had held few cells. Synthesis gave the same
+55,612 cells, and the vote put 14,941 instances in the tracker's fence, as
+in r32. After the trees setup read +0.053 ns at ss (r32: +0.082).
+
+At global route, with no overflow, the stage report read -0.849 ns
+(r32: -0.427). The worst path is in the buffer manager, not the tracker,
+through a buffer that drives 0.27 pF at a 2.02 ns slew::
+
+    u_buffer_manager.push_valid_q[0]/Q    5.93
+    place18472/X (buf_2)                  7.66   slew 2.02
+    ...
+    u_buffer_manager.held_q[14]/D        17.20
+    slack                                -0.85
+
+The global route's guides on met1, counted per gcell over x 800 to 1,300 um
+and y 200 to 300 um, where r32's last markers were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - mean
+     - 90th percentile
+     - most
+   * - r31
+     - 13.6
+     - 22
+     - 34
+   * - r32
+     - 20.1
+     - 28
+     - 42
+   * - r33
+     - 19.1
+     - 27
+     - 39
+
+The placer spread the tracker into the new rows only between x 850 and
+1,350 um, so the band lost little of its demand. In the picture of the
+routed database (``make picture`` with ``PICTURE_STAGE=route``, cells by
+unit) the tracker is red, the output ports purple and lilac, the register file olive
+and the clock and repair buffers grey:
+
+.. image:: r33_route.png
+   :width: 600
+
+ The detailed router still
+reached 0 after 20 iterations (r32: 31), in 6,191 s (r32: 8,797 s)::
+
+    r33  96073 68258 64941 17433 5833 3212 2105 1351 1006 835 428 175 124
+         100 50 40 40 114 1 1 0
+
+It left 1,221 nets over the antenna ratio (r32: 1,265). The ECO's first
+step put 1,821 sink diodes on 1,112 pins, and its incremental route went::
+
+    r33  25389 8570 7266 3720 2510 2071 1678
+
+r33b
+    r33's ``hold.odb``, global routed with a reserve of 40% on met1 and 35%
+    on met2 over the tracker strip instead of 20% (a region adjustment), at
+    6 threads. The router's first pass, which takes about 2 minutes, was
+    still in its congestion rounds after 50 minutes and was stopped. The
+    strip has no such reserve to give, so the reserve stays at 20%.
 
 CI
 --

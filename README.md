@@ -14,14 +14,15 @@ output PHY) that stop and restart on their own, and a scan mode.
 release run r22b is recorded in `runs/r22_release.rst`. Since then seven
 defects seen at the ports of `0843499` have been mended in the RTL (see
 below), so no layout of the current RTL has been signed off yet. r32, a
-whole `make signoff` of `fb0401b`, is the first layout run of the mended
-RTL (record `runs/r32_port_mends.rst`). It had not finished when this
-README was written: after the trees setup read +0.082 ns at ss and global
-route -0.427 ns with no overflow. Its detailed route reached 0 violations
-only after 31 iterations (r31, of the RTL before the mend: 14), and still
-held 121 after 15, 108 of them in the tracker strip at x 1,000 to 1,300 um and y 100
-to 300 um, where the tracker's cells grew from 122,067 to 164,091 um2
-(22.5% to 30.2% of the strip, at placement).
+whole `make signoff` of `fb0401b` and the first layout run of the mended
+RTL, needed 31 detailed routing iterations, its last markers in the
+tracker strip, where the tracker's cells had grown from 22.5% to 30.2% of
+the strip. Its ECO's first incremental route converged as slowly, and it
+was stopped there. `1a4f906` takes the tracker strip down to the core's
+south edge. r33, a whole `make signoff` of that commit, routed to 0
+markers after 20 iterations and was in its ECO when this README was
+written (record `runs/r32_port_mends.rst`). After the trees setup read
++0.053 ns at ss, and at global route -0.849 ns with no overflow.
 
 The last sign-off result is that of the RTL before the mend: r29c, r29's
 databases of `f049945` with the ECO of `ebc4d16` rerun from its first hold
@@ -32,7 +33,7 @@ name r29 or r29c are of that RTL.
 
 What is open:
 
-- a whole `make signoff` of the mended RTL that passes (r32, above);
+- a whole `make signoff` of the mended RTL that passes (r33, above);
 - every tree's insertion target and most skew targets (own check); three
   attempts at the insertion targets stand, listed in `signoff/pending`.
 
@@ -84,7 +85,7 @@ mended RTL. Timing is from the extracted block with 5% OCV.
 | discarded fragments, 2 to 64 payload words | line rate | 1.000 on every input, disabled sources and bad CRC | CI, `5e10afd` (bench `test=rates`) |
 | latency, edge to edge, output idle | at most 320 ns | 279.1 ns | CI, `5e10afd` (bench `test=latency`) |
 | latency, FIFO to FIFO, output idle | at most 12 core cycles | 11 | `make fifo-latency`, r29c |
-| restart after a link stop | within 64 own cycles | 21 (rx), 40 (tx), 22 with both rx links stopped; no word lost or duplicated elsewhere; equal on the RTL and the final netlist | `make stop-restart-report`, r29c |
+| restart after a link stop | within 64 own cycles | 21 (rx), 43 (tx), 22 with both rx links stopped; no word lost or duplicated elsewhere; equal on the RTL and the synthesized netlist (r29c, old RTL: 21, 40 and 22 on the final netlist) | `scripts/stop_restart_report.sh` on `1a4f906` and r33's synthesized netlist |
 | reset timing | recovery and removal met, minimum lengths stated | pass in every session (worst removal +0.100 ns) | `make reset-timing`, r29c |
 | hand-off views | load as the chip does | pass | `make views-check`, r29c |
 | control outputs after reset | never unknown | 15 of 15 known | `make four-state`, r29c |
@@ -106,8 +107,8 @@ mended RTL. Timing is from the extracted block with 5% OCV.
 | skew and insertion per clock and mode | 0.6 / 3.5 ns core, 0.5 / 3.5 cfg, 0.5 / 3.0 others | func at ss: core 0.99 / 5.22, cfg 1.09 / 4.92, rxa 0.57 / 3.26, rxb 0.80 / 3.37, tx 0.59 / 3.38; shift scan_clk 1.72 / 6.44 | `make clock-skew`, r29c |
 | clock slew at the registers | 150 ps at tt | 119 ps | `signoff run`, r29c |
 | port skew | per interface | at ss: clk_rxa 0.309, clk_rxb 0.421, clk_tx 0.185 of 0.5 ns, clk_cfg 0.194 of 0.768; scan_clk 0.873 of 1.2 in shift | `signoff run`, r29c |
-| global route | no overflow | 0 | r29 |
-| detailed route | no marker | 0 after the flow's route, and 0 after each of the ECO's incremental routes | r29, r29c |
+| global route | no overflow | 0 | r33 (and r29) |
+| detailed route | no marker | 0 after the flow's route (r33, 20 iterations), and 0 after each of the ECO's incremental routes (r29c) | r33, r29c |
 | static IR drop | 3% per rail | 0.62% | `signoff run`, r29c |
 | power | stated | 183.3 mW on the workload at tt | `signoff run`, r29c |
 | DRC, LVS | clean | DRC 0, LVS clean | `signoff run`, r29c |
