@@ -208,7 +208,11 @@ reached 0 after 20 iterations (r32: 31), in 6,191 s (r32: 8,797 s)::
 It left 1,221 nets over the antenna ratio (r32: 1,265). The ECO's first
 step put 1,821 sink diodes on 1,112 pins, and its incremental route went::
 
-    r33  25389 8570 7266 3720 2510 2071 1678
+    r33  25389 8570 7266 3720 2510 2071 1678 1469 1363 1096 373 295 257
+         214 165
+
+and was still running when this was recorded, so no sign-off figure of r33
+exists yet.
 
 r33b
     r33's ``hold.odb``, global routed with a reserve of 40% on met1 and 35%
