@@ -157,7 +157,8 @@ package evb_model;
     logic [31:0] late_number[SOURCES];
     bit down[SOURCES] = '{default: 0};
 
-    // newest event number of each source that reached the event table
+    // newest event number of each source that reached the event table, or of
+    // an event closed without the source after that
     bit ahead_valid[SOURCES] = '{default: 0};
     logic [31:0] ahead_number[SOURCES];
     real loss_start[SOURCES][$];
@@ -303,6 +304,8 @@ package evb_model;
           late_valid[s] = 1;
           late_number[s] = e.number;
         end
+        // the kept number of a source moves up to an event closed without it
+        if (!present[s] && ahead_valid[s] && serial_le(ahead_number[s], e.number)) ahead_number[s] = e.number;
       end
       foreach (open_events[i])
         if (open_events[i] == e) begin

@@ -643,18 +643,32 @@ module event_tracker
   // A source sends in serial order, so once one of its good fragments has been
   // taken it counts as delivered for every open event below that number. A
   // taken fragment marks the open slots below it in the next cycle, where the
-  // compares start from flip-flops. The newest number taken from each source
-  // is kept until reset, through link losses and disabled periods, and marks
-  // a slot in the cycle after its allocation. The scanner closes a slot that
-  // these bits complete.
+  // compares start from flip-flops. Each source keeps a number, which marks a
+  // slot in the cycle after its allocation: the newest of its taken numbers
+  // and of the events that closed without it after one was taken. Such an
+  // event is also the source's late record, so the source can send nothing at
+  // or below it that joins an event, and the kept number stays within the
+  // span of the open events however long the source is disabled, down or
+  // silent. The scanner closes a slot that these bits complete.
   logic [SOURCES-1:0] latest_valid;
   logic [SOURCES-1:0][31:0] latest_event;
   logic [SOURCES-1:0] latest_update;
+  logic [SOURCES-1:0] latest_raise;
+  logic [SOURCES-1:0] latest_ahead;
   logic [SOURCES-1:0] passed_source;
   logic [SOURCES-1:0] passed_fill;
   logic [EVENTS-1:0] slot_before;
+  logic pick_below_pending;
 
   assign latest_update = served & {SOURCES{taken && pick_enabled}};
+  assign pick_below_pending = |(grant & in_below_pending);
+
+  always_comb begin
+    for (int s = 0; s < SOURCES; s++) begin
+      latest_ahead[s] = latest_valid[s] && below(pick_event, latest_event[s]);
+      latest_raise[s] = pending_close && !pending_mask[s] && latest_valid[s] && below(latest_event[s], pending_event);
+    end
+  end
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -670,10 +684,12 @@ module event_tracker
   // result is dropped in the next cycle.
   always_ff @(posedge core_clk) begin
     for (int s = 0; s < SOURCES; s++) begin
-      if (latest_update[s]) begin
+      if (latest_update[s] && !latest_ahead[s] && !(latest_raise[s] && pick_below_pending)) begin
         latest_event[s] <= pick_event;
+      end else if (latest_raise[s]) begin
+        latest_event[s] <= pending_event;
       end
-      passed_fill[s] <= latest_valid[s] && below(pick_event, latest_event[s]);
+      passed_fill[s] <= latest_ahead[s];
     end
     for (int k = 0; k < EVENTS; k++) begin
       slot_before[k] <= below(slot_event[k], pick_event);

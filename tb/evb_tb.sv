@@ -2926,6 +2926,88 @@ module evb_tb;
     final_checks(what);
   endtask
 
+  // An event must leave by timeout with this missing mask, within its
+  // timeout and a margin of when it was opened.
+  task automatic expect_timed_out(string what, logic [31:0] number, logic [3:0] missing, real opened, int ticks);
+    real limit;
+    logic [63:0] trailer;
+    limit = opened + (ticks + 2) * 16 * core_ns + 2000.0;
+    while (!sent_trailer.exists(number) && $realtime < limit) #(20.0);
+    if (!sent_trailer.exists(number)) begin
+      fail($sformatf("%s: event %08x not sent %0.0f ns after it opened", what, number, $realtime - opened));
+      return;
+    end
+    trailer = sent_trailer[number];
+    if (!trailer[36]) fail($sformatf("%s: event %08x sent without the timeout bit (trailer %016x)", what, number, trailer));
+    if (trailer[35:32] !== missing)
+      fail($sformatf("%s: event %08x sent with missing mask %b, expected %b", what, number, trailer[35:32], missing));
+    if (sent_header_time[number] - opened < ticks * 16 * core_ns)
+      fail($sformatf("%s: event %08x sent %0.0f ns after it opened, before its timeout", what, number,
+                     sent_header_time[number] - opened));
+  endtask
+
+  // Source 3 sends event 0x00000010 and is then disabled while the others
+  // move on by more than 2^31 in three events. Enabled again, it has sent
+  // nothing since 0x00000010, so event 0xB0000001 waits for it.
+  task automatic held_kept_disabled();
+    string what;
+    what = "held: kept number of a source enabled again";
+    held_start(what);
+    set_timeout(0);
+    set_control(4'hF, 0);
+    push_event(32'h0000_0010, 2, 4'hF);
+    expect_sent(what, 32'h0000_0010, 4'hF, 4'h0, 0.0, 1000.0);
+    set_control(4'h7, 0);
+    push_event(32'h4000_0010, 2, 4'h7);
+    expect_sent(what, 32'h4000_0010, 4'h7, 4'h0, 0.0, 1000.0);
+    push_event(32'h8000_0000, 2, 4'h7);
+    expect_sent(what, 32'h8000_0000, 4'h7, 4'h0, 0.0, 1000.0);
+    push_event(32'hB000_0000, 2, 4'h7);
+    expect_sent(what, 32'hB000_0000, 4'h7, 4'h0, 0.0, 1000.0);
+    set_control(4'hF, 0);
+    #(1000.0);
+    push_event(32'hB000_0001, 2, 4'h7);
+    for (int s = 0; s < 3; s++) wait_taken(s, 32'hB000_0001, what);
+    #(2000.0);
+    if (sent_trailer.exists(32'hB000_0001))
+      fail($sformatf("%s: event b0000001 sent before source 3's fragment", what));
+    push(3, new_fragment(32'hB000_0001, 2, 0));
+    expect_sent(what, 32'hB000_0001, 4'hF, 4'h0, 0.0, 1000.0);
+    drain(2000.0, 10000.0, what);
+    final_checks(what);
+    expect_register(counter_address(CNT_LATE), 32'hFFFF_FFFF, 32'd0, {what, ": LATE_DROPS"});
+  endtask
+
+  // Source 3 sends event 0x00000010 and then nothing while two events time
+  // out without it, the numbers moving on by more than 2^31. Event
+  // 0xB0000000 waits for it up to its timeout and takes its fragment.
+  task automatic held_kept_silent();
+    string what;
+    real opened;
+    what = "held: kept number of a silent source";
+    held_start(what);
+    set_timeout(40);
+    set_control(4'hF, 0);
+    push_event(32'h0000_0010, 2, 4'hF);
+    expect_sent(what, 32'h0000_0010, 4'hF, 4'h0, 0.0, 1000.0);
+    opened = $realtime;
+    push_event(32'h4000_0010, 2, 4'h7);
+    expect_timed_out(what, 32'h4000_0010, 4'h8, opened, 40);
+    opened = $realtime;
+    push_event(32'h8000_0000, 2, 4'h7);
+    expect_timed_out(what, 32'h8000_0000, 4'h8, opened, 40);
+    push_event(32'hB000_0000, 2, 4'h7);
+    for (int s = 0; s < 3; s++) wait_taken(s, 32'hB000_0000, what);
+    #(2000.0);
+    if (sent_trailer.exists(32'hB000_0000))
+      fail($sformatf("%s: event b0000000 sent before source 3's fragment or its timeout", what));
+    push(3, new_fragment(32'hB000_0000, 2, 0));
+    expect_sent(what, 32'hB000_0000, 4'hF, 4'h0, 0.0, 1000.0);
+    drain(2000.0, 10000.0, what);
+    final_checks(what);
+    expect_register(counter_address(CNT_LATE), 32'hFFFF_FFFF, 32'd0, {what, ": LATE_DROPS"});
+  endtask
+
   // rxa_lock falls while the finished fragments of sources 0 and 1 wait for
   // a slot, every slot holding an event that waits for sources 0, 1 and 3.
   task automatic held_loss_in_wait(bit clock_running);
@@ -3031,6 +3113,10 @@ module evb_tb;
       if (part == 0 || part == 2) held_loss_in_wait(1'b1);
     end
     if (scenario == 0 || scenario == 5) held_last_source();
+    if (scenario == 0 || scenario == 6) begin
+      if (part == 0 || part == 1) held_kept_disabled();
+      if (part == 0 || part == 2) held_kept_silent();
+    end
   endtask
 
   // ---------------------------------------------------------------------
