@@ -185,9 +185,15 @@ An event closes when the first of these holds:
 
 A source has passed an event once the event table has taken a good fragment
 of that source with a later event number (in serial order), whether the
-fragment joined an event or was late. The newest such number of each source is
-kept until reset. An event that closes because a source has passed it is
-incomplete, with that source in its missing mask, and has no timeout flag.
+fragment joined an event or was late. The slice keeps one number for each
+source: the newest number taken from it, raised to each later event that
+closes without the source. Such an event also becomes the source's late
+record (below), so no fragment of the source at or below it can join an
+event. A source that has sent nothing since an event opened has therefore
+not passed it, however long it has been disabled, down or silent and however
+far the event numbers have moved on meanwhile. An event that closes because
+a source has passed it is incomplete, with that source in its missing mask,
+and has no timeout flag.
 
 An event that closes with an enabled source missing is incomplete. Each event
 that closes without some source (enabled or not) becomes that source's late

@@ -1387,9 +1387,12 @@ each input whose message waits for a free slot, and a closed event counts as
 waiting for its output while it is in a descriptor register (``evt_valid``).
 
 A taken good fragment of an enabled source, also a late one, marks every open
-slot below its number as passed for its source in the next cycle. The newest
-number taken from each source is kept until reset and marks a new slot in the
-cycle after its allocation. The completion test counts a passed source as
+slot below its number as passed for its source in the next cycle. Each
+source keeps one number: the newest number taken from it, raised in the
+cycle after a close to the closed event's number when that event closed
+without the source and is later; a taken number below the kept one leaves it
+as it is. The kept number marks a new slot in the cycle after its
+allocation. The completion test counts a passed source as
 delivered. A new slot has no marks yet, so an event that they complete is
 closed by the scanner, or by a fragment that joins it first. While an input holds a
 stale good message, its source's down bit does not count for an open slot

@@ -112,7 +112,7 @@ runs together took about 6 s of simulation on the RTL (Verilator), and
        count, after several core resets (R3)
      - pass
    * - ``test=held``
-     - five directed cases, each from a core reset: a fragment held in
+     - six directed cases, each from a core reset: a fragment held in
        input 3 behind another fragment that waits for a slot, with output 0
        stopped and ``TIMEOUT`` at 4; ``rxa_lock`` low as ``rst_n`` rises, with
        ``clk_rxa`` stopped and running; sources 0 and 1 back from a loss
@@ -120,10 +120,11 @@ runs together took about 6 s of simulation on the RTL (Verilator), and
        ``TIMEOUT`` at 0; ``rxa_lock`` lost while the finished fragments of
        sources 0 and 1 wait for a slot, with ``clk_rxa`` stopped and running;
        each source sending the last fragment of an event in every slot in
-       turn. ``+scenario=N`` runs case N alone and ``+part=N`` one clock or
-       timeout setting of it
-     - pass in all five cases. The first four fail on the RTL of commit
-       ``0843499``
+       turn; source 3 disabled, and again silent with ``TIMEOUT`` at 40,
+       while the event numbers move on by more than 2^31.
+       ``+scenario=N`` runs case N alone and ``+part=N`` one setting of it
+     - pass in all six cases. The first four fail on the RTL of commit
+       ``0843499``, the sixth on that of ``d633a45``
 
 In ``test=held`` each case checks its own figures besides the model. The
 held event must leave complete and without the timeout bit, and no
@@ -139,10 +140,17 @@ fragment with missing mask 0x3, inputs 0 and 1 must take a word within 64
 the fragments that waited. In the last case, long complete events held at a
 stopped output 0 take one more slot at each step, and an event for output 1
 whose last fragment comes 200 ns after the others must leave complete, for
-each source as the last one.
+each source as the last one. In the sixth case source 3 sends event
+0x00000010 and then nothing while sources 0 to 2 send 0x40000010,
+0x80000000 and 0xB0000000 (first with source 3 disabled and ``TIMEOUT`` at
+0, each event leaving complete; then with source 3 enabled and ``TIMEOUT``
+at 40, the first two leaving by timeout with missing mask 0x8). The next
+event must not leave in the 2 us before source 3's fragment, must then
+leave complete within 1 us, and ``LATE_DROPS`` must read 0.
 
 The model closes an event as soon as every enabled source has joined it, is
-down, or has a fragment of a later event number at the event table. A late
+down, or has a fragment of a later event number at the event table, or a
+later event closed without it since its last fragment. A late
 fragment counts as well, but the model then also accepts a timeout. A
 source whose lock input is low when ``rst_n`` rises is down from then on.
 The model stops an event's timeout clock only for its upper bound, while an
