@@ -2946,62 +2946,66 @@ module evb_tb;
                      sent_header_time[number] - opened));
   endtask
 
-  // Source 3 sends event 0x00000010 and is then disabled while the others
+  // Source q sends event 0x00000010 and is then disabled while the others
   // move on by more than 2^31 in three events. Enabled again, it has sent
   // nothing since 0x00000010, so event 0xB0000001 waits for it.
-  task automatic held_kept_disabled();
+  task automatic held_kept_disabled(int q);
     string what;
-    what = "held: kept number of a source enabled again";
+    logic [3:0] others;
+    others = 4'hF & ~(4'b0001 << q);
+    what = $sformatf("held: kept number of source %0d enabled again", q);
     held_start(what);
     set_timeout(0);
     set_control(4'hF, 0);
     push_event(32'h0000_0010, 2, 4'hF);
     expect_sent(what, 32'h0000_0010, 4'hF, 4'h0, 0.0, 1000.0);
-    set_control(4'h7, 0);
-    push_event(32'h4000_0010, 2, 4'h7);
-    expect_sent(what, 32'h4000_0010, 4'h7, 4'h0, 0.0, 1000.0);
-    push_event(32'h8000_0000, 2, 4'h7);
-    expect_sent(what, 32'h8000_0000, 4'h7, 4'h0, 0.0, 1000.0);
-    push_event(32'hB000_0000, 2, 4'h7);
-    expect_sent(what, 32'hB000_0000, 4'h7, 4'h0, 0.0, 1000.0);
+    set_control(others, 0);
+    push_event(32'h4000_0010, 2, others);
+    expect_sent(what, 32'h4000_0010, others, 4'h0, 0.0, 1000.0);
+    push_event(32'h8000_0000, 2, others);
+    expect_sent(what, 32'h8000_0000, others, 4'h0, 0.0, 1000.0);
+    push_event(32'hB000_0000, 2, others);
+    expect_sent(what, 32'hB000_0000, others, 4'h0, 0.0, 1000.0);
     set_control(4'hF, 0);
     #(1000.0);
-    push_event(32'hB000_0001, 2, 4'h7);
-    for (int s = 0; s < 3; s++) wait_taken(s, 32'hB000_0001, what);
+    push_event(32'hB000_0001, 2, others);
+    for (int s = 0; s < 4; s++) if (s != q) wait_taken(s, 32'hB000_0001, what);
     #(2000.0);
     if (sent_trailer.exists(32'hB000_0001))
-      fail($sformatf("%s: event b0000001 sent before source 3's fragment", what));
-    push(3, new_fragment(32'hB000_0001, 2, 0));
+      fail($sformatf("%s: event b0000001 sent before source %0d's fragment", what, q));
+    push(q, new_fragment(32'hB000_0001, 2, 0));
     expect_sent(what, 32'hB000_0001, 4'hF, 4'h0, 0.0, 1000.0);
     drain(2000.0, 10000.0, what);
     final_checks(what);
     expect_register(counter_address(CNT_LATE), 32'hFFFF_FFFF, 32'd0, {what, ": LATE_DROPS"});
   endtask
 
-  // Source 3 sends event 0x00000010 and then nothing while two events time
+  // Source q sends event 0x00000010 and then nothing while two events time
   // out without it, the numbers moving on by more than 2^31. Event
   // 0xB0000000 waits for it up to its timeout and takes its fragment.
-  task automatic held_kept_silent();
+  task automatic held_kept_silent(int q);
     string what;
+    logic [3:0] others;
     real opened;
-    what = "held: kept number of a silent source";
+    others = 4'hF & ~(4'b0001 << q);
+    what = $sformatf("held: kept number of silent source %0d", q);
     held_start(what);
     set_timeout(40);
     set_control(4'hF, 0);
     push_event(32'h0000_0010, 2, 4'hF);
     expect_sent(what, 32'h0000_0010, 4'hF, 4'h0, 0.0, 1000.0);
     opened = $realtime;
-    push_event(32'h4000_0010, 2, 4'h7);
-    expect_timed_out(what, 32'h4000_0010, 4'h8, opened, 40);
+    push_event(32'h4000_0010, 2, others);
+    expect_timed_out(what, 32'h4000_0010, ~others, opened, 40);
     opened = $realtime;
-    push_event(32'h8000_0000, 2, 4'h7);
-    expect_timed_out(what, 32'h8000_0000, 4'h8, opened, 40);
-    push_event(32'hB000_0000, 2, 4'h7);
-    for (int s = 0; s < 3; s++) wait_taken(s, 32'hB000_0000, what);
+    push_event(32'h8000_0000, 2, others);
+    expect_timed_out(what, 32'h8000_0000, ~others, opened, 40);
+    push_event(32'hB000_0000, 2, others);
+    for (int s = 0; s < 4; s++) if (s != q) wait_taken(s, 32'hB000_0000, what);
     #(2000.0);
     if (sent_trailer.exists(32'hB000_0000))
-      fail($sformatf("%s: event b0000000 sent before source 3's fragment or its timeout", what));
-    push(3, new_fragment(32'hB000_0000, 2, 0));
+      fail($sformatf("%s: event b0000000 sent before source %0d's fragment or its timeout", what, q));
+    push(q, new_fragment(32'hB000_0000, 2, 0));
     expect_sent(what, 32'hB000_0000, 4'hF, 4'h0, 0.0, 1000.0);
     drain(2000.0, 10000.0, what);
     final_checks(what);
@@ -3114,8 +3118,8 @@ module evb_tb;
     end
     if (scenario == 0 || scenario == 5) held_last_source();
     if (scenario == 0 || scenario == 6) begin
-      if (part == 0 || part == 1) held_kept_disabled();
-      if (part == 0 || part == 2) held_kept_silent();
+      for (int q = 0; q < 4; q++) if (part == 0 || part == 1) held_kept_disabled(q);
+      for (int q = 0; q < 4; q++) if (part == 0 || part == 2) held_kept_silent(q);
     end
   endtask
 
