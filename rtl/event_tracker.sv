@@ -649,23 +649,22 @@ module event_tracker
   // event is also the source's late record, so the source can send nothing at
   // or below it that joins an event, and the kept number stays within the
   // span of the open events however long the source is disabled, down or
-  // silent. The scanner closes a slot that these bits complete.
+  // silent. A fragment that is not late is above the kept number and above
+  // a close of this cycle, and a late one is at or below the kept number, so
+  // the late flag chooses the write without a compare on the message path.
+  // The scanner closes a slot that these bits complete.
   logic [SOURCES-1:0] latest_valid;
   logic [SOURCES-1:0][31:0] latest_event;
   logic [SOURCES-1:0] latest_update;
   logic [SOURCES-1:0] latest_raise;
-  logic [SOURCES-1:0] latest_ahead;
   logic [SOURCES-1:0] passed_source;
   logic [SOURCES-1:0] passed_fill;
   logic [EVENTS-1:0] slot_before;
-  logic pick_below_pending;
 
   assign latest_update = served & {SOURCES{taken && pick_enabled}};
-  assign pick_below_pending = |(grant & in_below_pending);
 
   always_comb begin
     for (int s = 0; s < SOURCES; s++) begin
-      latest_ahead[s] = latest_valid[s] && below(pick_event, latest_event[s]);
       latest_raise[s] = pending_close && !pending_mask[s] && latest_valid[s] && below(latest_event[s], pending_event);
     end
   end
@@ -684,12 +683,12 @@ module event_tracker
   // result is dropped in the next cycle.
   always_ff @(posedge core_clk) begin
     for (int s = 0; s < SOURCES; s++) begin
-      if (latest_update[s] && !latest_ahead[s] && !(latest_raise[s] && pick_below_pending)) begin
+      if (latest_update[s] && (!pick_is_late || !latest_valid[s])) begin
         latest_event[s] <= pick_event;
       end else if (latest_raise[s]) begin
         latest_event[s] <= pending_event;
       end
-      passed_fill[s] <= latest_ahead[s];
+      passed_fill[s] <= latest_valid[s] && below(pick_event, latest_event[s]);
     end
     for (int k = 0; k < EVENTS; k++) begin
       slot_before[k] <= below(slot_event[k], pick_event);
