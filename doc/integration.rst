@@ -9,14 +9,13 @@ and budgets are derived in *evb_slice design plan*.
 
 The block is not signed off. Release 1.0 is commit ``e2dfca2`` (release run
 r22b, record *r22 and r22b: whole sign-off runs from clean clones*). The
-latest routed block is r29c, the ECO stage of commit ``ebc4d16`` from its
-hold steps on the routed and setup-repaired block of commit ``f049945``
-(record *r27 to r29c: link clock muxes at their pins, and the ECO's last
-antennas and slew pins*). Its sign-off run said ``SIGNOFF PASS``, and the
-open items below carry its figures. r29c is of the RTL before the port
-mends of commit ``40135fe``. The first layout run of the mended RTL, r32
-(record *r31 and r32: the seven port mends laid out*), has no routed block
-yet, so no view of the current RTL exists.
+latest block that passed the sign-off command is r29c (record *r27 to r29c:
+link clock muxes at their pins, and the ECO's last antennas and slew pins*),
+of the RTL of commit ``ebc4d16``; the open items below carry its figures.
+The current RTL differs from it in the behaviours at the ports that
+*evb_slice interface* states and the bench's ``test=held`` checks. Its
+layout run is r34 (record *r31 to r34: the port mends laid out*), and no
+view of the current RTL exists yet.
 Sections that still quote r19 (the clock table and the timing models)
 describe the views built from r19 and have not been redone except where
 they say so. Every timing figure through an SRAM is an estimate, because the

@@ -445,7 +445,7 @@ is an estimate.
      - 52,681 cells synthesized
    * - r33 whole run, tracker strip to the core's edge
      - clean clone of ``1a4f906``
-     - detailed route to 0 violations after 20 iterations (6,191 s); in the ECO when recorded
+     - detailed route to 0 violations after 20 iterations (6,191 s); ECO diode route at 106 violations after 17 iterations when the session's end killed it
      - +0.053 after the trees, -0.849 at global route
      - -24.5 at global route
      -
@@ -461,3 +461,21 @@ is an estimate.
      -
      -
      -
+   * - r34 whole run, kept number raised by closes
+     - clean clone of ``19dd380``
+     - stopped in global routing for r35
+     - -0.378 after placement (``latest_event`` write), -0.475 after the trees
+     -
+     -
+     -
+     -
+     - 55,889 cells synthesized
+   * - r35 whole run, late flag chooses the kept number's write
+     - clean clone of ``75f5907``
+     - running when recorded (``runs/r32_port_mends.rst``)
+     - -0.379 after placement, -0.161 after the trees
+     -
+     -
+     -
+     -
+     - 56,436 cells synthesized

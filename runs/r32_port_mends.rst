@@ -1,5 +1,5 @@
-r31 to r33: the seven port mends laid out
-=========================================
+r31 to r35: the port mends laid out
+===================================
 
 Seven defects were seen at the ports of ``0843499``, in the delivered build
 and at ``EVENTS`` 16: the timeout ran while the slice held a fragment behind
@@ -211,8 +211,8 @@ step put 1,821 sink diodes on 1,112 pins, and its incremental route went::
     r33  25389 8570 7266 3720 2510 2071 1678 1469 1363 1096 373 295 257
          214 165
 
-and was still running when this was recorded, so no sign-off figure of r33
-exists yet.
+and went on to 116 and 106 after 17 iterations, at 01:14, when the end of
+its session killed it. No sign-off figure of r33 exists.
 
 r33b
     r33's ``hold.odb``, global routed with a reserve of 40% on met1 and 35%
@@ -220,6 +220,39 @@ r33b
     6 threads. The router's first pass, which takes about 2 minutes, was
     still in its congestion rounds after 50 minutes and was stopped. The
     strip has no such reserve to give, so the reserve stays at 20%.
+
+r34 and r35: the kept number
+----------------------------
+
+On ``d633a45`` a source's kept number, which counts it as past the open
+events below it, was written only when one of its good fragments was taken.
+A source that was disabled, down or silent while the others moved on by
+more than 2^31 then counted as past every new event, and its fragments of
+them were late. ``19dd380`` raises the kept number to each later event that
+closes without the source, and adds the sixth ``test=held`` scenario, which
+fails on ``d633a45`` at ``EVENTS`` 8 and 16 (event ``0xb0000001`` sent before
+source 3's fragment, missing mask 1000, ``LATE_DROPS`` 1) and passes after
+it. ``make ci-bench`` on ``19dd380`` left the new raise of one source stuck
+at 0 as a survivor (mutant 1), since only source 3 was left behind; in
+``2f5e06f`` both parts run once for each source, and with any one source's
+raise held at 0, built by hand, ``test=held`` fails.
+
+r34
+    ``make signoff`` in a clean clone of ``19dd380``: 55,889 cells
+    synthesized. Placement ended at -0.378 ns at ss (r33: -0.008), worst
+    endpoint ``u_event_tracker.latest_event[108]/D``, through the serial
+    compare of the granted message's number against the kept number that
+    chose the write. After the trees: -0.475 ns. Stopped in global routing
+    once ``75f5907`` took that compare off the message path: a fragment
+    that is not late is always above the kept number, and a late one at or
+    below it, so the registered late flag chooses the write.
+
+r35
+    ``make signoff`` in a clean clone of ``75f5907``, started 04:41:
+    56,436 cells synthesized; placement -0.379 ns at ss with 47 endpoints
+    failing (TNS -2.0 ns), worst ``u_event_tracker.allocated_equal/D``
+    (``next_event == pick_event``, logic that r33 also had); after the
+    trees -0.161 ns.
 
 CI
 --

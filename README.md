@@ -11,92 +11,53 @@ output PHY) that stop and restart on their own, and a scan mode.
 ![Routed layout of run r29c, met2 to met5](runs/r29_route.png)
 
 **The block is not signed off.** Release 1.0 is commit `e2dfca2`, whose
-release run r22b is recorded in `runs/r22_release.rst`. Since then seven
-defects seen at the ports of `0843499` have been mended in the RTL (see
-below), so no layout of the current RTL has been signed off yet. r32, a
-whole `make signoff` of `fb0401b` and the first layout run of the mended
-RTL, needed 31 detailed routing iterations, its last markers in the
-tracker strip, where the tracker's cells had grown from 22.5% to 30.2% of
-the strip. Its ECO's first incremental route converged as slowly, and it
-was stopped there. `1a4f906` takes the tracker strip down to the core's
-south edge. r33, a whole `make signoff` of that commit, routed to 0
-markers after 20 iterations and was in its ECO when this README was
-written (record `runs/r32_port_mends.rst`). After the trees setup read
-+0.053 ns at ss, and at global route -0.849 ns with no overflow.
-
-The last sign-off result is that of the RTL before the mend: r29c, r29's
-databases of `f049945` with the ECO of `ebc4d16` rerun from its first hold
-step, gave `SIGNOFF PASS evb_slice: 29 passed; not applicable: lock,
-frozen, rebuilt, levels, record` (`runs/r29_clock_muxes.rst`), and every own
-check passed but the skew and insertion check. Rows of the table below that
-name r29 or r29c are of that RTL.
+release run r22b is recorded in `runs/r22_release.rst`. The last sign-off
+result, `SIGNOFF PASS evb_slice: 29 passed; not applicable: lock, frozen,
+rebuilt, levels, record`, is that of r29c (`runs/r29_clock_muxes.rst`), on
+an earlier RTL; every own check but the skew and insertion check passed on
+it. r29c is of the RTL of `ebc4d16`, which differs from the current RTL in
+the behaviours at the ports that the bench's `test=held` and `test=rates`
+and the lock reset walk check (`doc/verification.rst`, section "Runs"). No
+layout of the current RTL has yet passed sign-off: r34,
+a whole `make signoff` of `19dd380`, is recorded in
+`runs/r32_port_mends.rst` with the stage it reached.
 
 What is open:
 
-- a whole `make signoff` of the mended RTL that passes (r33, above);
+- a whole `make signoff` of the current RTL that passes (r34, above);
 - every tree's insertion target and most skew targets (own check); three
   attempts at the insertion targets stand, listed in `signoff/pending`.
 
-The RTL froze at commit `ebf5a93`. From then on an RTL change needs a reason
-from a report, a review or a failing test. The first since is `49171fd`: the
-tracker clears a source's down bit on any good fragment, since
-`test=stop_both` (both rx links stopped and restarted without coordination)
-failed on every seed. The second is `7838f50`: each output port compares its
-walker's next cell against a registered copy of the inputs' pending lists,
-since r19 and r20 missed setup by 13.39 and 9.73 ns on the path from an
-input's `pend_cell` registers to an output's `address_q` and `slot_cell_q`
-(`runs/r21_antenna_routing.rst`). The third is `7229398`: the output
-port's 64-bit CRC step is one flat XOR per bit, built from the step's
-matrix at elaboration, since r23's worst setup path at ss (-1.03 ns after
-the ECO) ran through a chain of about 25 XOR levels from `crc_q` to the tx
-FIFO rows, and 848 of its 947 failing endpoints were on that logic
-(`runs/r24_crc_eco.rst`). The fourth is `eecf16e`: the event tracker's
-cone from its grant registers to its queue is cut (registered slot source
-flags, the pick event from the registered next event, completion tests
-reordered), since 30 of r24's 32 failing endpoints ran through it. r25,
-the first routed run with it, read -0.044 ns at ss before its ECO (r24
--0.757 ns). The fifth is `40135fe`, which mends seven defects at the ports,
-since the bench runs `test=held` and `test=rates` failed on `0843499` and
-the lock reset walk (`make lock-resets`) found 232 core flops that a lock
-cleared asynchronously. The timeout clock also pauses while a fragment
-waits for a slot, a source that has passed an event counts as delivered, a
-lock low when the core reset ends marks its sources down, the down bit is
-set at once on a loss and a fragment that waited then still joins its
-event, the free list prefetches into five places, discarded lists go back
-through a direct pusher and two walkers, and a low lock reaches the core
-only through the first stage of a three-stage loss synchronizer. Its
-tracker takes the grant alone as the served input, which took placement at
-ss from -0.963 to +0.092 ns. The outline was derived at freeze from the
-placed and tapped netlist (the design plan, section "Area and outline"): a
-die of 3,661.57 um by 2,288.48 um (1.6:1) around a core of 3,628.94 um by
-2,265.76 um.
+The outline was derived from the placed and tapped netlist (the design
+plan, section "Area and outline"): a die of 3,661.57 um by 2,288.48 um
+(1.6:1) around a core of 3,628.94 um by 2,265.76 um.
 
 ## Targets and results
 
-From run r29c (see above), of the RTL before the mend, unless the row names
-another run. CI on `5e10afd` ran the bench, coverage and mutants of the
-mended RTL. Timing is from the extracted block with 5% OCV.
+From run r29c (see above), of the RTL of `ebc4d16`, unless the row names
+another run. CI on `75f5907` ran the bench, coverage and mutants of the
+current RTL. Timing is from the extracted block with 5% OCV.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| input rate | at least 7.92 Gb/s | 8.000 Gb/s | CI, `5e10afd` (bench `test=workload`) |
-| output rate | at least 7.92 Gb/s | 8.000 Gb/s | CI, `5e10afd` |
-| one-word fragments | at least 90% of line rate | 0.937 on every input, in a steady window after the first 512 cells | CI, `5e10afd` (bench `test=rates`) |
-| discarded fragments, 2 to 64 payload words | line rate | 1.000 on every input, disabled sources and bad CRC | CI, `5e10afd` (bench `test=rates`) |
-| latency, edge to edge, output idle | at most 320 ns | 279.1 ns | CI, `5e10afd` (bench `test=latency`) |
-| latency, FIFO to FIFO, output idle | at most 12 core cycles | 11 | `make fifo-latency`, r29c |
-| restart after a link stop | within 64 own cycles | 21 (rx), 43 (tx), 22 with both rx links stopped; no word lost or duplicated elsewhere; equal on the RTL and the synthesized netlist (r29c, old RTL: 21, 40 and 22 on the final netlist) | `scripts/stop_restart_report.sh` on `1a4f906` and r33's synthesized netlist |
+| input rate | at least 7.92 Gb/s | 8.000 Gb/s | CI, `75f5907` (bench `test=workload`) |
+| output rate | at least 7.92 Gb/s | 8.000 Gb/s | CI, `75f5907` |
+| one-word fragments | at least 90% of line rate | 0.937 on every input, in a steady window after the first 512 cells | CI, `75f5907` (bench `test=rates`) |
+| discarded fragments, 2 to 64 payload words | line rate | 1.000 on every input, disabled sources and bad CRC | CI, `75f5907` (bench `test=rates`) |
+| latency, edge to edge, output idle | at most 320 ns | 279.1 ns | CI, `75f5907` (bench `test=latency`) |
+| latency, FIFO to FIFO, output idle | at most 12 core cycles | 11 | `make fifo-latency` in CI, `75f5907` |
+| restart after a link stop | within 64 own cycles | 21 (rx), 43 (tx), 22 with both rx links stopped; no word lost or duplicated elsewhere; equal on the RTL and the synthesized netlist | `scripts/stop_restart_report.sh` on `1a4f906` and r33's synthesized netlist |
 | reset timing | recovery and removal met, minimum lengths stated | pass in every session (worst removal +0.100 ns) | `make reset-timing`, r29c |
 | hand-off views | load as the chip does | pass | `make views-check`, r29c |
-| control outputs after reset | never unknown | 15 of 15 known | `make four-state`, r29c |
-| mutants | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | CI, `5e10afd` |
-| coverage | 90% of lines and branches | 99.4% of lines, 99.5% of branches | CI, `5e10afd` |
-| lock inputs into the core | a lock sets only a loss synchronizer's first stage | 3 first stages, no other core flop (0843499: 232) | `make lock-resets` in CI, `5e10afd` |
+| control outputs after reset | never unknown | 15 of 15 known | `make four-state` in CI, `75f5907` |
+| mutants | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | CI, `75f5907` |
+| coverage | 90% of lines and branches | 99.4% of lines, 99.5% of branches | CI, `75f5907` |
+| lock inputs into the core | a lock sets only a loss synchronizer's first stage | 3 first stages, no other core flop | `make lock-resets` in CI, `75f5907` |
 | bench on the netlists | every run from random starts | 10 of 10 on the synthesized netlist and 10 of 10 on the final netlist, four starts each | `signoff run`, r29c |
-| cells | about 37,000 (ceiling 74,000) | 55,612 synthesized at `EVENTS` 8 (r32); before the mend 49,479 synthesized and 65,790 placed with the ECO's diodes and sink buffers, fill, decap and taps aside (r29c) | r32 synthesis, `signoff run` r29c |
+| cells | about 37,000 (ceiling 74,000) | 56,436 synthesized at `EVENTS` 8 (r35); on the RTL of `ebc4d16` 49,479 synthesized and 65,790 placed with the ECO's diodes and sink buffers, fill, decap and taps aside (r29c) | r35 synthesis, `signoff run` r29c |
 | setup, clk_core 12.8 ns at ss_100C_1v60 | slack not negative | +0.257 ns (-0.515 ns at global route, -0.188 ns before the ECO); +2.66 ns at tt, +3.68 ns at ff | `signoff run`, r29c |
 | setup, clk_cfg 25.6 ns, links 16 ns | slack not negative | met at every corner | `signoff run`, r29c |
-| hold at every corner | slack not negative | func and shift: ff +0.027, tt +0.069 (r29: -0.014 in shift at ff) | `signoff run`, r29c |
+| hold at every corner | slack not negative | func and shift: ff +0.027, tt +0.069 | `signoff run`, r29c |
 | recovery and removal at ss and ff | met | met at every corner | `signoff run`, r29c |
 | slew and capacitance | within Liberty and the SDC | none over at any corner | `signoff run`, r29c |
 | port buffers | every port | 0 ports without a buffer | `signoff run`, r29c |
@@ -112,7 +73,7 @@ mended RTL. Timing is from the extracted block with 5% OCV.
 | static IR drop | 3% per rail | 0.62% | `signoff run`, r29c |
 | power | stated | 183.3 mW on the workload at tt | `signoff run`, r29c |
 | DRC, LVS | clean | DRC 0, LVS clean | `signoff run`, r29c |
-| antennas | clean | 0 nets over the ratio (r26: 10) | `signoff run`, r29c |
+| antennas | clean | 0 nets over the ratio | `signoff run`, r29c |
 
 The SRAMs have only a typical timing view, so every timing and power figure
 through them is an estimate. Figures at global route use its parasitics.
