@@ -264,9 +264,9 @@ lost or duplicated in other domains, restart in 21 (rx) and 40 (tx) cycles at
 worst and 22 with both rx links stopped, with equal tables for RTL and
 netlist.
 
-On ``1a4f906``, which carries the port mends, ``scripts/stop_restart_report.sh``
-ran on the RTL and on r33's synthesized netlist (no final netlist of the
-mended RTL existed yet) and passed all four runs with equal tables:
+On ``75f5907`` ``scripts/stop_restart_report.sh`` ran on the RTL and on
+r35's synthesized netlist (no final netlist of this RTL exists yet) and
+passed all four runs with equal tables:
 
 .. list-table::
    :header-rows: 1

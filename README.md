@@ -46,7 +46,7 @@ current RTL. Timing is from the extracted block with 5% OCV.
 | discarded fragments, 2 to 64 payload words | line rate | 1.000 on every input, disabled sources and bad CRC | CI, `75f5907` (bench `test=rates`) |
 | latency, edge to edge, output idle | at most 320 ns | 279.1 ns | CI, `75f5907` (bench `test=latency`) |
 | latency, FIFO to FIFO, output idle | at most 12 core cycles | 11 | `make fifo-latency` in CI, `75f5907` |
-| restart after a link stop | within 64 own cycles | 21 (rx), 43 (tx), 22 with both rx links stopped; no word lost or duplicated elsewhere; equal on the RTL and the synthesized netlist | `scripts/stop_restart_report.sh` on `1a4f906` and r33's synthesized netlist |
+| restart after a link stop | within 64 own cycles | 21 (rx), 43 (tx), 22 with both rx links stopped; no word lost or duplicated elsewhere; equal on the RTL and the synthesized netlist | `scripts/stop_restart_report.sh` on `75f5907` and r35's synthesized netlist |
 | reset timing | recovery and removal met, minimum lengths stated | pass in every session (worst removal +0.100 ns) | `make reset-timing`, r29c |
 | hand-off views | load as the chip does | pass | `make views-check`, r29c |
 | control outputs after reset | never unknown | 15 of 15 known | `make four-state` in CI, `75f5907` |
