@@ -472,7 +472,7 @@ is an estimate.
      - 55,889 cells synthesized
    * - r35 whole run, late flag chooses the kept number's write
      - clean clone of ``75f5907``
-     - running when recorded (``runs/r32_port_mends.rst``)
+     - global route with 660 overflow at ``u_bank4``'s south-west corner; its repair stopped by the stage's time-out (``runs/r32_port_mends.rst``)
      - -0.379 after placement, -0.161 after the trees
      -
      -

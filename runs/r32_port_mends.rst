@@ -248,11 +248,33 @@ r34
     below it, so the registered late flag chooses the write.
 
 r35
-    ``make signoff`` in a clean clone of ``75f5907``, started 04:41:
-    56,436 cells synthesized; placement -0.379 ns at ss with 47 endpoints
-    failing (TNS -2.0 ns), worst ``u_event_tracker.allocated_equal/D``
-    (``next_event == pick_event``, logic that r33 also had); after the
-    trees -0.161 ns.
+    ``make signoff`` in a clean clone of ``75f5907``, started 04:41, with CI
+    running beside it until 05:50: 56,436 cells synthesized; placement
+    -0.379 ns at ss with 47 endpoints failing (TNS -2.0 ns), worst
+    ``u_event_tracker.allocated_equal/D`` (``next_event == pick_event``,
+    logic that r33 also had); after the trees -0.161 ns.
+
+    The first global route took 13 min 35 s (r33: 4 min 57 s) and left 660
+    overflow after its fifty rounds (r33: 0)::
+
+        met1   36    met2   22    met3  301    met4  301
+        wirelength 9,508,482 um (r33: 9,231,827), 71,871 nets (r33: 70,741)
+
+    The overflow lies at x 497 to 565 um and y 441 to 621 um, round the
+    south-west corner of ``u_bank4`` (x 528, y 598), 18 of its gcells with
+    no met3 or met4 capacity at all. The nets named there are mostly the
+    inputs' pending lists (66 of ``g_in[*].u_in_port.pend_cell``), the
+    buffer manager's ``push_load_cell`` (17) and ``new_cell`` (14); in the
+    gcells without capacity, a buf_2 west of the bank (``place17966`` at
+    x 499, y 723) driving a nand2 south of it (x 562, y 571), and
+    ``g_in[2].u_in_port.rx_clk_regs``. Counted on the two ``hold.odb``
+    files, the window x 440 to 620 um, y 400 to 600 um holds about the same
+    cells in both runs (r33: 1,206 and 12,418 um2; r35: 1,247 and 12,341
+    um2), and about the same pending-list nets cross it (155 and 166 of
+    216). The repair after that route was still in its first pass when the
+    stage's 5,400 s time-out stopped it at 06:57, so the flow failed there.
+    The route stage was started again by hand in the clone at 07:03 with a
+    longer time-out, and was running when this was recorded.
 
 CI
 --

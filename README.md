@@ -18,13 +18,14 @@ an earlier RTL; every own check but the skew and insertion check passed on
 it. r29c is of the RTL of `ebc4d16`, which differs from the current RTL in
 the behaviours at the ports that the bench's `test=held` and `test=rates`
 and the lock reset walk check (`doc/verification.rst`, section "Runs"). No
-layout of the current RTL has yet passed sign-off: r34,
-a whole `make signoff` of `19dd380`, is recorded in
-`runs/r32_port_mends.rst` with the stage it reached.
+layout of the current RTL has yet passed sign-off: r35, a whole `make
+signoff` of `75f5907`, left 660 overflow in its first global route, round
+the south-west corner of SRAM bank 4, and the stage's time-out stopped the
+repair after it (`runs/r32_port_mends.rst`).
 
 What is open:
 
-- a whole `make signoff` of the current RTL that passes (r34, above);
+- a whole `make signoff` of the current RTL that passes (r35, above);
 - every tree's insertion target and most skew targets (own check); three
   attempts at the insertion targets stand, listed in `signoff/pending`.
 
@@ -68,8 +69,8 @@ current RTL. Timing is from the extracted block with 5% OCV.
 | skew and insertion per clock and mode | 0.6 / 3.5 ns core, 0.5 / 3.5 cfg, 0.5 / 3.0 others | func at ss: core 0.99 / 5.22, cfg 1.09 / 4.92, rxa 0.57 / 3.26, rxb 0.80 / 3.37, tx 0.59 / 3.38; shift scan_clk 1.72 / 6.44 | `make clock-skew`, r29c |
 | clock slew at the registers | 150 ps at tt | 119 ps | `signoff run`, r29c |
 | port skew | per interface | at ss: clk_rxa 0.309, clk_rxb 0.421, clk_tx 0.185 of 0.5 ns, clk_cfg 0.194 of 0.768; scan_clk 0.873 of 1.2 in shift | `signoff run`, r29c |
-| global route | no overflow | 0 | r33 (and r29) |
-| detailed route | no marker | 0 after the flow's route (r33, 20 iterations), and 0 after each of the ECO's incremental routes (r29c) | r33, r29c |
+| global route | no overflow | 660 after the first route of the current RTL, at SRAM bank 4's south-west corner (r35); 0 on the RTL of `1a4f906` (r33) and in r29c | r35, r33, r29c |
+| detailed route | no marker | not reached on the current RTL; 0 after the flow's route on the RTL of `1a4f906` (r33, 20 iterations), and 0 after each of the ECO's incremental routes (r29c) | r33, r29c |
 | static IR drop | 3% per rail | 0.62% | `signoff run`, r29c |
 | power | stated | 183.3 mW on the workload at tt | `signoff run`, r29c |
 | DRC, LVS | clean | DRC 0, LVS clean | `signoff run`, r29c |
