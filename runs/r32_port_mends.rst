@@ -276,6 +276,21 @@ r35
     The route stage was started again by hand in the clone at 07:03 with a
     longer time-out, and was running when this was recorded.
 
+    Pictures of the two ``hold.odb`` files (``flow/picture_cells.tcl`` and
+    ``flow/picture.py`` with ``PICTURE_STAGE=hold``), r33 first, then r35;
+    the tracker is red, input 1 teal, the buffer manager brown. In r35 a
+    patch of input 1's cells lies south of bank 4's west half (about x 530
+    to 870 um, y 330 to 480 um), away from the rest of input 1 west of the
+    banks, so its nets pass the bank's south-west corner, where the
+    overflow lies. In r33 that patch is smaller and mixed with other units.
+    This is read from the pictures only; no count per unit was made.
+
+    .. image:: r33_hold.png
+       :width: 600
+
+    .. image:: r35_hold.png
+       :width: 600
+
 CI
 --
 
