@@ -278,12 +278,36 @@ r35
 
     Pictures of the two ``hold.odb`` files (``flow/picture_cells.tcl`` and
     ``flow/picture.py`` with ``PICTURE_STAGE=hold``), r33 first, then r35;
-    the tracker is red, input 1 teal, the buffer manager brown. In r35 a
-    patch of input 1's cells lies south of bank 4's west half (about x 530
-    to 870 um, y 330 to 480 um), away from the rest of input 1 west of the
-    banks, so its nets pass the bank's south-west corner, where the
-    overflow lies. In r33 that patch is smaller and mixed with other units.
-    This is read from the pictures only; no count per unit was made.
+    the tracker is red, the inputs blue, cyan, green and light green, the
+    buffer manager brown. South of bank 4's west half (x 528 to 870 um,
+    y 330 to 480 um, cell origins counted from the pictures' cell lists)
+    both runs hold cells of all four inputs, away from the inputs' areas
+    west of the banks, so their nets pass the bank's south-west corner:
+
+    .. list-table::
+       :header-rows: 1
+
+       * - run
+         - input 0
+         - input 1
+         - input 2
+         - input 3
+         - tracker
+       * - r33
+         - 189
+         - 350
+         - 334
+         - 197
+         - 388
+       * - r35
+         - 295
+         - 298
+         - 282
+         - 316
+         - 245
+
+    The window holds about as many input cells in both runs (1,070 and
+    1,191), so these counts alone do not explain the overflow.
 
     .. image:: r33_hold.png
        :width: 600
