@@ -309,6 +309,14 @@ r35
     The window holds about as many input cells in both runs (1,070 and
     1,191), so these counts alone do not explain the overflow.
 
+    The tracker did grow. The fence vote in ``flow/global.log`` put 15,707
+    instances in the tracker strip in r35 and 15,629 in r34, against 14,941
+    in r32 and r33 (r31, before the port mends: 10,073), in the same
+    1,428 um by 468 um. The kept number's raise adds a 32-bit serial
+    compare against the pending close and a 32-bit select for each source.
+    The overflow lies at the strip's north-west corner, where it meets the
+    input strip and bank 4.
+
     .. image:: r33_hold.png
        :width: 600
 
