@@ -17,7 +17,7 @@ rebuilt, levels, record`, is that of r29c (`runs/r29_clock_muxes.rst`), on
 an earlier RTL; every own check but the skew and insertion check passed on
 it. r29c is of the RTL of `ebc4d16`, which differs from the current RTL in
 the behaviours at the ports that the bench's `test=held` and `test=rates`
-and the lock reset walk check (`doc/verification.rst`, section "Runs"). No
+and the lock reset walk check (the verification notes, section "Runs"). No
 layout of the current RTL has yet passed sign-off: r35, a whole `make
 signoff` of `75f5907`, left 660 overflow in its first global route, round
 the south-west corner of SRAM bank 4, and the stage's time-out stopped the
