@@ -470,6 +470,15 @@ is an estimate.
      -
      -
      - 55,889 cells synthesized
+   * - c3 kept number dropped instead of raised (not landed)
+     - clone of ``11e96c0`` with the drop
+     - timing-driven global placement stopped on GPL-0307
+     -
+     -
+     -
+     -
+     -
+     - 55,192 cells synthesized; 14,903 in the tracker strip
    * - r35 whole run, late flag chooses the kept number's write
      - clean clone of ``75f5907``
      - global route with 660 overflow at ``u_bank4``'s south-west corner; its repair stopped by the stage's time-out (``runs/r32_port_mends.rst``)

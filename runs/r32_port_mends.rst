@@ -315,7 +315,27 @@ r35
     1,428 um by 468 um. The kept number's raise adds a 32-bit serial
     compare against the pending close and a 32-bit select for each source.
     The overflow lies at the strip's north-west corner, where it meets the
-    input strip and bank 4.
+    input strip and bank 4. r34's first global route (stopped before its
+    repair) also left overflow, in ten places south of bank 4's middle
+    (x 745 to 883 um, y 462 to 586 um).
+
+c3 (trial, not landed)
+    A clone of ``11e96c0`` in which a source's kept number is dropped,
+    instead of raised, when an event that the source had not passed closes
+    without it (the passed test: the next cycle's ``passed_fill`` for a
+    message close; for a scanner close the slot's marks, the fill of a slot
+    allocated the cycle before, and a fragment of the source taken in the
+    close's cycle or the one before). The model drops its kept number by the
+    same rule. The twelve bench runs passed at ``EVENTS`` 8 and 16, and
+    ``test=stop_both``, ``test=stop_restart``, ``test=timeout`` and
+    ``test=resets`` passed on seeds 1 to 8. ``make ci-bench``: bench 19 of
+    19, mutants 30 of 30 and 18 of 20 (92 and 96), none drawn in the new
+    logic. By hand: the drop held at 0, or the passed test held at 0, fails
+    ``test=held``; leaving out the fragment-taken term or the allocated-slot
+    term fails no bench run, so those two guards have no test. Synthesis gave
+    55,192 cells, and the fence vote 14,903 instances in the tracker strip
+    (r33: 14,941; r35: 15,707). Timing-driven global placement then stopped
+    on GPL-0307 (divergence), as c1 and c2 did, so no route figure exists.
 
     .. image:: r33_hold.png
        :width: 600
