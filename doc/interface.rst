@@ -162,10 +162,12 @@ A good fragment from an enabled source is handled in this order:
 2. If the source has a late record and the fragment's event number is above
    it, the late record is cleared, since each link delivers in order.
 3. If an open event has the fragment's event number, the fragment joins it.
-   Otherwise a new event is opened, when a slot is free. While every slot is in
-   use, the fragment waits, and its input stops taking words once its buffers
-   are full. A closed event keeps its slot until its output takes it, so
-   ``EVENTS`` events waiting for one output stop new events for both.
+   Otherwise a new event is opened in a free slot. The last free slot opens
+   an event only when every other source has reached its number (below).
+   Otherwise, and while every slot is in use, the fragment waits, and its
+   input stops taking words once its buffers are full. A closed event keeps
+   its slot until its output takes it, so ``EVENTS`` events waiting for one
+   output stop new events for both.
 
 Each source must send each event number at most once and in serial order. A
 fragment that repeats the number of an event that has already closed with that
@@ -185,15 +187,27 @@ An event closes when the first of these holds:
 
 A source has passed an event once the event table has taken a good fragment
 of that source with a later event number (in serial order), whether the
-fragment joined an event or was late. The slice keeps one number for each
-source: the newest number taken from it, raised to each later event that
-closes without the source. Such an event also becomes the source's late
+fragment joined an event or was late, or once such a fragment waits for a
+slot. The slice keeps one number for each source: the newest number taken
+from it or waiting for a slot, raised to each later event that closes
+without the source. Such an event also becomes the source's late
 record (below), so no fragment of the source at or below it can join an
 event. A source that has sent nothing since an event opened has therefore
 not passed it, however long it has been disabled, down or silent and however
 far the event numbers have moved on meanwhile. An event that closes because
 a source has passed it is incomplete, with that source in its missing mask,
 and has no timeout flag.
+
+A source has reached an event number when its kept number is at or above it.
+Because the last free slot only takes an event that every other source has
+reached, sources that fall behind can always open their older events. For
+example, after link A restarts ahead of link B, sources 0 and 1 open new
+events that wait for sources 2 and 3, while sources 2 and 3 still have older
+events to deliver. Sources 0 and 1 have passed those older events, which
+therefore close as soon as sources 2 and 3 have delivered, one at a time
+through the last slot, and the events ahead complete once sources 2 and 3
+reach them. While a source has sent nothing since reset, or is disabled,
+down or silent, the last slot only takes events at or below its kept number.
 
 An event that closes with an enabled source missing is incomplete. Each event
 that closes without some source (enabled or not) becomes that source's late

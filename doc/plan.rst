@@ -1386,13 +1386,24 @@ takes ``time_hold`` from the buffer manager and the tracker's own flag for
 each input whose message waits for a free slot, and a closed event counts as
 waiting for its output while it is in a descriptor register (``evt_valid``).
 
-A taken good fragment of an enabled source, also a late one, marks every open
-slot below its number as passed for its source in the next cycle. Each
-source keeps one number: the newest number taken from it, raised in the
-cycle after a close to the closed event's number when that event closed
-without the source and is later; a taken number below the kept one leaves it
-as it is. The kept number marks a new slot in the cycle after its
-allocation. The completion test counts a passed source as
+A served good fragment of an enabled source, also a late one and one that
+waits for a slot, marks every open slot below its number as passed for its
+source in the next cycle. Each source keeps one number: the newest number
+served from it, raised in the cycle after a close to the closed event's
+number when that event closed without the source and is later; a served
+number below the kept one leaves it as it is. The kept number marks a new
+slot in the cycle after its allocation.
+
+A message that needs a new slot takes the last free one only when the kept
+number of every other source is at or above its event number. The compares
+are made a cycle ahead against the next message's number, with the number
+served in that cycle standing in for its source's kept number. The test
+therefore starts from flip-flops, and a kept number raised by a close counts
+one cycle later, which can only delay an allocation. With this rule the
+table cannot fill with events that all wait for sources whose next fragment
+needs a slot. Once the last slot is taken, every source sends numbers at or
+above that event, so each of them passes or joins the lowest open event, and
+that event completes unless a source is silent. The completion test counts a passed source as
 delivered. A new slot has no marks yet, so an event that they complete is
 closed by the scanner, or by a fragment that joins it first. While an input holds a
 stale good message, its source's down bit does not count for an open slot

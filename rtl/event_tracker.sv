@@ -321,6 +321,9 @@ module event_tracker
   logic [EVENTS-1:0] first_free;
   logic [SLOT_BITS-1:0] free_index;
   logic any_free;
+  logic two_free;
+  logic [SOURCES-1:0] reached;
+  logic may_open;
 
   always_comb begin
     first_free = '0;
@@ -334,6 +337,12 @@ module event_tracker
       end
     end
   end
+
+  // The last free slot only takes an event that every other source has
+  // reached. Sources that fell behind can then always open their older
+  // events, which the events of the sources ahead wait for.
+  assign two_free = |(~slot_valid & ~first_free);
+  assign may_open = any_free && (two_free || &(reached | grant));
 
   // Take, stall or discard
 
@@ -352,7 +361,7 @@ module event_tracker
   assign joins = pick_good && !second_fragment;
   assign discard = any_grant && !joins;
   assign need_reclaim = discard && |(grant & in_stored);
-  assign stall = need_reclaim ? rcl_full : joins && !any_match && !any_free;
+  assign stall = need_reclaim ? rcl_full : joins && !any_match && !may_open;
   assign taken = any_grant && !stall;
 
   // msg_ready is combinational because a message may stall on the table or
@@ -371,7 +380,7 @@ module event_tracker
 
   always_comb begin
     for (int k = 0; k < EVENTS; k++) begin
-      slot_target[k] = (slot_match[k] && !slot_has_source[k]) || (first_free[k] && !any_match);
+      slot_target[k] = (slot_match[k] && !slot_has_source[k]) || (first_free[k] && !any_match && may_open);
     end
   end
 
@@ -414,15 +423,18 @@ module event_tracker
   assign scan_event = slot_event[scan_slot];
   assign scan_mask = slot_mask[scan_slot];
   assign scan_passed = slot_passed[scan_slot];
-  // The scanner acts after the message of its cycle, so it already sees the
-  // down bit that a good fragment clears. A late fragment clears it too,
-  // because a source that restarts behind another would otherwise stay down
-  // and miss every event for as long as it trails. A stale fragment was sent
-  // before its link went down, so it leaves the bit set.
+  // A taken good fragment clears its source's down bit. A late fragment
+  // clears it too, because a source that restarts behind another would
+  // otherwise stay down and miss every event for as long as it trails. A
+  // stale fragment was sent before its link went down, so it leaves the bit
+  // set. The scanner does not count a down bit that the served fragment may
+  // clear in its cycle. Whether the fragment is taken is left out, to keep
+  // the stall off the scanner's path, so a fragment that stalls only delays
+  // the close by one round of the scanner.
   assign down_after_message = down_mask & ~(served & ~in_stale & {SOURCES{taken && pick_enabled}});
   assign scan_needs_served = |(served & ~in_stale & down_mask & ~scan_mask & ~scan_passed & cfg_src_en);
   assign scan_complete = &(scan_mask | scan_passed | (down_mask & ~slot_held[scan_slot]) | ~cfg_src_en)
-                         && !(scan_needs_served && taken && pick_enabled);
+                         && !(scan_needs_served && pick_enabled);
   assign scan_expired = cfg_timeout != '0 && scan_age > STAMP_BITS'(cfg_timeout);
   assign scan_want = slot_valid[scan_slot] && !slot_closed[scan_slot] && (scan_complete || scan_expired);
 
@@ -620,6 +632,9 @@ module event_tracker
   logic ahead_below_scan;
   logic pending_from_msg;
   logic pending_late;
+  logic next_below_pick;
+
+  assign next_below_pick = at_or_below(next_event, pick_event);
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -629,7 +644,7 @@ module event_tracker
       pending_from_msg <= 1'b0;
     end else begin
       ahead_late_record <= |(grant_next & ((record_set & in_below_pending) | (~record_set & late_valid & in_below_record)));
-      ahead_below_pick <= at_or_below(next_event, pick_event);
+      ahead_below_pick <= next_below_pick;
       ahead_below_scan <= at_or_below(next_event, scan_event);
       pending_from_msg <= msg_close;
     end
@@ -641,18 +656,19 @@ module event_tracker
   // Sources past an open event
 
   // A source sends in serial order, so once one of its good fragments has been
-  // taken it counts as delivered for every open event below that number. A
-  // taken fragment marks the open slots below it in the next cycle, where the
-  // compares start from flip-flops. Each source keeps a number, which marks a
-  // slot in the cycle after its allocation: the newest of its taken numbers
-  // and of the events that closed without it after one was taken. Such an
-  // event is also the source's late record, so the source can send nothing at
-  // or below it that joins an event, and the kept number stays within the
-  // span of the open events however long the source is disabled, down or
-  // silent. A fragment that is not late is above the kept number and above
-  // a close of this cycle, and a late one is at or below the kept number, so
-  // the late flag chooses the write without a compare on the message path.
-  // The scanner closes a slot that these bits complete.
+  // taken, or waits for a slot, it counts as delivered for every open event
+  // below that number. A served fragment marks the open slots below it in the
+  // next cycle, where the compares start from flip-flops. Each source keeps a
+  // number, which marks a slot in the cycle after its allocation: the newest
+  // of its served numbers and of the events that closed without it after one
+  // was served. Such an event is also the source's late record, so the source
+  // can send nothing at or below it that joins an event, and the kept number
+  // stays within the span of the open events however long the source is
+  // disabled, down or silent. A fragment that is not late is at or above the
+  // kept number and above a close of this cycle, and a late one is at or
+  // below the kept number, so the late flag chooses the write without a
+  // compare on the message path. The scanner closes a slot that these bits
+  // complete.
   logic [SOURCES-1:0] latest_valid;
   logic [SOURCES-1:0][31:0] latest_event;
   logic [SOURCES-1:0] latest_update;
@@ -661,7 +677,7 @@ module event_tracker
   logic [SOURCES-1:0] passed_fill;
   logic [EVENTS-1:0] slot_before;
 
-  assign latest_update = served & {SOURCES{taken && pick_enabled}};
+  assign latest_update = served & {SOURCES{pick_enabled}};
 
   always_comb begin
     for (int s = 0; s < SOURCES; s++) begin
@@ -689,6 +705,8 @@ module event_tracker
         latest_event[s] <= pending_event;
       end
       passed_fill[s] <= latest_valid[s] && below(pick_event, latest_event[s]);
+      reached[s] <= (latest_valid[s] && at_or_below(next_event, latest_event[s]))
+                    || (latest_update[s] && next_below_pick);
     end
     for (int k = 0; k < EVENTS; k++) begin
       slot_before[k] <= below(slot_event[k], pick_event);
@@ -714,7 +732,7 @@ module event_tracker
   logic [SOURCES-1:0] slot_wait;
   logic table_stall;
 
-  assign table_stall = joins && !any_match && !any_free;
+  assign table_stall = joins && !any_match && !may_open;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
