@@ -54,8 +54,14 @@ $(EVB_BUILD)/scan.odb: $(EVB_BUILD)/floorplan.odb flow/scan.tcl $(FLOW_SETUP)
 $(EVB_BUILD)/pdn.odb: $(EVB_BUILD)/scan.odb flow/pdn.tcl $(FLOW_SETUP)
 	$(call OPENROAD_STAGE,pdn)
 
+# Timing-driven global placement of some netlists stops on a divergence
+# (GPL-0307, trials c1 to c3 and p1) and, with the smaller step bound that
+# the message advises, on others with a crash (p2). A failed attempt is
+# therefore run once more with the step bound at 1.03, and its log is kept.
 $(EVB_BUILD)/global.odb: $(EVB_BUILD)/pdn.odb flow/global.tcl flow/fences.tcl flow/chains.tcl $(FLOW_SETUP)
-	$(call OPENROAD_STAGE,global)
+	$(call OPENROAD_STAGE,global) || \
+	(mv $(FLOW_LOGS)/global.log $(FLOW_LOGS)/global_first.log; \
+	 export GPL_MAX_PHI_COEF=1.03; $(call OPENROAD_STAGE,global))
 
 $(EVB_BUILD)/place.odb: $(EVB_BUILD)/global.odb flow/place.tcl $(FLOW_SETUP)
 	$(call OPENROAD_STAGE,place)

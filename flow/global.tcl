@@ -20,7 +20,14 @@ set_dont_use $dont_use
 source [file join [file dirname [info script]] fences.tcl]
 
 set timing_driven [expr {[info exists ::env(GPL_TIMING_DRIVEN)] ? $::env(GPL_TIMING_DRIVEN) : 1}]
-global_placement -density 0.5 -pad_left 1 -pad_right 1 {*}[expr {$timing_driven ? "-timing_driven" : ""}]
+set placer_options [list -density 0.5 -pad_left 1 -pad_right 1]
+if {$timing_driven} {
+    lappend placer_options -timing_driven
+}
+if {[info exists ::env(GPL_MAX_PHI_COEF)]} {
+    lappend placer_options -max_phi_coef $::env(GPL_MAX_PHI_COEF)
+}
+global_placement {*}$placer_options
 
 source [file join [file dirname [info script]] chains.tcl]
 check_constraints
