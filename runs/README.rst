@@ -488,3 +488,48 @@ is an estimate.
      -
      -
      - 56,436 cells synthesized
+   * - p1 last-slot rule, scanner still behind the stall (trial)
+     - clone of ``6b7cb5c`` with the tracker of ``de87424`` less its scanner change
+     - placement; the first global placement stopped on GPL-0307, the second converged at ``-max_phi_coef 1.03`` (``runs/p1_last_slot.rst``)
+     - -1.001 after placement (``queue_count`` through the stall)
+     - -36.4 after placement
+     - +0.150 after placement
+     -
+     -
+     -
+   * - p2 last-slot rule
+     - clone of ``6b7cb5c`` with the tracker of ``de87424``
+     - global route with 620 overflow at ``u_bank4``'s south-west corner; repair stopped by hand
+     - -0.226 after placement, +0.021 after the trees
+     - -3.3 after placement
+     - +0.048 func, +0.050 shift
+     - 620
+     -
+     - 56,427 cells synthesized; 15,906 in the tracker strip
+   * - v1 corner keep-out and wider tracker strip (trial)
+     - r35's ``pdn.odb``
+     - first global route without repair
+     - -0.990 after placement, -0.467 after the trees, +0.163 at global route
+     - -193.1 after placement
+     -
+     - 0
+     -
+     -
+   * - v2 corner keep-out alone (trial)
+     - r35's ``pdn.odb``
+     - first global route without repair
+     - -0.791 after placement, -0.485 after the trees
+     - -3.6 after placement
+     -
+     - 1,150
+     -
+     -
+   * - p3 v1's flow on p2's netlist (trial)
+     - p2's ``pdn.odb``
+     - hold stage crashed in ``detailed_placement`` (signal 11)
+     - -1.341 after placement, -1.222 after the trees
+     - -55.5 after placement
+     -
+     -
+     -
+     -
