@@ -428,7 +428,9 @@ Loss of ``rxa_lock`` (inputs 0 and 1) or ``rxb_lock`` (inputs 2 and 3):
   open event with the same number, so that event waits for the fragment
   instead of closing without it;
 - the down bit is cleared by the next good fragment of that source that
-  reaches the event table, whether it joins an event or is late;
+  the event table takes, whether it joins an event or is late. While that
+  fragment waits for a slot, the down bit does not count for an open event
+  with its number either;
 - a fragment of a disabled source does not clear its down bit.
 
 Loss of ``tx_lock`` (both outputs):

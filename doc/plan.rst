@@ -1406,8 +1406,8 @@ above that event, so each of them passes or joins the lowest open event, and
 that event completes unless a source is silent. The completion test counts a passed source as
 delivered. A new slot has no marks yet, so an event that they complete is
 closed by the scanner, or by a fragment that joins it first. While an input holds a
-stale good message, its source's down bit does not count for an open slot
-with the message's event number.
+good message, stale or the first after a restart, its source's down bit does
+not count for an open slot with the message's event number.
 
 Buffer manager
 ~~~~~~~~~~~~~~

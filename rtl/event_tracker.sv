@@ -224,14 +224,16 @@ module event_tracker
     pick_event <= next_event;
   end
 
-  // Stale messages
+  // Held messages
 
   // A fragment that waited in its port when the link went down still joins
-  // its event, so a down bit does not count for an open event whose number a
-  // stale message of that source holds. The compares start from flip-flops
-  // and are registered like the down bit that they qualify. For the next
-  // message the inputs' numbers are compared in pairs ahead of the grant.
-  logic [SOURCES-1:0] stale_live;
+  // its event, and so does the first fragment after a restart, whose source
+  // stays down until a fragment of it is taken. A down bit therefore does not
+  // count for an open event whose number a waiting good message of that
+  // source holds. The compares start from flip-flops and are registered like
+  // the down bit that they qualify. For the next message the inputs' numbers
+  // are compared in pairs ahead of the grant.
+  logic [SOURCES-1:0] held_live;
   logic [SOURCES-1:0][SOURCES-1:0] number_equal;
   logic [SOURCES-1:0] next_held;
   logic [EVENTS-1:0][SOURCES-1:0] event_held;
@@ -239,14 +241,14 @@ module event_tracker
   logic [SOURCES-1:0] allocated_held;
   logic [EVENTS-1:0][SOURCES-1:0] slot_held;
 
-  assign stale_live = msg_valid & in_stale & in_good;
+  assign held_live = msg_valid & in_good;
 
   always_comb begin
     for (int s = 0; s < SOURCES; s++) begin
       for (int i = 0; i < SOURCES; i++) begin
         number_equal[s][i] = msg[i].event_number == msg[s].event_number;
       end
-      next_held[s] = stale_live[s] && |(grant_next & number_equal[s]);
+      next_held[s] = held_live[s] && |(grant_next & number_equal[s]);
     end
   end
 
@@ -258,10 +260,10 @@ module event_tracker
     end else begin
       for (int s = 0; s < SOURCES; s++) begin
         for (int k = 0; k < EVENTS; k++) begin
-          event_held[k][s] <= stale_live[s] && slot_event[k] == msg[s].event_number;
+          event_held[k][s] <= held_live[s] && slot_event[k] == msg[s].event_number;
         end
         ahead_alloc_held[s] <= next_held[s];
-        allocated_held[s] <= stale_live[s] && pick_event == msg[s].event_number;
+        allocated_held[s] <= held_live[s] && pick_event == msg[s].event_number;
       end
     end
   end
