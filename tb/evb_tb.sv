@@ -238,7 +238,8 @@ module evb_tb;
   int drain_done[2];
   real max_close_delay = 0.0;
 
-  // trailer and header time of each event sent, by event number
+  // header, trailer and header time of each event sent, by event number
+  logic [63:0] sent_header[logic [31:0]];
   logic [63:0] sent_trailer[logic [31:0]];
   real sent_header_time[logic [31:0]];
 
@@ -445,6 +446,12 @@ module evb_tb;
           2: lengths[k] = 64;
           3: lengths[k] = 2;
           6: lengths[k] = (k == 0) ? 4 + $urandom_range(20) : lengths[0];
+          // mostly short fragments, so that a stalled input holds many events
+          7: begin
+            if (k != 0) lengths[k] = lengths[0];
+            else if ($urandom_range(3) == 0) lengths[k] = 1 + $urandom_range(63);
+            else lengths[k] = 1 + $urandom_range(3);
+          end
           default: lengths[k] = (k == 0) ? 8 + $urandom_range(56) : lengths[0];
         endcase
       end
@@ -679,6 +686,7 @@ module evb_tb;
             lost_words[last_stop] += words;
           end
           note_incomplete(w[35:32]);
+          sent_header[event_words[o][0][31:0]] = event_words[o][0];
           sent_trailer[event_words[o][0][31:0]] = w;
           sent_header_time[event_words[o][0][31:0]] = header_time[o];
           if (measure_drain) begin
@@ -890,11 +898,17 @@ module evb_tb;
     return 1'b1;
   endfunction
 
-  function automatic logic [31:0] highest_started();
+  function automatic logic [31:0] highest_started(logic [3:0] sources = 4'hF);
     logic [31:0] top;
-    top = last_started[0];
-    for (int s = 1; s < 4; s++) if (serial_le(top, last_started[s])) top = last_started[s];
-    for (int s = 0; s < 4; s++) if (serial_le(top, next_number[s] - 1)) top = next_number[s] - 1;
+    bit found;
+    top = '0;
+    found = 1'b0;
+    for (int s = 0; s < 4; s++) begin
+      if (!sources[s]) continue;
+      if (!found || serial_le(top, last_started[s])) top = last_started[s];
+      if (serial_le(top, next_number[s] - 1)) top = next_number[s] - 1;
+      found = 1'b1;
+    end
     return top;
   endfunction
 
@@ -1278,8 +1292,13 @@ module evb_tb;
 
   // A restarted source picks its next event when its port first shows ready,
   // as a front end that follows the trigger stream would. Sources that pick
-  // within two link cycles of each other take the same event.
+  // within two link cycles of each other take the same event. The newest
+  // event started by the sources in rejoin_follow sets the pick, and with
+  // rejoin_current set the source takes that event itself instead of the one
+  // after it, unless it has sent it already.
   bit rejoin[4] = '{default: 1'b0};
+  logic [3:0] rejoin_follow = 4'hF;
+  bit rejoin_current = 1'b0;
   bit free_restart = 1'b0;
   real pick_time = -1.0e9;
   logic [31:0] pick_number = '0;
@@ -1291,7 +1310,8 @@ module evb_tb;
   function automatic void rejoin_source(int s);
     logic [31:0] number;
     if ($realtime - pick_time <= 2.0 * LINK_NS) number = pick_number;
-    else number = highest_started() + 1;
+    else if (rejoin_current) number = highest_started(rejoin_follow);
+    else number = highest_started(rejoin_follow) + 1;
     if (serial_le(number, last_started[s])) number = last_started[s] + 1;
     pick_time = $realtime;
     pick_number = number;
@@ -1376,6 +1396,12 @@ module evb_tb;
     longint late_before;
     bit was_down;
     logic [31:0] record;
+    if (resume_first[s] || resume_sources[s]) begin
+      bit early;
+      early = resume_first[s] || now < resume_until[s];
+      resume_first[s] = 1'b0;
+      if (resume_fragment(s, now, early)) return;
+    end
     if (free_restart && back_time[s] < 0.0) back_time[s] = now;
     if (race_fragment(s, now)) return;
     late_before = model.count_min[CNT_LATE];
@@ -1389,6 +1415,61 @@ module evb_tb;
                        s, taken[s][0], record, model.events[record].t_close - back_time[s]));
     end
     note_race(s, taken[s][0], was_down, now);
+  endfunction
+
+  // After a restart under load the restarted sources reach the event table
+  // ahead of fragments that the other link sent earlier, so an event that the
+  // model closed without a restarted source may still take its fragment. And
+  // while the first fragment after the restart waits for a slot, its source
+  // still counts as down, so events that the model holds open for it may
+  // close without it. Fragments of the sources in resume_sources for events
+  // closed in the model, and every fragment until resume_until, are taken as
+  // optional: they may join or be late.
+  bit resume_first[4] = '{default: 1'b0};
+  logic [3:0] resume_sources = '0;
+  real resume_until[4] = '{default: 0.0};
+
+  function automatic bit resume_fragment(int s, real now, bit early);
+    logic [31:0] number;
+    event_item e;
+    fragment_item f;
+    number = taken[s][0];
+    if (model.events.exists(number)) begin
+      e = model.events[number];
+      if (!e.dead && e.closed && !e.seen && e.fragment[s] == null && fragment_crc_ok(taken[s]) &&
+          taken[s].size() >= 3) begin
+        f = new();
+        f.source = s;
+        f.number = number;
+        f.words = taken[s];
+        for (int k = 1; k < taken[s].size() - 1; k++) f.payload.push_back(taken[s][k]);
+        f.complete = 1'b1;
+        f.good = 1'b1;
+        f.t_first = taken_first[s];
+        f.t_last = now;
+        e.fragment[s] = f;
+        e.optional[s] = 1'b1;
+        e.close_known = 1'b0;
+        model.down[s] = 1'b0;
+        model.count(CNT_FRAGS + s, 0, 1);
+        model.count(CNT_LATE, 0, 1);
+        model.count(CNT_DROPS + s, 0, 1);
+        if (model.verbose) $display("bench %0.3f: source %0d resumes with closed event %08x", now, s, number);
+        return 1'b1;
+      end
+    end
+    if (!early) return 1'b0;
+    model.fragment(s, taken[s], 1'b1, taken_first[s], now);
+    if (!model.events.exists(number)) return 1'b1;
+    e = model.events[number];
+    if (e.dead || !e.required[s]) return 1'b1;
+    e.required[s] = 1'b0;
+    e.optional[s] = 1'b1;
+    e.close_known = 1'b0;
+    model.count_min[CNT_FRAGS + s] -= 1;
+    model.count_max[CNT_DROPS + s] += 1;
+    model.count_max[CNT_LATE] += 1;
+    return 1'b1;
   endfunction
 
   // late fragments of each source in one restart
@@ -2757,6 +2838,7 @@ module evb_tb;
     core_reset(RESET_MIN_NS);
     wait_ports_ready(what);
     #(200.0);
+    sent_header.delete();
     sent_trailer.delete();
     sent_header_time.delete();
     for (int s = 0; s < 4; s++) aligned_words[s] = 0;
@@ -3098,6 +3180,258 @@ module evb_tb;
     final_checks(what);
   endtask
 
+  // Events first to first + count - 1 must all leave with this source mask
+  // and missing mask and without the timeout bit. Once none of them has left
+  // for quiet_ns the slice is taken to have stopped, and the check fails.
+  task automatic expect_events(string what, logic [31:0] first, int count, logic [3:0] mask, logic [3:0] missing,
+                               real quiet_ns);
+    int sent_count;
+    int last_count;
+    real last_change;
+    logic [31:0] status;
+    logic [31:0] number;
+    last_count = -1;
+    last_change = $realtime;
+    forever begin
+      sent_count = 0;
+      for (int k = 0; k < count; k++) if (sent_trailer.exists(first + k)) sent_count++;
+      if (sent_count == count) break;
+      if (sent_count != last_count) begin
+        last_count = sent_count;
+        last_change = $realtime;
+      end
+      if ($realtime - last_change > quiet_ns) begin
+        read_register(ADDR_STATUS, status);
+        number = first;
+        while (sent_trailer.exists(number)) number++;
+        fail($sformatf("%s: %0d of events %0d to %0d sent and none for %0.0f ns, %0d is the first missing, STATUS %08x",
+                       what, sent_count, first, first + count - 1, quiet_ns, number, status));
+        break;
+      end
+      #(100.0);
+    end
+
+    for (int k = 0; k < count; k++) begin
+      logic [63:0] header;
+      logic [63:0] trailer;
+      number = first + k;
+      if (!sent_trailer.exists(number)) continue;
+      header = sent_header[number];
+      trailer = sent_trailer[number];
+      if (header[63:60] !== mask || trailer[35:32] !== missing || trailer[36] !== 1'b0)
+        fail($sformatf("%s: event %0d sent with sources %b, missing %b, timeout %b, expected %b, %b, 0", what, number,
+                       header[63:60], trailer[35:32], trailer[36], mask, missing));
+    end
+  endtask
+
+  // Sources 0 and 1 come back from a loss with as many new events as the
+  // table has slots, all above events 4 to 9, which sources 2 and 3 have
+  // yet to send.
+  task automatic held_ahead_of_table(bit clock_running, int ticks);
+    string what;
+    logic [31:0] top;
+    what = $sformatf("held: sources 0 and 1 ahead by a full table, clk_rxa %s, TIMEOUT %0d",
+                     clock_running ? "running" : "stopped", ticks);
+    held_start(what);
+    set_control(4'hF, 0);
+    set_timeout(ticks);
+    held_lose_rxa(clock_running);
+    for (int n = 1; n <= 3; n++) push_event(n, 2, 4'b1100);
+    for (int n = 1; n <= 3; n++) expect_sent(what, n, 4'b1100, 4'h3, 0.0, 1000.0);
+
+    top = 10 + EVENTS - 1;
+    held_return_rxa();
+    for (int s = 0; s < 4; s++) aligned_words[s] = 0;
+    for (int n = 10; n <= top; n++) push_event(n, 2, 4'b0011);
+    for (int s = 0; s < 2; s++) wait_taken(s, top, what);
+    #(500.0);
+
+    // events 4 to 9 without sources 0 and 1, then 10 and up complete
+    for (int s = 0; s < 4; s++) aligned_words[s] = 0;
+    for (int n = 4; n <= top; n++) push_event(n, 2, 4'b1100);
+    for (int k = 0; k < 2; k++)
+      expect_events(what, k ? 10 : 4, k ? EVENTS : 6, k ? 4'hF : 4'b1100, k ? 4'h0 : 4'h3, 12000.0);
+    drain(2000.0, 10000.0, what);
+    final_checks(what);
+    expect_register(counter_address(CNT_LATE), 32'hFFFF_FFFF, 32'd0, {what, ": LATE_DROPS"});
+    expect_register(counter_address(CNT_TIMEOUTS), 32'hFFFF_FFFF, 32'd0, {what, ": TIMEOUTS"});
+  endtask
+
+  // Output 0 stops while sources 2 and 3 alone fill the event table with
+  // closed events and queue a backlog behind them. Sources 0 and 1 come back
+  // with the events that follow the backlog before output 0 starts again.
+  task automatic held_ahead_of_backlog(bit clock_running, int ticks);
+    string what;
+    logic [31:0] status;
+    logic [31:0] previous;
+    logic [31:0] filled;
+    int backlog;
+    what = $sformatf("held: sources 0 and 1 ahead of a backlog, clk_rxa %s, TIMEOUT %0d",
+                     clock_running ? "running" : "stopped", ticks);
+    backlog = EVENTS + 2;
+    held_start(what);
+    set_control(4'hF, 31);
+    set_timeout(ticks);
+    held_lose_rxa(clock_running);
+    ready_mode[0] = 0;
+
+    // Closed events until output 0 takes no more and STATUS stops rising. The
+    // last event then waits for a slot. A table that keeps its last slot for
+    // sources 0 and 1, which are down, stops one event short of full.
+    for (int n = 1; n < EVENTS - 1; n++) push_event(n, 8, 4'b1100);
+    filled = EVENTS - 2;
+    previous = '0;
+    forever begin
+      #(1500.0);
+      read_register(ADDR_STATUS, status);
+      if (status[20:16] == previous[20:16] && status[20:16] >= EVENTS - 1) begin
+        #(1000.0);
+        read_register(ADDR_STATUS, status);
+        if (status[20:16] == previous[20:16]) break;
+      end
+      if (filled >= 4 * EVENTS) begin
+        fail($sformatf("%s: STATUS shows %0d events holding slots after %0d events", what, status[20:16],
+                       filled));
+        break;
+      end
+      previous = status;
+      filled++;
+      push_event(filled, 8, 4'b1100);
+    end
+    $display("%s: events 1 to %0d sent towards the stopped output 0, STATUS %08x", what, filled, status);
+
+    for (int n = 1; n <= backlog; n++) push_event(filled + n, 4, 4'b1100);
+    #(5000.0);
+    held_return_rxa();
+    for (int s = 0; s < 4; s++) aligned_words[s] = 0;
+    for (int n = 1; n <= backlog; n++) push_event(filled + backlog + n, 4, 4'b0011);
+    #(5000.0);
+    ready_mode[0] = 1;
+    for (int s = 0; s < 4; s++) aligned_words[s] = 0;
+    for (int n = 1; n <= backlog; n++) push_event(filled + backlog + n, 4, 4'b1100);
+
+    // the filling events and the backlog without sources 0 and 1, then the
+    // events that follow complete
+    for (int k = 0; k < 2; k++)
+      expect_events(what, k ? filled + backlog + 1 : 1, k ? backlog : filled + backlog, k ? 4'hF : 4'b1100,
+                    k ? 4'h0 : 4'h3, 12000.0);
+    drain(2000.0, 10000.0, what);
+    final_checks(what);
+    expect_register(counter_address(CNT_LATE), 32'hFFFF_FFFF, 32'd0, {what, ": LATE_DROPS"});
+    expect_register(counter_address(CNT_TIMEOUTS), 32'hFFFF_FFFF, 32'd0, {what, ": TIMEOUTS"});
+  endtask
+
+  // Full load towards output 0 with fragments of 1 to 64 payload words. rxa is
+  // lost four times and then rxb twice, at random moments. The restarted
+  // sources resume with the event that the other link is sending, or with the
+  // next one, so they come back ahead of what the event table has taken from
+  // the other link. The restarted link's lead depends on the random stream,
+  // which +load_seed=N sets.
+  task automatic held_load_restart(int load_seed);
+    string what;
+    logic [31:0] value;
+    longint drops[4];
+    void'($value$plusargs("load_seed=%d", load_seed));
+    what = $sformatf("held: restarts ahead under full load, load seed %0d", load_seed);
+
+    // The earlier cases stop and restart clk_rxa, which moves its phase. Every
+    // clock is restarted here from its phase at time zero, during a core
+    // reset, and the random stream is seeded again, so that the case runs the
+    // same whether or not other cases ran before it.
+    rst_n = 1'b0;
+    reset_asserted(3);
+    full_reset_state();
+    core_run = 1'b0;
+    rxa_run = 1'b0;
+    rxb_run = 1'b0;
+    tx_run = 1'b0;
+    #(64.0);
+    #(128.0 * ($floor($realtime / 128.0) + 1.0) - $realtime);
+    void'($urandom(load_seed));
+    fork
+      #(core_phase) core_run = 1'b1;
+      #(rxa_phase) rxa_run = 1'b1;
+      #(rxb_phase) rxb_run = 1'b1;
+      #(tx_phase) tx_run = 1'b1;
+    join
+    held_start(what);
+    for (int s = 0; s < 4; s++) begin
+      last_started[s] = 32'h0000_00FF;
+      next_number[s] = 32'h0000_0100;
+    end
+    set_control(4'hF, 31);
+    set_timeout(64);
+    length_mode = 7;
+
+    // Words wait in the rx FIFOs for as long as the table holds the port's
+    // message, so a fragment taken long before a loss may still be dropped,
+    // and events close in table order, microseconds after the model's port
+    // times.
+    model.loss_window = 5000.0;
+    model.order_margin = 10000.0;
+
+    for (int domain = 0; domain < 2; domain++) begin
+      logic [3:0] sources;
+      logic [3:0] others;
+      sources = domain ? 4'b1100 : 4'b0011;
+      others = ~sources;
+      for (int s = 0; s < 4; s++) begin
+        read_register(counter_address(CNT_DROPS + s), value);
+        drops[s] = value;
+      end
+      rejoin_follow = others;
+      resume_sources = sources;
+      feed_limit = 1'b0;
+      start_feed(highest_started() + 1);
+      #(2000.0);
+
+      for (int k = 0; k < (domain ? 2 : 4); k++) begin
+        #(1000.0 + $urandom_range(4000));
+
+        // lock lost, clock stopped a few ns later
+        rejoin_current = $urandom_range(1);
+        for (int s = 0; s < 4; s++) if (sources[s]) resume_first[s] = 1'b1;
+        if (domain == 0) rxa_lock = 1'b0;
+        else rxb_lock = 1'b0;
+        reset_asserted(domain);
+        hold_sources(sources);
+        model.link_loss(sources, $realtime, 1.0e30);
+        #($urandom_range(8000) / 1000.0);
+        if (domain == 0) rxa_run = 1'b0;
+        else rxb_run = 1'b0;
+        #(200.0 + $urandom_range(1800));
+        restart_free(domain, 0.0);
+        for (int s = 0; s < 4; s++) if (sources[s]) resume_until[s] = $realtime + 5000.0;
+        $display("%s: clk_%s back, sources %0d and %0d resume with %08x and %08x, the others send %08x", what,
+                 domain ? "rxb" : "rxa", 2 * domain, 2 * domain + 1, last_started[2 * domain],
+                 last_started[2 * domain + 1], highest_started(others));
+      end
+
+      // Every source ends on the same event. Timeouts that a restart causes
+      // come well after it, so the drops of the link that stayed up are read
+      // once every event has left.
+      #(2000.0);
+      feed_last = highest_started();
+      feed_limit = 1'b1;
+      wait_feed_done();
+      drain((64 + 2) * 205.0 + 3000.0, 60000.0, what);
+      stop_feed();
+      for (int s = 0; s < 4; s++) begin
+        if (!others[s]) continue;
+        read_register(counter_address(CNT_DROPS + s), value);
+        if (value != drops[s])
+          fail($sformatf("%s: DROPS%0d rose by %0d while only clk_%s stopped", what, s, value - drops[s],
+                         domain ? "rxb" : "rxa"));
+      end
+    end
+    rejoin_follow = 4'hF;
+    rejoin_current = 1'b0;
+    resume_sources = '0;
+    final_checks(what);
+    model.loss_window = 400.0;
+    model.order_margin = 100.0;
+  endtask
+
   // One scenario with +scenario=N, and one of its cases with +part=N, else
   // every case in turn.
   task automatic run_held();
@@ -3121,6 +3455,21 @@ module evb_tb;
       for (int q = 0; q < 4; q++) if (part == 0 || part == 1) held_kept_disabled(q);
       for (int q = 0; q < 4; q++) if (part == 0 || part == 2) held_kept_silent(q);
     end
+
+    // The build inlines a task at every call, so each case below is called
+    // once, from a loop over its parts, which keeps the compile time down.
+    // Parts 1 to 4 of case 7 have clk_rxa stopped, running, stopped and
+    // running, with TIMEOUT 0, 0, 40 and 40.
+    if (scenario == 0 || scenario == 7)
+      for (int k = 1; k <= 4; k++) if (part == 0 || part == k) held_ahead_of_table(k % 2 == 0, (k > 2) ? 40 : 0);
+    if (scenario == 0 || scenario == 8)
+      for (int k = 1; k <= 2; k++) if (part == 0 || part == k) held_ahead_of_backlog(k == 2, (k == 2) ? 40 : 0);
+
+    // Under load seeds 9 and 2 the restarted link gets far enough ahead to
+    // take every slot of a table that does not keep its last slot, with 8 and
+    // 16 slots respectively.
+    if (scenario == 0 || scenario == 9)
+      for (int k = 1; k <= 2; k++) if (part == 0 || part == k) held_load_restart((k == 1) ? 9 : 2);
   endtask
 
   // ---------------------------------------------------------------------
@@ -3128,7 +3477,7 @@ module evb_tb;
 
   initial begin : watchdog
     real limit;
-    limit = 600000.0;
+    limit = 1000000.0;
     #(limit);
     if (!finished) begin
       fail($sformatf("watchdog: run %s did not end within %0.0f ns", test_name, limit));
