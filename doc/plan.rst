@@ -990,6 +990,19 @@ east: input ports, write channel, banks, read strips, output ports.
      - inclusive
      - the input ports and the buffer manager
      - west of the field
+   * - corner of bank 4
+     - soft blockage
+     - no cells from global placement, repair buffers only
+     - the 120 um band under bank 4's south-west corner, from 48 um inside
+       the west strip to 172 um along the bank
+
+Every net between the west strip and the south strip turns the south-west
+corner of bank 4. In r35 about 600 of them ran from the west strip into the
+west end of the band under the south bank row, where output port 1's
+registers and their repair buffers had settled, and the first global route
+left 660 overflow at that corner (620 in p2, on the RTL of the last-slot
+rule). With the band's west end kept free of placed cells, its routing
+cells carry the turning nets, and p4 routed globally without overflow.
 
 The 120 um under each bank row are left to the capture registers and the read
 buses. The tracker strip first ended 500 um below the banks. The port mends

@@ -185,6 +185,18 @@ set tracker_top [expr {$south_bottom - $strip_gap}]
 set tracker_bottom [$core yMin]
 make_fence tracker_strip INCLUSIVE [list $tracker_west $tracker_bottom $tracker_east $tracker_top] $tracker
 
+# Band under the corner of bank 4
+# Every net between the west strip and the south strip turns the south-west
+# corner of bank 4. Output port 1's registers settled in the band under that
+# corner, and the first global route left 660 overflow there in r35 and 620
+# in p2. A soft blockage keeps placed cells out of the band's west end, from
+# 48 um inside the west strip to 172 um along the bank, so that its routing
+# cells carry the turning nets (p4: no overflow).
+set corner_box [list [expr {$field_west - round(48.0 * $dbu)}] [expr {$south_bottom - $strip_gap}] \
+    [expr {$field_west + round(172.0 * $dbu)}] $south_bottom]
+set corner_blockage [odb::dbBlockage_create $block {*}$corner_box]
+$corner_blockage setSoft
+
 # West strip
 # The buffer manager, which grants the input ports their cells, shares the
 # west strip with them, beside the free list and the link RAM. A region of

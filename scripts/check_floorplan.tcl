@@ -109,7 +109,8 @@ if {[dict size $boxes] == 10} {
     figure macro_overlaps $overlaps 0 [expr {$overlaps == 0}]
 }
 
-# Keep-outs: no cell within 10 um of a macro, soft blockages in the gaps
+# Keep-outs: no cell within 10 um of a macro, soft blockages in the six
+# column gaps and under the south-west corner of bank 4
 set halo 10.0
 set intruders 0
 foreach inst $cells {
@@ -127,7 +128,7 @@ foreach inst $cells {
 figure keepout_intruders $intruders 0 [expr {$intruders == 0}]
 set soft 0
 foreach blockage [$block getBlockages] { if {[$blockage isSoft]} { incr soft } }
-figure gap_blockages $soft 6 [expr {$soft == 6}]
+figure soft_blockages $soft 7 [expr {$soft == 7}]
 
 # Pin sides and order
 set sides {
