@@ -121,10 +121,18 @@ runs together took about 6 s of simulation on the RTL (Verilator), and
        sources 0 and 1 wait for a slot, with ``clk_rxa`` stopped and running;
        each source sending the last fragment of an event in every slot in
        turn; source 3 disabled, and again silent with ``TIMEOUT`` at 40,
-       while the event numbers move on by more than 2^31.
+       while the event numbers move on by more than 2^31; sources 0 and 1
+       back from a loss with as many new events as the table has slots,
+       above events that sources 2 and 3 have yet to send, with
+       ``clk_rxa`` stopped and running and ``TIMEOUT`` at 0 and 40;
+       sources 0 and 1 back with the events after a backlog that sources
+       2 and 3 queued behind a stopped output 0; full load towards output
+       0 with four rxa and two rxb losses, each restarted link resuming
+       with the event that the other link is sending or the next one.
        ``+scenario=N`` runs case N alone and ``+part=N`` one setting of it
-     - pass in all six cases. The first four fail on the RTL of commit
-       ``0843499``, the sixth on that of ``d633a45``
+     - pass in all nine cases. The first four fail on the RTL of commit
+       ``0843499``, the sixth on that of ``d633a45``, the seventh, the
+       eighth and the ninth's first load seed on that of ``6b7cb5c``
 
 In ``test=held`` each case checks its own figures besides the model. The
 held event must leave complete and without the timeout bit, and no
@@ -147,6 +155,22 @@ each source as the last one. In the sixth case source 3 sends event
 at 40, the first two leaving by timeout with missing mask 0x8). The next
 event must not leave in the 2 us before source 3's fragment, must then
 leave complete within 1 us, and ``LATE_DROPS`` must read 0.
+
+In the seventh and eighth cases every event that the restarted sources have
+passed must leave with missing mask 0x3 and without the timeout bit, and
+the events of the restarted sources must leave complete, with
+``LATE_DROPS`` and ``TIMEOUTS`` at 0. An event list that does not grow for
+12 us fails the case, so a table that stops is seen. In the ninth case the
+``DROPS`` counters of the link that stayed up must not rise. Its load seeds,
+9 and 2, take every slot of a table without the last-slot rule at
+``EVENTS`` 8 and 16. On the RTL of ``6b7cb5c`` (``EVENTS`` 8) the seventh
+case and the eighth with ``TIMEOUT`` 0 stop with ``STATUS`` 0x000803F0, the
+eighth with ``TIMEOUT`` 40 sends event 0x17 without sources 0 and 1, and the
+ninth's first seed sends event 0x16F without them. On the RTL of ``de87424``
+the whole ``test=held`` run failed in the eighth case with ``TIMEOUT`` 40:
+source 0's first fragment after the restart waited for a slot, its event
+closed with source 0 still counted as down, and the fragment was late.
+``e9da680`` mended that, and the case alone had passed.
 
 The model closes an event as soon as every enabled source has joined it, is
 down, or has a fragment of a later event number at the event table, or a
