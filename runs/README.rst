@@ -533,3 +533,12 @@ is an estimate.
      -
      -
      -
+   * - p4 blockage under bank 4's corner alone (trial)
+     - p2's ``pdn.odb``
+     - first global route without repair, no overflow (``runs/p1_last_slot.rst``)
+     - -0.475 after placement, -0.578 after the trees, +0.146 at global route
+     - -17.3 after the trees
+     - +0.048 func, +0.044 shift
+     - 0
+     -
+     -

@@ -1,12 +1,12 @@
-p1 to p3: the last free slot placed
-===================================
+p1 to p4: the last free slot placed, and the corner of bank 4
+==============================================================
 
 ``de87424`` keeps the event table's last free slot for an event that every
 other source has reached, and counts a fragment that waits for a slot as
 passed for the events below it. The tracker gains four 32-bit serial
 compares of the next message's number against the kept numbers, and a
-flop for each. These trials took the new RTL through placement and, in p2,
-to the first global route. None reached detailed routing, and none of
+flop for each. These trials took the new RTL through placement and, in p2
+and p4, to the first global route. None reached detailed routing, and none of
 them is a sign-off run.
 
 Synthesis
@@ -114,11 +114,36 @@ ended at -1.341 ns (118 endpoints, TNS -55.5 ns), worst at
 This is the crash that CI met in placement without timing on ``4f79afb``.
 No global route of p3 exists.
 
+p4
+--
+
+p2's ``pdn.odb`` with a soft blockage over the west end of the band under
+bank 4 alone: from 48 um inside the west strip to 172 um along the bank,
+and from the bank's south edge down the 120 um that the tracker strip
+leaves free, so no tracker row is lost. This keeps output port 1's
+registers out of the corner that the turning nets need. The first global
+placement stopped on ``GPL-0307``, and the second, at 1.03, converged::
+
+    placement      -0.475 ns   (repair log)
+    after trees    -0.578 ns   TNS -17.3 ns
+    hold           +0.048 ns func, +0.044 ns shift (ff)
+    global route   +0.146 ns   before its repair
+
+The first global route, without its repair (``ROUTE_REPAIR=0``), had no
+overflow on any layer and took 2 min 20 s (p2: 13 min)::
+
+    met1 30.6%   met2 27.8%   met3 28.6%   met4 14.1%   of the derated tracks
+    wirelength 9,257,964 um, 71,860 nets
+
+``a6bf3d0`` puts this blockage into the flow, and the floorplan check,
+which now expects seven soft blockages, passed its figures on p4's
+``global.odb``.
+
 Not done
 --------
 
-- No detailed route, ECO or sign-off run of the RTL of ``de87424``.
-- The corner keep-out of v1 is not in the flow. On the new RTL it cost
-  1.1 ns at placement and crashed the legalizer, and its margin at the
-  corner was not measured (two probes with larger reserves were stopped
-  in their congestion rounds).
+- No route repair, detailed route, ECO or sign-off run of the RTL of
+  ``de87424``. p4's databases are not part of a clean run.
+- v1's keep-out and wider strip are not in the flow. On the new RTL they
+  cost 0.9 ns at placement against p4, and the legalizer crashed.
+- The margin of p4's corner was not measured.
