@@ -170,7 +170,25 @@ ninth's first seed sends event 0x16F without them. On the RTL of ``de87424``
 the whole ``test=held`` run failed in the eighth case with ``TIMEOUT`` 40:
 source 0's first fragment after the restart waited for a slot, its event
 closed with source 0 still counted as down, and the fragment was late.
-``e9da680`` mended that, and the case alone had passed.
+``e9da680`` mended that, and the case alone had passed. With varied main
+seeds, which move the clock phases, the eighth case had failed in 19 of 80
+runs at ``EVENTS`` 8 and 4 of 30 at 16 on ``de87424``, and it passed all of
+them on ``e9da680``. The ninth case's first load seed passed with main
+seeds 1 to 24, and the whole ``test=held`` run with main seeds 1 to 6.
+
+These cases have known limits. The eighth is a race on the RTL before the
+rule: which inputs win the freed slots decides the outcome, and with
+``TIMEOUT`` 0 it passes there at ``EVENTS`` 16. The ninth depends on its
+load seeds. About one load seed in four took every slot at ``EVENTS`` 8
+on the old RTL, but only 3 of 1,200 did at 16, so each size has a seed of
+its own. To repeat exactly, the case restarts every clock at its phase of
+time zero during a core reset and seeds the random stream again, but
+another RTL will not take the same path under these seeds. It also checks
+the restarted link loosely. Under full load towards one output the
+model's port times lag the event table by microseconds, so the case widens
+the model's loss window to 5 us and its order margin to 10 us, and
+accepts a restarted source's fragments either joined or late for 5 us
+after each restart. The link that stayed up is checked exactly.
 
 The model closes an event as soon as every enabled source has joined it, is
 down, or has a fragment of a later event number at the event table, or a
