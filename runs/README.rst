@@ -542,3 +542,12 @@ is an estimate.
      - 0
      -
      -
+   * - r36 whole run, blockage under bank 4's corner
+     - clean clone of ``a6bf3d0``
+     - global route with 1,055 overflow east of the blockage (x 600 to 1,100 um); in its repair when recorded (``runs/p1_last_slot.rst``)
+     - -1.071 after placement, -0.951 after the trees
+     - -226.7 after placement, -88.4 after the trees
+     - +0.049
+     - 1,055
+     -
+     - 56,414 cells synthesized

@@ -139,6 +139,25 @@ overflow on any layer and took 2 min 20 s (p2: 13 min)::
 which now expects seven soft blockages, passed its figures on p4's
 ``global.odb``.
 
+r36
+---
+
+``make signoff`` in a clean clone of ``a6bf3d0``, started 14:59: 56,414
+cells synthesized; global placement converged at the default bound;
+placement -1.071 ns (TNS -226.7 ns, 436 endpoints, worst
+``u_event_tracker.latest_event[33]/D``), after the trees -0.951 ns (TNS
+-88.4 ns), hold +0.049 ns. Its first global route took 17 min 40 s and left
+1,055 overflow after its fifty rounds::
+
+    met1   77    met2  142    met3  391    met4  445
+    wirelength 9,830,036 um (p4: 9,257,964), 72,419 nets
+
+The overflow lies just east of the blockage, at x 600 to 1,100 um and y 400
+to 600 um, where v2's had moved as well. The blockage alone is therefore not
+enough for every placement: p4's placement, 0.6 ns better, routed without
+overflow, and r36's did not. r36 was in the repair after that route when
+this was recorded.
+
 Not done
 --------
 

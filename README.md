@@ -24,7 +24,9 @@ current RTL only in one qualifier of the tracker's held messages, through
 placement. p4, with a soft blockage under the south-west corner of SRAM
 bank 4, routed globally without overflow at +0.146 ns before repair; p2,
 without it, left 620 overflow there, as r35 had left 660. r36, a whole
-`make signoff` of `a6bf3d0`, had not finished when this was written.
+`make signoff` of `a6bf3d0` with that blockage, placed 0.6 ns worse than
+p4, and its first global route left 1,055 overflow just east of the
+blockage; it was in the repair after that route when this was written.
 
 What is open:
 
@@ -72,7 +74,7 @@ current RTL. Timing is from the extracted block with 5% OCV.
 | skew and insertion per clock and mode | 0.6 / 3.5 ns core, 0.5 / 3.5 cfg, 0.5 / 3.0 others | func at ss: core 0.99 / 5.22, cfg 1.09 / 4.92, rxa 0.57 / 3.26, rxb 0.80 / 3.37, tx 0.59 / 3.38; shift scan_clk 1.72 / 6.44 | `make clock-skew`, r29c |
 | clock slew at the registers | 150 ps at tt | 119 ps | `signoff run`, r29c |
 | port skew | per interface | at ss: clk_rxa 0.309, clk_rxb 0.421, clk_tx 0.185 of 0.5 ns, clk_cfg 0.194 of 0.768; scan_clk 0.873 of 1.2 in shift | `signoff run`, r29c |
-| global route | no overflow | 0 in the first route of the RTL of `de87424` with the blockage under SRAM bank 4's south-west corner (p4, before its repair); 620 there without it (p2); 0 in r29c | p4, p2, r29c |
+| global route | no overflow | 1,055 in the first route of the current RTL, east of the blockage under SRAM bank 4's south-west corner (r36); 0 with the same blockage on the RTL of `de87424` (p4, before its repair); 620 without it (p2); 0 in r29c | r36, p4, p2, r29c |
 | detailed route | no marker | not reached on the current RTL; 0 after the flow's route on the RTL of `1a4f906` (r33, 20 iterations), and 0 after each of the ECO's incremental routes (r29c) | r33, r29c |
 | static IR drop | 3% per rail | 0.62% | `signoff run`, r29c |
 | power | stated | 183.3 mW on the workload at tt | `signoff run`, r29c |
