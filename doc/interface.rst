@@ -163,7 +163,8 @@ A good fragment from an enabled source is handled in this order:
    it, the late record is cleared, since each link delivers in order.
 3. If an open event has the fragment's event number, the fragment joins it.
    Otherwise a new event is opened in a free slot. The last free slot opens
-   an event only when every other source has reached its number (below).
+   an event only when every other source has reached its number, is down or
+   is disabled (below).
    Otherwise, and while every slot is in use, the fragment waits, and its
    input stops taking words once its buffers are full. A closed event keeps
    its slot until its output takes it, so ``EVENTS`` events waiting for one
@@ -199,15 +200,19 @@ a source has passed it is incomplete, with that source in its missing mask,
 and has no timeout flag.
 
 A source has reached an event number when its kept number is at or above it.
-Because the last free slot only takes an event that every other source has
-reached, sources that fall behind can always open their older events. For
-example, after link A restarts ahead of link B, sources 0 and 1 open new
-events that wait for sources 2 and 3, while sources 2 and 3 still have older
-events to deliver. Sources 0 and 1 have passed those older events, which
+The last free slot only takes an event that every other source has reached,
+is down or is disabled. No open event waits for a disabled source, nor for a
+down one unless that source's own fragment with the event's number waits at
+the event table, so sources that fall behind can always open their older
+events. For example, after link A restarts ahead of link B, sources 0 and 1
+open new events that wait for sources 2 and 3, while sources 2 and 3 still
+have older events to deliver. Sources 0 and 1 have passed those older events, which
 therefore close as soon as sources 2 and 3 have delivered, one at a time
 through the last slot, and the events ahead complete once sources 2 and 3
-reach them. While a source has sent nothing since reset, or is disabled,
-down or silent, the last slot only takes events at or below its kept number.
+reach them. The same holds if source 3 is disabled, or down with its front
+end quiet, while source 2 catches up. While an enabled source that is not
+down has sent nothing since reset, or is silent, the last slot only takes
+events at or below its kept number, and the open events wait for it too.
 
 An event that closes with an enabled source missing is incomplete. Each event
 that closes without some source (enabled or not) becomes that source's late

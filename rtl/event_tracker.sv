@@ -341,10 +341,11 @@ module event_tracker
   end
 
   // The last free slot only takes an event that every other source has
-  // reached. Sources that fell behind can then always open their older
+  // reached, is down or is disabled for. The open events wait for none of
+  // the latter, so sources that fell behind can always open their older
   // events, which the events of the sources ahead wait for.
   assign two_free = |(~slot_valid & ~first_free);
-  assign may_open = any_free && (two_free || &(reached | grant));
+  assign may_open = any_free && (two_free || &(reached | grant | down_mask | ~cfg_src_en));
 
   // Take, stall or discard
 
