@@ -434,8 +434,8 @@ Loss of ``rxa_lock`` (inputs 0 and 1) or ``rxb_lock`` (inputs 2 and 3):
   instead of closing without it;
 - the down bit is cleared by the next good fragment of that source that
   the event table takes, whether it joins an event or is late. While that
-  fragment waits for a slot, the down bit does not count for an open event
-  with its number either;
+  fragment waits at the event table, the down bit does not count for an open
+  event with its number either;
 - a fragment of a disabled source does not clear its down bit.
 
 Loss of ``tx_lock`` (both outputs):
@@ -465,13 +465,14 @@ incomplete with the source in the trailer's missing mask. When the restarted
 front ends resume with the same event, each loses at most its fragment of
 that event. For example, ``rxa_lock`` and ``rxb_lock`` drop together during
 event 0x120, both links come back at the same moment, and all four sources
-send 0x121 first. The fragment that reaches the event table first closes
-0x121 with its own source alone, the other three fragments of 0x121 are late,
-and 0x122 is complete. If ``rxb`` comes back two microseconds after ``rxa``
-instead, the events in between close with sources 0 and 1 only, and sources 2
-and 3, which resume with the next new event, lose at most that fragment. A
-front end that resumes with an event older than one that another source has
-already closed without it loses every fragment up to that event.
+send 0x121 first. 0x121 closes once no fragment of it waits at the event
+table, with every source whose fragment reached the table by then; a fragment
+of 0x121 that arrives later is late, and 0x122 is complete. If ``rxb`` comes
+back two microseconds after ``rxa`` instead, the events in between close with
+sources 0 and 1 only, and sources 2 and 3, which resume with the next new
+event, lose at most that fragment. A front end that resumes with an event
+older than one that another source has already closed without it loses every
+fragment up to that event.
 
 Resets
 ------
