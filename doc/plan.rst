@@ -1399,6 +1399,14 @@ takes ``time_hold`` from the buffer manager and the tracker's own flag for
 each input whose message waits for a free slot, and a closed event counts as
 waiting for its output while it is in a descriptor register (``evt_valid``).
 
+The arbiter chooses the next input a cycle ahead, and the compares of the
+next message's event number against the slots, the granted number, the
+scanned slot and the kept numbers are registered at the end of that cycle.
+Each input's number is compared on its own and the next grant picks the
+results, so the arbiter and the number multiplexer do not lie in front of
+the 32-bit compares. In trial t1 they did, and the path from ``grant``
+through the multiplexer to ``reached`` was the worst of the placed block.
+
 A served good fragment of an enabled source, also a late one and one that
 waits for a slot, marks every open slot below its number as passed for its
 source in the next cycle. Each source keeps one number: the newest number

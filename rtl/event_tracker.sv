@@ -214,13 +214,26 @@ module event_tracker
     end
   end
 
+  // Compares against the next number
+  // Each input's number is compared, and grant_next picks the result, so
+  // that the arbiter and the number multiplexer stay off the front of the
+  // compares. With no grant next_event is zero, and the zero terms give the
+  // same results as a compare of zero.
+  logic no_next;
+  logic [EVENTS-1:0] next_slot_equal;
+  logic next_pick_equal;
+  logic next_below_pick;
+  logic next_below_scan;
+  logic [SOURCES-1:0] next_reached;
+  logic [31:0] scan_event;
+
+  assign no_next = grant_next == '0;
+
   // The granted input was chosen a cycle ahead and holds its message until
   // it is taken, so its event number is the registered next_event.
   always_ff @(posedge core_clk) begin
-    for (int k = 0; k < EVENTS; k++) begin
-      event_equal[k] <= slot_event[k] == next_event;
-    end
-    allocated_equal <= next_event == pick_event;
+    event_equal <= next_slot_equal;
+    allocated_equal <= next_pick_equal;
     pick_event <= next_event;
   end
 
@@ -411,7 +424,6 @@ module event_tracker
 
   logic [SLOT_BITS-1:0] scan_slot;
   logic [EVENTS-1:0] scan_select;
-  logic [31:0] scan_event;
   logic [SOURCES-1:0] scan_mask;
   logic [SOURCES-1:0] scan_passed;
   logic [STAMP_BITS-1:0] scan_age;
@@ -635,9 +647,6 @@ module event_tracker
   logic ahead_below_scan;
   logic pending_from_msg;
   logic pending_late;
-  logic next_below_pick;
-
-  assign next_below_pick = at_or_below(next_event, pick_event);
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -648,7 +657,7 @@ module event_tracker
     end else begin
       ahead_late_record <= |(grant_next & ((record_set & in_below_pending) | (~record_set & late_valid & in_below_record)));
       ahead_below_pick <= next_below_pick;
-      ahead_below_scan <= at_or_below(next_event, scan_event);
+      ahead_below_scan <= next_below_scan;
       pending_from_msg <= msg_close;
     end
   end
@@ -698,6 +707,31 @@ module event_tracker
     end
   end
 
+  always_comb begin
+    next_pick_equal = no_next && pick_event == '0;
+    next_below_pick = no_next && !pick_event[31];
+    next_below_scan = no_next && !scan_event[31];
+    for (int k = 0; k < EVENTS; k++) begin
+      next_slot_equal[k] = no_next && slot_event[k] == '0;
+    end
+    for (int s = 0; s < SOURCES; s++) begin
+      next_reached[s] = no_next && !latest_event[s][31];
+    end
+    for (int i = 0; i < SOURCES; i++) begin
+      if (grant_next[i]) begin
+        next_pick_equal = next_pick_equal | (msg[i].event_number == pick_event);
+        next_below_pick = next_below_pick | at_or_below(msg[i].event_number, pick_event);
+        next_below_scan = next_below_scan | at_or_below(msg[i].event_number, scan_event);
+        for (int k = 0; k < EVENTS; k++) begin
+          next_slot_equal[k] = next_slot_equal[k] | (msg[i].event_number == slot_event[k]);
+        end
+        for (int s = 0; s < SOURCES; s++) begin
+          next_reached[s] = next_reached[s] | at_or_below(msg[i].event_number, latest_event[s]);
+        end
+      end
+    end
+  end
+
   // A slot allocated in this cycle still shows its old number here, and its
   // result is dropped in the next cycle.
   always_ff @(posedge core_clk) begin
@@ -708,8 +742,7 @@ module event_tracker
         latest_event[s] <= pending_event;
       end
       passed_fill[s] <= latest_valid[s] && below(pick_event, latest_event[s]);
-      reached[s] <= (latest_valid[s] && at_or_below(next_event, latest_event[s]))
-                    || (latest_update[s] && next_below_pick);
+      reached[s] <= (latest_valid[s] && next_reached[s]) || (latest_update[s] && next_below_pick);
     end
     for (int k = 0; k < EVENTS; k++) begin
       slot_before[k] <= below(slot_event[k], pick_event);
