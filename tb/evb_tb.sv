@@ -3432,6 +3432,100 @@ module evb_tb;
     model.order_margin = 100.0;
   endtask
 
+  // Sources 0 and 1 come back from a loss a full table ahead of source 2,
+  // while source 3 is disabled or, when down is set, lost with its link and
+  // quiet after the link returns. The last slot may wait for neither, so
+  // source 2 opens its older events and nothing of it is lost.
+  task automatic held_source_three_out(bit down, bit clock_running, int ticks);
+    string what;
+    string state;
+    logic [3:0] enables;
+    logic [3:0] absent;
+    logic [31:0] first;
+    logic [31:0] top;
+    logic [31:0] status;
+    logic [31:0] expected;
+    logic [31:0] range_first[3];
+    int range_count[3];
+    logic [3:0] range_mask[3];
+    logic [3:0] range_missing[3];
+    int counter_index[7];
+    string counter_name[7];
+    logic [31:0] counter_value[7];
+    if (down) state = "down";
+    else state = "disabled";
+    what = $sformatf("held: source 3 %s, sources 0 and 1 ahead by a full table, clk_rxa %s, TIMEOUT %0d", state,
+                     clock_running ? "running" : "stopped", ticks);
+    enables = down ? 4'hF : 4'h7;
+    absent = down ? 4'h8 : 4'h0;
+    first = down ? 2 : 1;
+    top = 10 + EVENTS - 1;
+    held_start(what);
+    set_control(enables, 0);
+    set_timeout(ticks);
+
+    // both links lost, rxb back alone with source 3 quiet
+    if (down) begin
+      push_event(1, 2, 4'hF);
+      expect_sent(what, 1, 4'hF, 4'h0, 0.0, 1000.0);
+      rxb_lock = 1'b0;
+      reset_asserted(1);
+      hold_sources(4'b1100);
+      model.link_loss(4'b1100, $realtime, 1.0e30);
+    end
+    held_lose_rxa(clock_running);
+    if (down) begin
+      rxb_run = 1'b0;
+      #(1000.0);
+      rxb_run = 1'b1;
+      #(3 * LINK_NS);
+      rxb_lock = 1'b1;
+      model.link_restart(4'b1100, $realtime);
+      resync[2] = 1'b0;
+      #(1000.0);
+    end
+
+    // source 2 alone
+    for (int s = 0; s < 4; s++) aligned_words[s] = 0;
+    for (logic [31:0] n = first; n <= 3; n++) push_event(n, 2, 4'b0100);
+    for (logic [31:0] n = first; n <= 3; n++) expect_sent(what, n, 4'b0100, enables & 4'b1011, 0.0, 1000.0);
+
+    // sources 0 and 1 fill every slot but the last, and their newest event waits
+    held_return_rxa();
+    for (int s = 0; s < 4; s++) aligned_words[s] = 0;
+    for (logic [31:0] n = 10; n <= top; n++) push_event(n, 2, 4'b0011);
+    for (int s = 0; s < 2; s++) wait_taken(s, top, what);
+    #(500.0);
+    expected = {11'd0, 5'(EVENTS - 1), 6'd0, 2'b11, 4'hF, absent};
+    read_register(ADDR_STATUS, status);
+    if (status !== expected)
+      fail($sformatf("%s: STATUS reads %08x with event %0d waiting, expected %08x", what, status, top, expected));
+
+    // source 2 catches up from event 4
+    for (int s = 0; s < 4; s++) aligned_words[s] = 0;
+    for (logic [31:0] n = 4; n <= top; n++) push_event(n, 2, 4'b0100);
+    range_first = '{first, 4, 10};
+    range_count = '{4 - first, 6, EVENTS};
+    range_mask = '{4'b0100, 4'b0100, 4'b0111};
+    range_missing = '{enables & 4'b1011, enables & 4'b1011, absent};
+    for (int k = 0; k < 3; k++)
+      expect_events(what, range_first[k], range_count[k], range_mask[k], range_missing[k], 12000.0);
+    drain(2000.0, 10000.0, what);
+    final_checks(what);
+
+    // nothing of sources 0 to 2 lost
+    counter_index = '{CNT_FRAGS + 2, CNT_DROPS, CNT_DROPS + 1, CNT_DROPS + 2, CNT_LATE, CNT_TIMEOUTS, CNT_INCOMPLETE};
+    counter_name = '{"FRAGS2", "DROPS0", "DROPS1", "DROPS2", "LATE_DROPS", "TIMEOUTS", "INCOMPLETE"};
+    counter_value = '{top, 0, 0, 0, 0, 0, down ? top - 1 : 9};
+    for (int k = 0; k < 7; k++)
+      expect_register(counter_address(counter_index[k]), 32'hFFFF_FFFF, counter_value[k],
+                      {what, ": ", counter_name[k]});
+
+    // Source 3 stays held after a down case, so it is released for the cases
+    // that follow.
+    resync[3] = 1'b0;
+  endtask
+
   // One scenario with +scenario=N, and one of its cases with +part=N, else
   // every case in turn.
   task automatic run_held();
@@ -3470,6 +3564,14 @@ module evb_tb;
     // 16 slots respectively.
     if (scenario == 0 || scenario == 9)
       for (int k = 1; k <= 2; k++) if (part == 0 || part == k) held_load_restart((k == 1) ? 9 : 2);
+
+    // Parts 1 to 4 of case 10 have source 3 disabled, with clk_rxa and
+    // TIMEOUT as in case 7. Parts 5 and 6 have source 3 down, with TIMEOUT 0
+    // and 40.
+    if (scenario == 0 || scenario == 10)
+      for (int k = 1; k <= 6; k++)
+        if (part == 0 || part == k)
+          held_source_three_out(k > 4, k == 2 || k == 4, (k == 3 || k == 4 || k == 6) ? 40 : 0);
   endtask
 
   // ---------------------------------------------------------------------
