@@ -163,8 +163,9 @@ A good fragment from an enabled source is handled in this order:
    it, the late record is cleared, since each link delivers in order.
 3. If an open event has the fragment's event number, the fragment joins it.
    Otherwise a new event is opened in a free slot. The last free slot opens
-   an event only when every other source has reached its number, is down or
-   is disabled (below).
+   an event only when every other source has reached its number, is
+   disabled, or is down with no fragment waiting at the event table
+   (below).
    Otherwise, and while every slot is in use, the fragment waits, and its
    input stops taking words once its buffers are full. A closed event keeps
    its slot until its output takes it, so ``EVENTS`` events waiting for one
@@ -201,10 +202,11 @@ and has no timeout flag.
 
 A source has reached an event number when its kept number is at or above it.
 The last free slot only takes an event that every other source has reached,
-is down or is disabled. No open event waits for a disabled source, nor for a
-down one unless that source's own fragment with the event's number waits at
-the event table, so sources that fall behind can always open their older
-events. For example, after link A restarts ahead of link B, sources 0 and 1
+is disabled, or is down with no fragment waiting at the event table. No open
+event waits for such a source, so sources that fall behind can always open
+their older events. A down source whose fragment waits counts through its
+kept number, which that fragment sets, so the waiting fragment still joins
+its event. For example, after link A restarts ahead of link B, sources 0 and 1
 open new events that wait for sources 2 and 3, while sources 2 and 3 still
 have older events to deliver. Sources 0 and 1 have passed those older events, which
 therefore close as soon as sources 2 and 3 have delivered, one at a time

@@ -1416,22 +1416,24 @@ number below the kept one leaves it as it is. The kept number marks a new
 slot in the cycle after its allocation.
 
 A message that needs a new slot takes the last free one only when every
-other source has a kept number at or above its event number, or is down, or
-is disabled. The compares are made a cycle ahead against the next message's
-number, with the number served in that cycle standing in for its source's
-kept number. The test therefore starts from flip-flops, and a kept number
-raised by a close counts one cycle later, which can only delay an
-allocation. The down and enable bits are flip-flops too. With this rule the
+other source has a kept number at or above its event number, or is disabled,
+or is down with no good message waiting (``held_live`` low). The compares
+are made a cycle ahead against the next message's number, with the number
+served in that cycle standing in for its source's kept number. The test
+therefore starts from flip-flops, and a kept number raised by a close counts
+one cycle later, which can only delay an allocation. The down, enable and
+message-valid bits are flip-flops too. With this rule the
 table cannot fill with events that all wait for sources whose next fragment
-needs a slot. Once the last slot is taken, every other source is down,
-disabled, or sends numbers at or above that event. No event waits for a
-disabled source, and a down source counts for it only while that source's
-own message with the event's number waits at the table, which then joins it.
-Each other source passes or joins the event, so it completes unless a
-source is silent, and its slot is free again for the next source behind. The completion test counts a passed source as
-delivered. A new slot has no marks yet, so an event that they complete is
-closed by the scanner, or by a fragment that joins it first. While an input holds a
-good message, stale or the first after a restart, its source's down bit does
+needs a slot. Once the last slot is taken, every other source is disabled,
+down and quiet, or has a kept number at or above that event. No event waits
+for the first two kinds. A source of the third kind sends numbers at or
+above the event, and a down source's waiting message has set its kept
+number, so each of them passes or joins the event. The event completes
+unless a source is silent, and its slot is free again for the next source
+behind. The completion test counts a passed source as delivered. A new slot
+has no marks yet, so an event that they complete is closed by the scanner,
+or by a fragment that joins it first. While an input holds a good message,
+stale or the first after a restart, its source's down bit does
 not count for an open slot with the message's event number.
 
 Buffer manager

@@ -354,11 +354,13 @@ module event_tracker
   end
 
   // The last free slot only takes an event that every other source has
-  // reached, is down or is disabled for. The open events wait for none of
-  // the latter, so sources that fell behind can always open their older
-  // events, which the events of the sources ahead wait for.
+  // reached, is disabled, or is down with no good message waiting. The open
+  // events wait for none of the latter, so sources that fell behind can
+  // always open their older events, which the events of the sources ahead
+  // wait for. A down source's waiting message joins its event as usual, so
+  // that source counts through its kept number.
   assign two_free = |(~slot_valid & ~first_free);
-  assign may_open = any_free && (two_free || &(reached | grant | down_mask | ~cfg_src_en));
+  assign may_open = any_free && (two_free || &(reached | grant | (down_mask & ~held_live) | ~cfg_src_en));
 
   // Take, stall or discard
 
