@@ -164,7 +164,7 @@ A good fragment from an enabled source is handled in this order:
 3. If an open event has the fragment's event number, the fragment joins it.
    Otherwise a new event is opened in a free slot. The last free slot opens
    an event only when every other source has reached its number, is
-   disabled, or is down with no fragment waiting at the event table
+   disabled, or is down with no good fragment waiting at the event table
    (below).
    Otherwise, and while every slot is in use, the fragment waits, and its
    input stops taking words once its buffers are full. A closed event keeps
@@ -202,17 +202,17 @@ and has no timeout flag.
 
 A source has reached an event number when its kept number is at or above it.
 The last free slot only takes an event that every other source has reached,
-is disabled, or is down with no fragment waiting at the event table. No open
-event waits for such a source, so sources that fall behind can always open
-their older events. A down source whose fragment waits counts through its
-kept number, which that fragment sets, so the waiting fragment still joins
-its event. For example, after link A restarts ahead of link B, sources 0 and 1
-open new events that wait for sources 2 and 3, while sources 2 and 3 still
-have older events to deliver. Sources 0 and 1 have passed those older events, which
-therefore close as soon as sources 2 and 3 have delivered, one at a time
-through the last slot, and the events ahead complete once sources 2 and 3
-reach them. The same holds if source 3 is disabled, or down with its front
-end quiet, while source 2 catches up. While an enabled source that is not
+is disabled, or is down with no good fragment waiting at the event table. No
+open event waits for such a source, so sources that fall behind can always
+open their older events. A down source whose fragment waits counts through
+its kept number, which that fragment sets, so the waiting fragment still
+joins its event. For example, after link A restarts ahead of link B, sources
+0 and 1 open new events that wait for sources 2 and 3, while sources 2 and 3
+still have older events to deliver. Sources 0 and 1 have passed those older
+events, which therefore close as soon as sources 2 and 3 have delivered,
+one at a time through the last slot, and the events ahead complete once
+sources 2 and 3 reach them. The same holds if source 3 is disabled, or down
+with its front end quiet, while source 2 catches up. While an enabled source that is not
 down has sent nothing since reset, or is silent, the last slot only takes
 events at or below its kept number, and the open events wait for it too.
 

@@ -112,7 +112,7 @@ runs together took about 6 s of simulation on the RTL (Verilator), and
        count, after several core resets (R3)
      - pass
    * - ``test=held``
-     - six directed cases, each from a core reset: a fragment held in
+     - eleven directed cases, each from a core reset: a fragment held in
        input 3 behind another fragment that waits for a slot, with output 0
        stopped and ``TIMEOUT`` at 4; ``rxa_lock`` low as ``rst_n`` rises, with
        ``clk_rxa`` stopped and running; sources 0 and 1 back from a loss
@@ -128,11 +128,17 @@ runs together took about 6 s of simulation on the RTL (Verilator), and
        sources 0 and 1 back with the events after a backlog that sources
        2 and 3 queued behind a stopped output 0; full load towards output
        0 with four rxa and two rxb losses, each restarted link resuming
-       with the event that the other link is sending or the next one.
+       with the event that the other link is sending or the next one;
+       sources 0 and 1 back a full table ahead of source 2 while source 3
+       is disabled or down and quiet, with ``TIMEOUT`` at 0 and 40;
+       ``rxa_lock`` lost while sources 0 and 1 wait for the last slot,
+       with output 0 stopped.
        ``+scenario=N`` runs case N alone and ``+part=N`` one setting of it
-     - pass in all nine cases. The first four fail on the RTL of commit
+     - pass in all eleven cases. The first four fail on the RTL of commit
        ``0843499``, the sixth on that of ``d633a45``, the seventh, the
-       eighth and the ninth's first load seed on that of ``6b7cb5c``
+       eighth and the ninth's first load seed on that of ``6b7cb5c``, the
+       tenth on that of ``bffe02f`` and the eleventh on that of
+       ``df3d893``
 
 In ``test=held`` each case checks its own figures besides the model. The
 held event must leave complete and without the timeout bit, and no
@@ -175,6 +181,27 @@ seeds, which move the clock phases, the eighth case had failed in 19 of 80
 runs at ``EVENTS`` 8 and 4 of 30 at 16 on ``de87424``, and it passed all of
 them on ``e9da680``. The ninth case's first load seed passed with main
 seeds 1 to 24, and the whole ``test=held`` run with main seeds 1 to 6.
+
+In the tenth case events 4 to 9 must leave with source 2 alone, missing
+the enabled sources 0 and 1 (and source 3 when it is down), and the events
+from 10 to the top of the table with sources 0 to 2, none with the timeout
+bit. ``STATUS`` is read while the newest event waits for the last slot, and
+``FRAGS2``, ``DROPS0`` to ``DROPS2``, ``LATE_DROPS``, ``TIMEOUTS`` and
+``INCOMPLETE`` must read their expected counts. On the RTL of ``bffe02f``
+all six parts fail at ``EVENTS`` 8 and 16: with ``TIMEOUT`` 0 no event
+leaves for 12 us and ``STATUS`` stays 0x000703F0 (0x000F03F0 at 16), and
+with ``TIMEOUT`` 40 event 10 leaves timed out without source 2 and
+``LATE_DROPS`` reaches 13. In the eleventh case output 0 is stopped until
+every slot but the last holds a closed event, source 2 waits with event
+101, sources 0 and 1 with 91, ``rxa_lock`` falls and source 3 sends 101.
+Event 91 must leave with sources 0 and 1 and then 101 with sources 2 and 3,
+while output 0 is still stopped, and ``LATE_DROPS`` and ``DROPS0`` to
+``DROPS2`` must read 0. On the RTL of ``df3d893`` 101 took the last slot,
+closed without sources 0 and 1, and their fragments of 91 were late
+(``LATE_DROPS`` 2). On that of ``bffe02f`` 91 leaves as it should, but 101
+waits until output 0 runs again, which the current rule does not allow, so
+the case fails there as well. The whole ``test=held`` run at ``EVENTS`` 8
+took 576 us of simulated time (Verilator, C++ -O0).
 
 These cases have known limits. The eighth is a race on the RTL before the
 rule: which inputs win the freed slots decides the outcome, and with

@@ -3526,6 +3526,77 @@ module evb_tb;
     resync[3] = 1'b0;
   endtask
 
+  // Output 0 holds closed events in every slot but the last. Source 2 waits
+  // with event 101 and sources 0 and 1 with event 91 when rxa_lock falls.
+  // Their fragments of 91 still wait, so the down bits must not let source
+  // 3's fragment of 101 take the last slot ahead of event 91.
+  task automatic held_loss_at_last_slot();
+    string what;
+    logic [31:0] number;
+    logic [31:0] status;
+    logic [31:0] expected;
+    int counter_index[4];
+    string counter_name[4];
+    what = "held: sources 0 and 1 lost while they wait for the last slot";
+    held_start(what);
+    set_control(4'hF, 0);
+    set_timeout(0);
+    ready_mode[0] = 0;
+
+    // even events held at output 0 until one slot is left
+    number = 0;
+    status = '0;
+    while (status[20:16] < EVENTS - 1 && number < 2 * (EVENTS + 8)) begin
+      number += 2;
+      push_event(number, 16, 4'hF);
+      for (int s = 0; s < 4; s++) wait_taken(s, number, what);
+      #(300.0);
+      read_register(ADDR_STATUS, status);
+    end
+    if (status[20:16] != EVENTS - 1) begin
+      fail($sformatf("%s: STATUS shows %0d events holding slots after event %0d, %0d expected", what,
+                     status[20:16], number, EVENTS - 1));
+      return;
+    end
+
+    // 101 from source 2, then 91 from sources 0 and 1
+    for (int s = 0; s < 4; s++) aligned_words[s] = 0;
+    push(2, new_fragment(101, 2, 0));
+    wait_taken(2, 101, what);
+    #(500.0);
+    for (int s = 0; s < 2; s++) push(s, new_fragment(91, 2, 0));
+    for (int s = 0; s < 2; s++) wait_taken(s, 91, what);
+    #(1000.0);
+    expected = {11'd0, 5'(EVENTS - 1), 6'd0, 2'b11, 4'hF, 4'h0};
+    read_register(ADDR_STATUS, status);
+    if (status !== expected)
+      fail($sformatf("%s: STATUS reads %08x with events 91 and 101 waiting, expected %08x", what, status, expected));
+
+    // rxa lost with both fragments of 91 still waiting
+    held_lose_rxa(1'b0);
+    #(1000.0);
+    expected = {11'd0, 5'(EVENTS - 1), 6'd0, 2'b11, 4'hC, 4'h3};
+    read_register(ADDR_STATUS, status);
+    if (status !== expected)
+      fail($sformatf("%s: STATUS reads %08x after the loss, expected %08x", what, status, expected));
+    if (sent_trailer.exists(91) || sent_trailer.exists(101))
+      fail($sformatf("%s: event %0d sent before source 3's fragment of 101", what, sent_trailer.exists(91) ? 91 : 101));
+
+    // source 3 lets 91 open, and 101 follows once 91 has left
+    push(3, new_fragment(101, 2, 0));
+    expect_events(what, 91, 1, 4'b0011, 4'b1100, 2000.0);
+    expect_events(what, 101, 1, 4'b1100, 4'b0011, 2000.0);
+    ready_mode[0] = 1;
+    held_return_rxa();
+    drain(2000.0, 10000.0, what);
+    final_checks(what);
+
+    counter_index = '{CNT_LATE, CNT_DROPS, CNT_DROPS + 1, CNT_DROPS + 2};
+    counter_name = '{"LATE_DROPS", "DROPS0", "DROPS1", "DROPS2"};
+    for (int k = 0; k < 4; k++)
+      expect_register(counter_address(counter_index[k]), 32'hFFFF_FFFF, 32'd0, {what, ": ", counter_name[k]});
+  endtask
+
   // One scenario with +scenario=N, and one of its cases with +part=N, else
   // every case in turn.
   task automatic run_held();
@@ -3572,6 +3643,7 @@ module evb_tb;
       for (int k = 1; k <= 6; k++)
         if (part == 0 || part == k)
           held_source_three_out(k > 4, k == 2 || k == 4, (k == 3 || k == 4 || k == 6) ? 40 : 0);
+    if (scenario == 0 || scenario == 11) held_loss_at_last_slot();
   endtask
 
   // ---------------------------------------------------------------------
