@@ -192,8 +192,9 @@ make_fence tracker_strip INCLUSIVE [list $tracker_west $tracker_bottom $tracker_
 # in p2. A soft blockage keeps placed cells out of the band's west end, from
 # 48 um inside the west strip to 172 um along the bank, so that its routing
 # cells carry the turning nets (p4: no overflow).
+set corner_reach [expr {[info exists ::env(CORNER_REACH)] ? $::env(CORNER_REACH) : 172.0}]
 set corner_box [list [expr {$field_west - round(48.0 * $dbu)}] [expr {$south_bottom - $strip_gap}] \
-    [expr {$field_west + round(172.0 * $dbu)}] $south_bottom]
+    [expr {$field_west + round($corner_reach * $dbu)}] $south_bottom]
 set corner_blockage [odb::dbBlockage_create $block {*}$corner_box]
 $corner_blockage setSoft
 
