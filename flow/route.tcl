@@ -7,6 +7,7 @@ set_thread_count 8
 read_db $out/hold.odb
 set ::clock_tree_built 1
 read_constraints $sdc_func
+set_corner_rc
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_placement_padding -masters $padded_masters -left 1 -right 1
 

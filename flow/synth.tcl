@@ -50,7 +50,18 @@ foreach pattern $dont_use { lappend exclude -dont_use $pattern }
 dfflegalize -cell {$_DFF_P_} 01 -cell {$_DFF_PN0_} 01 -cell {$_DFF_PN1_} 01 -cell {$_DFF_N_} 01 -cell {$_DFF_NN0_} 01
 dfflibmap -liberty $slow_lib {*}$exclude
 opt_clean
-abc -liberty $slow_lib -D 12800 {*}$exclude
+# ABC buffers, sizes and times the mapped logic against a drive and a load
+# that it is given. Without them it sees the unbuffered fanouts of hundreds
+# as its critical paths and recovers area everywhere else, and the tracker's
+# 32-bit serial compares came out about twenty cells deep (trials t1 and u1:
+# -1.5 and -1.4 ns at placement, -2.6 ns at global route). The target leaves
+# 4.8 ns of the 12.8 ns period for clock-to-output, setup, uncertainty and
+# wires.
+set constraints [open $out/abc.constr w]
+puts $constraints "set_driving_cell sky130_fd_sc_hd__inv_2"
+puts $constraints "set_load 0.005"
+close $constraints
+abc -liberty $slow_lib -constr $out/abc.constr -D 8000 {*}$exclude
 opt_clean -purge
 
 # Constants and netlist clean-up
