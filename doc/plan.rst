@@ -1250,6 +1250,14 @@ derate, and the slack on these paths is an estimate until the macro has a
 slow-corner model. Address, data and controls reach the macros from registers
 in front of the banks, with 0.103 ns of setup in the typical model.
 
+Synthesis maps to the slow corner's Liberty. ABC is given an ``inv_2``
+drive, a 5 fF load and a target of 8 ns, which leaves 4.8 ns of the core
+period for clock-to-output, setup, uncertainty and wires. Without the drive
+and the load it timed the unbuffered nets of high fanout as its critical
+paths and recovered area on the rest, so the tracker's 32-bit serial
+compares became carry chains about twenty cells deep, and the target made no
+difference to the netlist (run record of trials t1 to g2).
+
 Scan
 ----
 
@@ -1412,8 +1420,11 @@ waits for a slot, marks every open slot below its number as passed for its
 source in the next cycle. Each source keeps one number: the newest number
 served from it, raised in the cycle after a close to the closed event's
 number when that event closed without the source and is later; a served
-number below the kept one leaves it as it is. The kept number marks a new
-slot in the cycle after its allocation.
+number below the kept one leaves it as it is. The compare for the raise is
+made in the cycle of the close, against both candidates for the closed
+number and against the number that the kept one will hold, and registered
+(``raise_below``). The kept number marks a new slot in the cycle after its
+allocation.
 
 A message that needs a new slot takes the last free one only when every
 other source has a kept number at or above its event number, or is disabled,
@@ -1421,8 +1432,13 @@ or is down with no good message waiting (``held_live`` low). The compares
 are made a cycle ahead against the next message's number, with the number
 served in that cycle standing in for its source's kept number. The test
 therefore starts from flip-flops, and a kept number raised by a close counts
-one cycle later, which can only delay an allocation. The down, enable and
-message-valid bits are flip-flops too. With this rule the
+one cycle later, which can only delay an allocation. A down source counts
+as quiet through a flip-flop (``down_quiet``) that sees a message from the
+cycle after it arrives, as the held slots do, so ``msg_valid`` stays off the
+allocation path. A stale message already waits when the loss is seen, so
+only a restarted source's first message can fall in that cycle, and the
+interface specification already lets such a source lose its fragments of
+events that close before its first fragment reaches the table. With this rule the
 table cannot fill with events that all wait for sources whose next fragment
 needs a slot. Once the last slot is taken, every other source is disabled,
 down and quiet, or has a kept number at or above that event. No event waits

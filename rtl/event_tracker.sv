@@ -338,6 +338,7 @@ module event_tracker
   logic any_free;
   logic two_free;
   logic [SOURCES-1:0] reached;
+  logic [SOURCES-1:0] down_quiet;
   logic may_open;
 
   always_comb begin
@@ -358,9 +359,11 @@ module event_tracker
   // events wait for none of the latter, so sources that fell behind can
   // always open their older events, which the events of the sources ahead
   // wait for. A down source's waiting message joins its event as usual, so
-  // that source counts through its kept number.
+  // that source counts through its kept number. down_quiet sees a message
+  // from the cycle after it arrives, as the held slots do, which keeps
+  // msg_valid off the allocation path.
   assign two_free = |(~slot_valid & ~first_free);
-  assign may_open = any_free && (two_free || &(reached | grant | (down_mask & ~held_live) | ~cfg_src_en));
+  assign may_open = any_free && (two_free || &(reached | grant | down_quiet | ~cfg_src_en));
 
   // Take, stall or discard
 
@@ -693,9 +696,41 @@ module event_tracker
 
   assign latest_update = served & {SOURCES{pick_enabled}};
 
+  // Raise compare, one cycle ahead
+  // The kept number is compared with both candidates for this cycle's close,
+  // each against the number it will hold after this cycle, and the close
+  // and the write pick the result, so the raise starts from a flip-flop.
+  logic [SOURCES-1:0] raise_below;
+  logic [SOURCES-1:0] raise_below_next;
+  logic [SOURCES-1:0] latest_write;
+  logic pick_below_scan;
+  logic pending_below_pick;
+  logic pending_below_scan;
+
+  assign latest_write = latest_update & ({SOURCES{!pick_is_late}} | ~latest_valid);
+  assign pick_below_scan = below(pick_event, scan_event);
+  assign pending_below_pick = below(pending_event, pick_event);
+  assign pending_below_scan = below(pending_event, scan_event);
+
   always_comb begin
     for (int s = 0; s < SOURCES; s++) begin
-      latest_raise[s] = pending_close && !pending_mask[s] && latest_valid[s] && below(latest_event[s], pending_event);
+      if (latest_write[s]) begin
+        raise_below_next[s] = !msg_close && pick_below_scan;
+      end else if (latest_raise[s]) begin
+        raise_below_next[s] = msg_close ? pending_below_pick : pending_below_scan;
+      end else begin
+        raise_below_next[s] = msg_close ? below(latest_event[s], pick_event) : below(latest_event[s], scan_event);
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    raise_below <= raise_below_next;
+  end
+
+  always_comb begin
+    for (int s = 0; s < SOURCES; s++) begin
+      latest_raise[s] = pending_close && !pending_mask[s] && latest_valid[s] && raise_below[s];
     end
   end
 
@@ -738,7 +773,7 @@ module event_tracker
   // result is dropped in the next cycle.
   always_ff @(posedge core_clk) begin
     for (int s = 0; s < SOURCES; s++) begin
-      if (latest_update[s] && (!pick_is_late || !latest_valid[s])) begin
+      if (latest_write[s]) begin
         latest_event[s] <= pick_event;
       end else if (latest_raise[s]) begin
         latest_event[s] <= pending_event;
@@ -1027,6 +1062,14 @@ module event_tracker
       end else begin
         open_count <= open_after_pops;
       end
+    end
+  end
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      down_quiet <= '0;
+    end else begin
+      down_quiet <= (down_set | down_after_message) & ~held_live;
     end
   end
 
