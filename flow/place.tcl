@@ -36,9 +36,9 @@ legalize
 # Buffer chains of the repair
 # repair_timing can leave runs of buf_1 rebuffers, each driving the next
 # alone. On t1 one run of 20 sat on the kept-number update path and cost
-# about 3.5 ns. Runs of three or more are taken out and the paths repaired
-# once more.
-set block [ord::get_db_block]
+# about 3.5 ns, and on h1 the second repair made a new run of 12. Runs of
+# three or more are taken out after each repair, and the paths are repaired
+# once more after the first.
 proc single_rebuffer_load {inst} {
     set net [[$inst findITerm X] getNet]
     set loads {}
@@ -50,36 +50,46 @@ proc single_rebuffer_load {inst} {
     if {![string match rebuffer* [$load getName]] || ![string match *__buf_* [[$load getMaster] getName]]} { return NULL }
     return $load
 }
-set chained {}
-array set fed {}
-foreach inst [$block getInsts] {
-    if {![string match rebuffer* [$inst getName]] || ![string match *__buf_* [[$inst getMaster] getName]]} continue
-    set load [single_rebuffer_load $inst]
-    if {$load ne "NULL"} { set fed([$load getName]) 1 }
-}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![string match rebuffer* $name] || ![string match *__buf_* [[$inst getMaster] getName]] || [info exists fed($name)]} continue
-    set run [list $name]
-    set next [single_rebuffer_load $inst]
-    while {$next ne "NULL"} {
-        lappend run [$next getName]
-        set next [single_rebuffer_load $next]
-    }
-    if {[llength $run] >= 3} { lappend chained {*}$run }
-}
-puts "rebuffer chains: [llength $chained] buffers in runs of three or more"
+
 # remove_buffers takes names, and strips every buffer of the block, clock
 # trees too, when none of them matches, so the count is checked.
-if {[llength $chained]} {
-    set before [llength [$block getInsts]]
-    remove_buffers {*}$chained
-    set removed [expr {$before - [llength [$block getInsts]]}]
-    if {$removed != [llength $chained]} {
-        error "remove_buffers took $removed instances out, expected [llength $chained]"
+proc remove_rebuffer_chains {} {
+    set block [ord::get_db_block]
+    set chained {}
+    array set fed {}
+    foreach inst [$block getInsts] {
+        if {![string match rebuffer* [$inst getName]] || ![string match *__buf_* [[$inst getMaster] getName]]} continue
+        set load [single_rebuffer_load $inst]
+        if {$load ne "NULL"} { set fed([$load getName]) 1 }
     }
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![string match rebuffer* $name] || ![string match *__buf_* [[$inst getMaster] getName]] || [info exists fed($name)]} continue
+        set run [list $name]
+        set next [single_rebuffer_load $inst]
+        while {$next ne "NULL"} {
+            lappend run [$next getName]
+            set next [single_rebuffer_load $next]
+        }
+        if {[llength $run] >= 3} { lappend chained {*}$run }
+    }
+    puts "rebuffer chains: [llength $chained] buffers in runs of three or more"
+    if {[llength $chained]} {
+        set before [llength [$block getInsts]]
+        remove_buffers {*}$chained
+        set removed [expr {$before - [llength [$block getInsts]]}]
+        if {$removed != [llength $chained]} {
+            error "remove_buffers took $removed instances out, expected [llength $chained]"
+        }
+    }
+    return [llength $chained]
+}
+
+if {[remove_rebuffer_chains]} {
     estimate_parasitics -placement
     repair_timing -setup -setup_margin 0.1 -max_utilization 60
+    legalize
+    remove_rebuffer_chains
     legalize
 }
 

@@ -696,41 +696,13 @@ module event_tracker
 
   assign latest_update = served & {SOURCES{pick_enabled}};
 
-  // Raise compare, one cycle ahead
-  // The kept number is compared with both candidates for this cycle's close,
-  // each against the number it will hold after this cycle, and the close
-  // and the write pick the result, so the raise starts from a flip-flop.
-  logic [SOURCES-1:0] raise_below;
-  logic [SOURCES-1:0] raise_below_next;
   logic [SOURCES-1:0] latest_write;
-  logic pick_below_scan;
-  logic pending_below_pick;
-  logic pending_below_scan;
 
   assign latest_write = latest_update & ({SOURCES{!pick_is_late}} | ~latest_valid);
-  assign pick_below_scan = below(pick_event, scan_event);
-  assign pending_below_pick = below(pending_event, pick_event);
-  assign pending_below_scan = below(pending_event, scan_event);
 
   always_comb begin
     for (int s = 0; s < SOURCES; s++) begin
-      if (latest_write[s]) begin
-        raise_below_next[s] = !msg_close && pick_below_scan;
-      end else if (latest_raise[s]) begin
-        raise_below_next[s] = msg_close ? pending_below_pick : pending_below_scan;
-      end else begin
-        raise_below_next[s] = msg_close ? below(latest_event[s], pick_event) : below(latest_event[s], scan_event);
-      end
-    end
-  end
-
-  always_ff @(posedge core_clk) begin
-    raise_below <= raise_below_next;
-  end
-
-  always_comb begin
-    for (int s = 0; s < SOURCES; s++) begin
-      latest_raise[s] = pending_close && !pending_mask[s] && latest_valid[s] && raise_below[s];
+      latest_raise[s] = pending_close && !pending_mask[s] && latest_valid[s] && below(latest_event[s], pending_event);
     end
   end
 
