@@ -1420,11 +1420,8 @@ waits for a slot, marks every open slot below its number as passed for its
 source in the next cycle. Each source keeps one number: the newest number
 served from it, raised in the cycle after a close to the closed event's
 number when that event closed without the source and is later; a served
-number below the kept one leaves it as it is. The compare for the raise is
-made in the cycle of the close, against both candidates for the closed
-number and against the number that the kept one will hold, and registered
-(``raise_below``). The kept number marks a new slot in the cycle after its
-allocation.
+number below the kept one leaves it as it is. The kept number marks a new
+slot in the cycle after its allocation.
 
 A message that needs a new slot takes the last free one only when every
 other source has a kept number at or above its event number, or is disabled,

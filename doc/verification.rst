@@ -565,6 +565,38 @@ The four-state check found ``out0_last`` and ``out1_last`` unknown after reset,
 because the tx output register loaded a FIFO row that had never been written;
 the flag is now qualified with the FIFO's valid.
 
+Equivalence of restructured RTL
+-------------------------------
+
+Two changes to the event tracker were meant to move logic, not to change
+what it does, and each was proven so by sequential equivalence of the
+tracker before and after it. Both versions were read with Yosys
+(``read_slang``, ``proc``, ``flatten``, ``async2sync``, the clock gate's
+cell modelled as an AND of clock and enable), and ``equiv_make``,
+``equiv_simple -seq 2``, ``equiv_induct -seq 2`` and ``equiv_status
+-assert`` matched the registers by name:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - ``EVENTS`` 8
+     - ``EVENTS`` 16
+     - bad input
+   * - every input's number compared, the next grant picks (``df3d893``)
+     - 5,076 cells proven
+     - 8,262 cells proven
+     - one zero term inverted: 4 unproven, fails
+   * - kept-number raise compared a cycle ahead (``18d7513``, without its
+       ``down_quiet`` change, which alters timing by a cycle; taken back in
+       ``5db83d2`` because it placed worse)
+     - 5,091 cells proven
+     - 8,285 cells proven
+     - two pending compares swapped: 4 unproven, fails
+
+The proofs are not part of CI, and no script for them is committed; the
+commands are those above.
+
 Reset timing
 ------------
 

@@ -536,7 +536,7 @@ is an estimate.
    * - p4 blockage under bank 4's corner alone (trial)
      - p2's ``pdn.odb``
      - first global route without repair, no overflow (``runs/p1_last_slot.rst``)
-     - -0.475 after placement, -0.578 after the trees, +0.146 at global route
+     - -0.475 after placement, -0.578 after the trees, +0.146 at global route (read without the project's layer RC, see ``runs/r37_synthesis_timing.rst``)
      - -17.3 after the trees
      - +0.048 func, +0.044 shift
      - 0
@@ -551,3 +551,57 @@ is an estimate.
      - 1,055
      -
      - 56,414 cells synthesized
+   * - t1 last-slot mend of ``314ae6d``, blockage at 172 um (trial)
+     - ``314ae6d``
+     - global route with its repair (``runs/r37_synthesis_timing.rst``)
+     - -1.535 after placement, -1.641 after the trees, -2.573 after the route's repair
+     - -162.9 after placement, -507.8 after the route's repair
+     - +0.049
+     - 0
+     -
+     - 56,291 cells synthesized
+   * - t2, t3 blockage at 683 and 1,428 um (trials)
+     - ``314ae6d``
+     - placement, after the trees (t2); placement (t3)
+     - t2 -3.938, t3 -3.081 after placement; t2 -2.219 after the trees
+     - t2 -1,106.7, t3 -971.5 after placement
+     -
+     -
+     -
+     - 56,291 cells synthesized
+   * - u1, u2 per-input compares, rebuffer chains removed (trials)
+     - ``df3d893`` and the flow of ``9d46426``
+     - after the trees (u1); placement (u2)
+     - u1 -1.402, u2 -1.268 after placement; u1 -1.695 after the trees
+     - u1 -179.0, u2 -292.0 after placement
+     -
+     -
+     -
+     - 57,150 cells synthesized
+   * - f1 down source with a waiting message (trial)
+     - ``f6230c1``, flow of ``9d46426``
+     - placement
+     - -1.406 after placement
+     - -305.8 after placement
+     -
+     -
+     -
+     - 57,069 cells synthesized
+   * - g1 ABC with a drive, a load and an 8 ns target
+     - ``56cfda1`` (stages run one by one)
+     - see ``runs/r37_synthesis_timing.rst``
+     - +0.052 after placement, -0.096 after the trees
+     - -0.189 after the trees
+     - +0.048 func, -0.030 shift
+     -
+     -
+     - 60,622 cells synthesized
+   * - g2 as g1, blockage at 683 um (trial)
+     - ``56cfda1``
+     - placement
+     - -2.097 after placement
+     - -338.5 after placement
+     -
+     -
+     -
+     - 60,622 cells synthesized

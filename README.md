@@ -13,24 +13,31 @@ output PHY) that stop and restart on their own, and a scan mode.
 **The block is not signed off.** Release 1.0 is commit `e2dfca2`, whose
 release run r22b is recorded in `runs/r22_release.rst`. The last sign-off
 result, `SIGNOFF PASS evb_slice: 29 passed; not applicable: lock, frozen,
-rebuilt, levels, record`, is that of r29c (`runs/r29_clock_muxes.rst`), on
-an earlier RTL; every own check but the skew and insertion check passed on
-it. r29c is of the RTL of `ebc4d16`, which differs from the current RTL in
-the behaviours at the ports that the bench's `test=held` and `test=rates`
-and the lock reset walk check (the verification notes, section "Runs"). No
-layout of the current RTL has yet passed sign-off. The last layout trials
-(`runs/p1_last_slot.rst`) took the RTL of `de87424`, which differs from the
-current RTL only in one qualifier of the tracker's held messages, through
-placement. p4, with a soft blockage under the south-west corner of SRAM
-bank 4, routed globally without overflow at +0.146 ns before repair; p2,
-without it, left 620 overflow there, as r35 had left 660. r36, a whole
-`make signoff` of `a6bf3d0` with that blockage, placed 0.6 ns worse than
-p4, and its first global route left 1,055 overflow just east of the
-blockage; it was in the repair after that route when this was written.
+rebuilt, levels, record`, is that of r29c (`runs/r29_clock_muxes.rst`), of
+the RTL of `ebc4d16`, and that is the commit whose layout last finished.
+The current RTL differs from it in the behaviours at the ports that the
+bench's `test=held` and `test=rates` and the lock reset walk check (the
+verification notes, section "Runs"). No layout of the current RTL has
+passed sign-off.
+
+The layout trials of the current RTL are recorded in
+`runs/r37_synthesis_timing.rst`. Synthesis had left the tracker's 32-bit
+compares about twenty cells deep, because ABC ran without a drive or a
+load and its target made no difference; with both (`56cfda1`) trial g1
+placed at +0.052 ns, read -0.096 ns after the trees and routed globally
+without overflow, but read -0.994 ns at ss after the global route's
+repair. `5db83d2` registers the quiet down bits that put `msg_valid` on
+one of g1's worst paths; a register for the kept-number raise compare
+(`18d7513`) placed worse and was taken back.
+
+Every ECO of the earlier layouts ran as a stage of the flow
+(`flow/eco.tcl`, `make eco`), which the current flow still runs. No
+separate ECO script or metal patch was ever committed, so none stands
+outside the build.
 
 What is open:
 
-- a whole `make signoff` of the current RTL that passes (r36, above);
+- a whole `make signoff` of the current RTL that passes (above);
 - every tree's insertion target and most skew targets (own check); three
   attempts at the insertion targets stand, listed in `signoff/pending`.
 
