@@ -333,9 +333,55 @@ lost or duplicated in other domains, restart in 21 (rx) and 40 (tx) cycles at
 worst and 22 with both rx links stopped, with equal tables for RTL and
 netlist.
 
-On ``75f5907`` ``scripts/stop_restart_report.sh`` ran on the RTL and on
-r35's synthesized netlist (no final netlist of this RTL exists yet) and
-passed all four runs with equal tables:
+On ``18d7513`` the report ran on the RTL and on that commit's synthesized
+netlist (trial h1's ``synth.v``; no final netlist of this RTL exists yet)
+and passed all four runs with equal tables for RTL and netlist. ``5db83d2``
+differs from ``18d7513`` only by a restructure proven equivalent (see
+"Equivalence of restructured RTL"), and the report was not run on its own
+netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - link
+     - stops (mid-event, idle)
+     - words in flight, total / largest
+     - words lost or duplicated elsewhere
+     - restart worst / mean (restarts)
+     - events incomplete
+     - events abandoned
+   * - ``clk_rxa``
+     - 20 (15, 5)
+     - 312 / 78
+     - 0
+     - 21 / 21.0 (20)
+     - 146
+     - 0
+   * - ``clk_rxb``
+     - 20 (15, 5)
+     - 268 / 52
+     - 0
+     - 21 / 21.0 (20)
+     - 150
+     - 0
+   * - ``clk_tx``
+     - 20 (17, 3)
+     - 458 / 113
+     - 0
+     - 43 / 28.5 (15)
+     - 0
+     - 20
+   * - ``clk_rxa`` and ``clk_rxb`` together
+     - 12 (12, 0)
+     - 408 / 80
+     - 0
+     - 22 / 22.0 (24)
+     - 71
+     - 0
+
+Earlier, on ``75f5907``, ``scripts/stop_restart_report.sh`` ran on the RTL
+and on r35's synthesized netlist and passed all four runs with equal
+tables:
 
 .. list-table::
    :header-rows: 1

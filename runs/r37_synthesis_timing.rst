@@ -119,7 +119,23 @@ built it from the serial compare of the same two numbers. It was not looked
 into further and is not mended.
 
 The stages of g1 after the global route were run as ``make final`` in the
-trial's folder, with the files of ``56cfda1``.
+trial's folder, with the files of ``56cfda1``. The antenna stage left 1,148
+nets over the ratio on the global route. The detailed router reached 0
+violations after 13 iterations, in 4,114 s at 8 threads with the machine
+shared (r33: 20 iterations, 6,191 s)::
+
+    g1   95917 69987 64702 15352 3879 1250 561 260 120 87 12 11 11 0
+
+It left 1,336 nets over the antenna ratio for the ECO's diode step.
+
+The routed database by unit (``make picture`` with ``PICTURE_STAGE=route``):
+the tracker is red, the output ports purple and lilac, the inputs blue,
+cyan, green and light green, the buffer manager brown, the register file
+olive and the clock and repair buffers grey. The west end of the band under
+bank 4 holds no cells, as the blockage asks.
+
+.. image:: r37_g1_route.png
+   :width: 600
 
 h1 and h2
 ---------

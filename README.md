@@ -59,7 +59,7 @@ current RTL. Timing is from the extracted block with 5% OCV.
 | discarded fragments, 2 to 64 payload words | line rate | 1.000 on every input, disabled sources and bad CRC | CI, `808a167` (bench `test=rates`) |
 | latency, edge to edge, output idle | at most 320 ns | 279.1 ns | CI, `808a167` (bench `test=latency`) |
 | latency, FIFO to FIFO, output idle | at most 12 core cycles | 11 | `make fifo-latency` in CI, `808a167` |
-| restart after a link stop | within 64 own cycles | 21 (rx), 43 (tx), 22 with both rx links stopped; no word lost or duplicated elsewhere; equal on the RTL and the synthesized netlist | `scripts/stop_restart_report.sh` on `75f5907` and r35's synthesized netlist; not run on the current RTL |
+| restart after a link stop | within 64 own cycles | 21 (rx), 43 (tx), 22 with both rx links stopped; no word lost or duplicated elsewhere; equal on the RTL and the synthesized netlist | `scripts/stop_restart_report.sh` on `18d7513` and its synthesized netlist (equivalent to `5db83d2`); no final netlist of the current RTL exists |
 | reset timing | recovery and removal met, minimum lengths stated | pass in every session (worst removal +0.100 ns) | `make reset-timing`, r29c |
 | hand-off views | load as the chip does | pass | `make views-check`, r29c |
 | control outputs after reset | never unknown | 15 of 15 known | `make four-state` in CI, `808a167` |
@@ -67,8 +67,8 @@ current RTL. Timing is from the extracted block with 5% OCV.
 | coverage | 90% of lines and branches | 99.4% of lines, 99.5% of branches | CI, `808a167` |
 | lock inputs into the core | a lock sets only a loss synchronizer's first stage | 3 first stages, no other core flop | `make lock-resets` in CI, `808a167` |
 | bench on the netlists | every run from random starts | 10 of 10 on the synthesized netlist and 10 of 10 on the final netlist, four starts each | `signoff run`, r29c |
-| cells | about 37,000 (ceiling 74,000) | 56,414 synthesized at `EVENTS` 8 (r36); on the RTL of `ebc4d16` 49,479 synthesized and 65,790 placed with the ECO's diodes and sink buffers, fill, decap and taps aside (r29c) | r36 synthesis, `signoff run` r29c |
-| setup, clk_core 12.8 ns at ss_100C_1v60 | slack not negative | +0.257 ns (-0.515 ns at global route, -0.188 ns before the ECO); +2.66 ns at tt, +3.68 ns at ff | `signoff run`, r29c |
+| cells | about 37,000 (ceiling 74,000) | 60,708 synthesized at `EVENTS` 8 (h2, `5db83d2`); on the RTL of `ebc4d16` 49,479 synthesized and 65,790 placed with the ECO's diodes and sink buffers, fill, decap and taps aside (r29c) | h2 synthesis, `signoff run` r29c |
+| setup, clk_core 12.8 ns at ss_100C_1v60 | slack not negative | +0.257 ns (-0.515 ns at global route, -0.188 ns before the ECO); +2.66 ns at tt, +3.68 ns at ff. On the RTL of `56cfda1`: -0.994 ns after the global route's repair (g1) | `signoff run`, r29c; g1 |
 | setup, clk_cfg 25.6 ns, links 16 ns | slack not negative | met at every corner | `signoff run`, r29c |
 | hold at every corner | slack not negative | func and shift: ff +0.027, tt +0.069 | `signoff run`, r29c |
 | recovery and removal at ss and ff | met | met at every corner | `signoff run`, r29c |
@@ -81,8 +81,8 @@ current RTL. Timing is from the extracted block with 5% OCV.
 | skew and insertion per clock and mode | 0.6 / 3.5 ns core, 0.5 / 3.5 cfg, 0.5 / 3.0 others | func at ss: core 0.99 / 5.22, cfg 1.09 / 4.92, rxa 0.57 / 3.26, rxb 0.80 / 3.37, tx 0.59 / 3.38; shift scan_clk 1.72 / 6.44 | `make clock-skew`, r29c |
 | clock slew at the registers | 150 ps at tt | 119 ps | `signoff run`, r29c |
 | port skew | per interface | at ss: clk_rxa 0.309, clk_rxb 0.421, clk_tx 0.185 of 0.5 ns, clk_cfg 0.194 of 0.768; scan_clk 0.873 of 1.2 in shift | `signoff run`, r29c |
-| global route | no overflow | 1,055 in the first route of the current RTL, east of the blockage under SRAM bank 4's south-west corner (r36); 0 with the same blockage on the RTL of `de87424` (p4, before its repair); 620 without it (p2); 0 in r29c | r36, p4, p2, r29c |
-| detailed route | no marker | not reached on the current RTL; 0 after the flow's route on the RTL of `1a4f906` (r33, 20 iterations), and 0 after each of the ECO's incremental routes (r29c) | r33, r29c |
+| global route | no overflow | 0 in the first route of g1 (`56cfda1`), with the blockage under SRAM bank 4's south-west corner; 1,055 in r36 (`a6bf3d0`) east of that blockage | g1, r36 |
+| detailed route | no marker | 0 after the flow's route of g1 (`56cfda1`, 13 iterations), before its ECO; 0 after each of the ECO's incremental routes (r29c) | g1, r29c |
 | static IR drop | 3% per rail | 0.62% | `signoff run`, r29c |
 | power | stated | 183.3 mW on the workload at tt | `signoff run`, r29c |
 | DRC, LVS | clean | DRC 0, LVS clean | `signoff run`, r29c |
