@@ -14,9 +14,10 @@ link clock muxes at their pins, and the ECO's last antennas and slew pins*),
 of the RTL of commit ``ebc4d16``; the open items below carry its figures.
 The current RTL differs from it in the behaviours at the ports that
 *evb_slice interface* states and the bench's ``test=held`` checks. Its
-layout trials (record *p1 to p4: the last free slot placed, and the corner
-of bank 4*) have reached the first global route, which p4 passed without
-overflow. No route repair, detailed route or view of the current RTL
+layout trials (record *t1 to g2: the tracker's compares and ABC's view of
+them*) have reached a detailed route without violations (g1, of
+``56cfda1``), which read -0.994 ns of setup at ss after the global route's
+repair, before the ECO. No finished layout or view of the current RTL
 exists yet.
 Sections that still quote r19 (the clock table and the timing models)
 describe the views built from r19 and have not been redone except where

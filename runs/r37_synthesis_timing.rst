@@ -156,7 +156,18 @@ chains were removed::
 
 ``5db83d2`` takes the raise compare back to ``pending_event`` and keeps
 ``down_quiet``, and the place stage now removes chains after both repairs.
-h2 is that commit.
+h2 is that commit (60,708 cells synthesized), run by ``make`` in its own
+folder::
+
+    stage                    h2                               g1
+    placement repair (ss)    -0.118 ns, 3 endpoints           +0.052 ns, 2
+    chains removed           43, then 22 after the second     (first only)
+    after the trees          -0.048 ns (TNS -0.054 ns)        -0.096 ns
+    hold at ff               +0.050 func, -0.122 shift        +0.048, -0.030
+
+h2's shift misses are input 0's Gray write pointer into its synchronizer's
+first stage, both clocked from scan_clk in shift, which the flow's hold
+stages leave for the ECO's shift steps, as in r29.
 
 
 Not done

@@ -48,24 +48,24 @@ plan, section "Area and outline"): a die of 3,661.57 um by 2,288.48 um
 ## Targets and results
 
 From run r29c (see above), of the RTL of `ebc4d16`, unless the row names
-another run. CI on `808a167` ran the bench, coverage and mutants of the
+another run. CI on `5db83d2` ran the bench, coverage and mutants of the
 current RTL. Timing is from the extracted block with 5% OCV.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| input rate | at least 7.92 Gb/s | 8.000 Gb/s | CI, `808a167` (bench `test=workload`) |
-| output rate | at least 7.92 Gb/s | 8.000 Gb/s | CI, `808a167` |
-| one-word fragments | at least 90% of line rate | 0.937 on every input, in a steady window after the first 512 cells | CI, `808a167` (bench `test=rates`) |
-| discarded fragments, 2 to 64 payload words | line rate | 1.000 on every input, disabled sources and bad CRC | CI, `808a167` (bench `test=rates`) |
-| latency, edge to edge, output idle | at most 320 ns | 279.1 ns | CI, `808a167` (bench `test=latency`) |
-| latency, FIFO to FIFO, output idle | at most 12 core cycles | 11 | `make fifo-latency` in CI, `808a167` |
+| input rate | at least 7.92 Gb/s | 8.000 Gb/s | CI, `5db83d2` (bench `test=workload`) |
+| output rate | at least 7.92 Gb/s | 8.000 Gb/s | CI, `5db83d2` |
+| one-word fragments | at least 90% of line rate | 0.937 on every input, in a steady window after the first 512 cells | CI, `5db83d2` (bench `test=rates`) |
+| discarded fragments, 2 to 64 payload words | line rate | 1.000 on every input, disabled sources and bad CRC | CI, `5db83d2` (bench `test=rates`) |
+| latency, edge to edge, output idle | at most 320 ns | 279.1 ns | CI, `5db83d2` (bench `test=latency`) |
+| latency, FIFO to FIFO, output idle | at most 12 core cycles | 11 | `make fifo-latency` in CI, `5db83d2` |
 | restart after a link stop | within 64 own cycles | 21 (rx), 43 (tx), 22 with both rx links stopped; no word lost or duplicated elsewhere; equal on the RTL and the synthesized netlist | `scripts/stop_restart_report.sh` on `18d7513` and its synthesized netlist (equivalent to `5db83d2`); no final netlist of the current RTL exists |
 | reset timing | recovery and removal met, minimum lengths stated | pass in every session (worst removal +0.100 ns) | `make reset-timing`, r29c |
 | hand-off views | load as the chip does | pass | `make views-check`, r29c |
-| control outputs after reset | never unknown | 15 of 15 known | `make four-state` in CI, `808a167` |
-| mutants | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | CI, `808a167` |
-| coverage | 90% of lines and branches | 99.4% of lines, 99.5% of branches | CI, `808a167` |
-| lock inputs into the core | a lock sets only a loss synchronizer's first stage | 3 first stages, no other core flop | `make lock-resets` in CI, `808a167` |
+| control outputs after reset | never unknown | 15 of 15 known | `make four-state` in CI, `5db83d2` |
+| mutants | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | CI, `5db83d2` |
+| coverage | 90% of lines and branches | 99.46% of lines, 99.51% of branches | CI, `5db83d2` |
+| lock inputs into the core | a lock sets only a loss synchronizer's first stage | 3 first stages, no other core flop | `make lock-resets` in CI, `5db83d2` |
 | bench on the netlists | every run from random starts | 10 of 10 on the synthesized netlist and 10 of 10 on the final netlist, four starts each | `signoff run`, r29c |
 | cells | about 37,000 (ceiling 74,000) | 60,708 synthesized at `EVENTS` 8 (h2, `5db83d2`); on the RTL of `ebc4d16` 49,479 synthesized and 65,790 placed with the ECO's diodes and sink buffers, fill, decap and taps aside (r29c) | h2 synthesis, `signoff run` r29c |
 | setup, clk_core 12.8 ns at ss_100C_1v60 | slack not negative | +0.257 ns (-0.515 ns at global route, -0.188 ns before the ECO); +2.66 ns at tt, +3.68 ns at ff. On the RTL of `56cfda1`: -0.994 ns after the global route's repair (g1) | `signoff run`, r29c; g1 |
