@@ -588,13 +588,13 @@ is an estimate.
      -
      - 57,069 cells synthesized
    * - g1 ABC with a drive, a load and an 8 ns target
-     - ``56cfda1`` (stages run one by one)
-     - see ``runs/r37_synthesis_timing.rst``
-     - +0.052 after placement, -0.096 after the trees
-     - -0.189 after the trees
+     - ``56cfda1`` (``make`` in its own folder, stages after the trees by ``make final``)
+     - detailed route with 0 violations (13 iterations); ECO in its diode step when recorded (``runs/r37_synthesis_timing.rst``)
+     - +0.052 after placement, -0.096 after the trees, -0.994 after the route's repair
+     - -0.189 after the trees, -72.9 after the route's repair
      - +0.048 func, -0.030 shift
-     -
-     -
+     - 0
+     - 0 after the flow's route
      - 60,622 cells synthesized
    * - g2 as g1, blockage at 683 um (trial)
      - ``56cfda1``
@@ -605,3 +605,21 @@ is an estimate.
      -
      -
      - 60,622 cells synthesized
+   * - h1 raise compare registered (trial)
+     - ``18d7513``
+     - placement
+     - -2.194 after placement
+     - -353.5 after placement
+     -
+     -
+     -
+     - 61,725 cells synthesized
+   * - h2 quiet down bits, chains removed after both repairs
+     - ``5db83d2`` (``make`` in its own folder)
+     - first global route with 473 overflow east of the blockage; its repair running when recorded
+     - -0.118 after placement, -0.048 after the trees
+     - -0.2 after placement, -0.054 after the trees
+     - +0.050 func, -0.122 shift
+     - 473
+     -
+     - 60,708 cells synthesized

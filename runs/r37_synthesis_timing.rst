@@ -169,11 +169,28 @@ h2's shift misses are input 0's Gray write pointer into its synchronizer's
 first stage, both clocked from scan_clk in shift, which the flow's hold
 stages leave for the ECO's shift steps, as in r29.
 
+h2's first global route left 473 overflow after its fifty rounds, where
+g1's had none::
+
+    met1   14    met2   11    met3  172    met4  276
+    wirelength 9,717,180 um (g1: 9,504,439), 72,697 nets
+
+Counted by 100 um square in the congestion report, 41 of its 47 overflow
+entries lie at x 600 to 1,100 um and y 400 to 600 um, east of the
+blockage under bank 4, where r36's 1,055 lay too. The nets named there
+are again the inputs' pending lists and messages and the outputs' walker
+addresses. t1 and g1 routed that corner clean and h2 and r36 did not, so
+the blockage of ``a6bf3d0`` cures it for some placements only. h2's
+repair after that route was running when this was recorded.
+
 
 Not done
 --------
 
-- No detailed route, ECO or sign-off run of any of these.
+- No sign-off run of any of these. g1's ECO was in its diode step when
+  this was recorded, and g1 is of ``56cfda1``, not of the current RTL.
+- No cure for the corner east of the blockage that holds for every
+  placement (h2, r36).
 - The equivalence proof of ``df3d893`` (Yosys ``equiv_make``,
   ``equiv_simple -seq 2``, ``equiv_induct -seq 2``, ``equiv_status
   -assert`` on the old and new tracker after ``proc``, ``flatten`` and

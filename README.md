@@ -26,9 +26,14 @@ compares about twenty cells deep, because ABC ran without a drive or a
 load and its target made no difference; with both (`56cfda1`) trial g1
 placed at +0.052 ns, read -0.096 ns after the trees and routed globally
 without overflow, but read -0.994 ns at ss after the global route's
-repair. `5db83d2` registers the quiet down bits that put `msg_valid` on
-one of g1's worst paths; a register for the kept-number raise compare
-(`18d7513`) placed worse and was taken back.
+repair. g1's detailed route reached 0 violations, and its ECO was running
+when this was written. `5db83d2` registers the quiet down bits that put
+`msg_valid` on one of g1's worst paths; a register for the kept-number
+raise compare (`18d7513`) placed worse and was taken back. h2, the layout
+of `5db83d2`, placed at -0.118 ns and read -0.048 ns after the trees, but
+its first global route left 473 overflow east of the blockage under SRAM
+bank 4, where r36's had lain. That corner has no cure yet that holds for
+every placement.
 
 Every ECO of the earlier layouts ran as a stage of the flow
 (`flow/eco.tcl`, `make eco`), which the current flow still runs. No
@@ -81,7 +86,7 @@ current RTL. Timing is from the extracted block with 5% OCV.
 | skew and insertion per clock and mode | 0.6 / 3.5 ns core, 0.5 / 3.5 cfg, 0.5 / 3.0 others | func at ss: core 0.99 / 5.22, cfg 1.09 / 4.92, rxa 0.57 / 3.26, rxb 0.80 / 3.37, tx 0.59 / 3.38; shift scan_clk 1.72 / 6.44 | `make clock-skew`, r29c |
 | clock slew at the registers | 150 ps at tt | 119 ps | `signoff run`, r29c |
 | port skew | per interface | at ss: clk_rxa 0.309, clk_rxb 0.421, clk_tx 0.185 of 0.5 ns, clk_cfg 0.194 of 0.768; scan_clk 0.873 of 1.2 in shift | `signoff run`, r29c |
-| global route | no overflow | 0 in the first route of g1 (`56cfda1`), with the blockage under SRAM bank 4's south-west corner; 1,055 in r36 (`a6bf3d0`) east of that blockage | g1, r36 |
+| global route | no overflow | 473 in the first route of h2 (`5db83d2`, the current RTL), at x 600 to 1,100 um, y 400 to 600 um, east of the blockage under SRAM bank 4's south-west corner; 0 in g1 (`56cfda1`); 1,055 in r36 (`a6bf3d0`) in the same place as h2 | h2, g1, r36 |
 | detailed route | no marker | 0 after the flow's route of g1 (`56cfda1`, 13 iterations), before its ECO; 0 after each of the ECO's incremental routes (r29c) | g1, r29c |
 | static IR drop | 3% per rail | 0.62% | `signoff run`, r29c |
 | power | stated | 183.3 mW on the workload at tt | `signoff run`, r29c |
